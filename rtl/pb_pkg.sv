@@ -45,12 +45,12 @@ package pb_pkg;
   } mark_t;
 
   // A cell is {bank, row}; link memory {bank, row[7]} holds its link word at row[6:0]
-  function automatic logic cell_bank(input cell_t cell);
-    return cell[8];
+  function automatic logic cell_bank(input cell_t cell_address);
+    return cell_address[8];
   endfunction
 
-  function automatic logic [1:0] link_macro(input cell_t cell);
-    return {cell[8], cell[7]};
+  function automatic logic [1:0] link_macro(input cell_t cell_address);
+    return {cell_address[8], cell_address[7]};
   endfunction
 
   // Queue q starts with the cell in bank q[0], row q[4:1]
