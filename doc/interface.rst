@@ -205,18 +205,19 @@ Resets
 ``rst_n`` resets the whole core: every stored packet is lost, the free-cell
 lists, counts and registers return to their reset values, and the slice then
 spends 32 cycles giving each queue its first cell. ``ingress_ready`` and
-``scheduler_dequeue_ready`` stay low from the first edge at which ``rst_n`` is
-sampled low until initialization ends, and ``egress_valid`` and
-``scheduler_enqueue_valid`` stay low over the same time. ``rst_n`` must be
-held low for at least 3 edges of ``clk``. Both readies rise within 40 cycles
+``scheduler_dequeue_ready`` are low from the third edge after ``rst_n`` is
+first sampled low until initialization ends, and ``egress_valid`` and
+``scheduler_enqueue_valid`` are low over the same time. A transfer taken in
+the two cycles before that is lost with the rest of the stored traffic.
+``rst_n`` must be held low for at least 3 edges of ``clk``. Both readies rise within 40 cycles
 after ``rst_n`` is first sampled high, and a transfer in their first high
 cycle is taken normally. An APB access that is in progress during a core
 reset is held with ``apb_pready`` low until the core is out of reset, and then
 completes against the reset registers.
 
 ``presetn`` resets only the APB side of the register bridge. Traffic on the
-other ports goes on unchanged. ``apb_pready`` stays low while ``presetn`` is
-low. An access cut by an APB reset may or may not have taken effect in the
+other ports goes on unchanged. ``apb_pready`` is low from the third ``pclk``
+edge after ``presetn`` is first sampled low until ``presetn`` is high again. An access cut by an APB reset may or may not have taken effect in the
 core. The first access after ``presetn`` rises completes normally, though it
 may wait for the core to finish the cut one.
 
