@@ -1,0 +1,358 @@
+// Head state of every queue and the walk through the link words of a packet.
+// A request reads its queue's head state, then the link words of the head cell
+// and of its next cell, and finds the packet end from the head offset. The new
+// head is forwarded to a following request of the same queue in the cycle it is
+// found, so requests of one queue are served one a cycle. Packets that leave the
+// two cells read for them continue one cell a cycle along the next links.
+module pb_head_loop (
+  input  logic                                         clk,
+  input  logic                                         reset,
+  input  logic                                         init_busy,
+  input  pb_pkg::queue_t                               init_queue,
+  input  logic                                         request_valid,
+  input  pb_pkg::queue_t                               request_queue,
+  output logic                                         request_take,
+  output logic [3:0]                                   link_read_enable,
+  output logic [3:0][6:0]                              link_read_row,
+  input  logic [3:0][63:0]                             link_read_data,
+  input  logic                                         issue_room,
+  input  logic                                         descriptor_room,
+  output logic [7:0]                                   push_first,
+  output logic [7:0]                                   push_second,
+  output pb_pkg::cell_t                                first_cell,
+  output pb_pkg::cell_t                                second_cell,
+  output logic [7:0]                                   first_end,
+  output logic [7:0]                                   second_end,
+  output logic [7:0][3:0]                              first_bytes,
+  output logic [7:0][3:0]                              second_bytes,
+  output logic                                         descriptor_push,
+  output pb_pkg::queue_t                               descriptor_queue,
+  output pb_pkg::offset_t                              descriptor_start,
+  output logic                                         leave_first,
+  output logic                                         leave_second,
+  output pb_pkg::queue_t                               leave_queue,
+  output logic                                         error_count
+);
+
+  import pb_pkg::*;
+
+  typedef struct packed {
+    logic    next_valid;
+    cell_t   next;
+    offset_t offset;
+    cell_t   head;
+  } context_t;
+
+  localparam int CONTEXT_BITS = $bits(context_t);
+  localparam int STATE_BITS = 46;
+
+  // Head state memory
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STATE_BITS-1:0] state_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic state_write_enable;
+  queue_t state_write_queue;
+  context_t state_write_context;
+
+  // Request in the head read stage
+  logic stage2_valid;
+  queue_t stage2_queue;
+  logic stage2_from_memory;
+  context_t stage2_context;
+  context_t memory_context;
+  context_t base_context;
+  context_t current_context;
+  logic stage2_advance;
+
+  // Last head state written, for a read in the same cycle
+  logic last_valid;
+  queue_t last_queue;
+  context_t last_context;
+
+  // Request in the link stage
+  logic stage3_busy;
+  logic stage3_first;
+  queue_t stage3_queue;
+  cell_t stage3_cell;
+  offset_t stage3_offset;
+  logic stage3_next_valid;
+  cell_t stage3_next;
+
+  logic [QUEUES-1:0][3:0] departures;
+  logic [3:0] departures_before;
+  logic [3:0] departures_after;
+
+  logic [63:0] word_first;
+  logic [63:0] word_second;
+  cell_t next_of_first;
+  cell_t next_of_second;
+  logic closed_first;
+  logic closed_second;
+  logic [7:0] ends_first;
+  logic [7:0] ends_second;
+  logic found_first;
+  logic found_second;
+  offset_t end_first;
+  offset_t end_second;
+  offset_t last_first;
+  offset_t last_second;
+  logic go;
+  logic done;
+  logic walk_on;
+  logic stall;
+  cell_t walk_cell;
+  context_t new_context;
+  logic forward;
+
+  logic primary_valid;
+  cell_t primary_cell;
+  logic secondary_valid;
+  cell_t secondary_cell;
+
+  // Head state memory
+  assign state_write_enable = init_busy || (go && done);
+  assign state_write_queue = init_busy ? init_queue : stage3_queue;
+
+  always_comb begin
+    state_write_context = new_context;
+    if (init_busy) begin
+      state_write_context = '0;
+      state_write_context.head = initial_cell(init_queue);
+    end
+  end
+
+  pb_state_ram u_head_state (
+    .clk         (clk),
+    .read_enable (request_valid),
+    .read_queue  (request_queue),
+    .read_data   (state_read_data),
+    .write_enable(state_write_enable),
+    .write_queue (state_write_queue),
+    .write_data  ({{(STATE_BITS - CONTEXT_BITS){1'b0}}, state_write_context})
+  );
+
+  assign memory_context = context_t'(state_read_data[CONTEXT_BITS-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_valid <= 1'b0;
+    end else if (go && done) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && done) begin
+      last_queue <= stage3_queue;
+      last_context <= new_context;
+    end
+  end
+
+  // Head context: forward, last write, stored copy or memory word
+  always_comb begin
+    base_context = stage2_context;
+    if (stage2_from_memory) begin
+      base_context = last_valid && last_queue == stage2_queue ? last_context : memory_context;
+    end
+  end
+
+  assign forward = go && done && stage3_queue == stage2_queue;
+  assign current_context = forward ? new_context : base_context;
+
+  // Head read stage
+  assign stage2_advance = stage2_valid && (!stage3_busy || (go && done));
+  assign request_take = !stage2_valid || stage2_advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else if (request_take) begin
+      stage2_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      stage2_queue <= request_queue;
+      stage2_from_memory <= 1'b1;
+    end else begin
+      stage2_from_memory <= 1'b0;
+    end
+    if (!request_take) begin
+      stage2_context <= current_context;
+    end
+  end
+
+  // Link words of the head cell and its next cell
+  assign word_first = link_read_data[link_macro(stage3_cell)];
+  assign word_second = link_read_data[link_macro(stage3_next)];
+  assign next_of_first = word_first[LINK_NEXT_LSB +: CELL_WIDTH];
+  assign next_of_second = word_second[LINK_NEXT_LSB +: CELL_WIDTH];
+  assign closed_first = word_first[LINK_COUNT_LSB +: 4] != '0;
+  assign closed_second = word_second[LINK_COUNT_LSB +: 4] != '0;
+
+  // End search
+  always_comb begin
+    for (int k = 0; k < CHUNKS; k++) begin
+      ends_first[k] = word_first[LINK_MARKS_LSB + MARK_BITS * k + 1] && OFFSET_WIDTH'(k) >= stage3_offset;
+      ends_second[k] = word_second[LINK_MARKS_LSB + MARK_BITS * k + 1] && stage3_next_valid;
+    end
+  end
+
+  assign found_first = ends_first != '0;
+  assign found_second = ends_second != '0;
+
+  always_comb begin
+    end_first = '0;
+    end_second = '0;
+    for (int k = CHUNKS - 1; k >= 0; k--) begin
+      if (ends_first[k]) begin
+        end_first = OFFSET_WIDTH'(k);
+      end
+      if (ends_second[k]) begin
+        end_second = OFFSET_WIDTH'(k);
+      end
+    end
+  end
+
+  assign last_first = found_first ? end_first : 3'd7;
+  assign last_second = found_second ? end_second : 3'd7;
+
+  assign go = stage3_busy && issue_room && (!stage3_first || descriptor_room);
+  assign done = found_first || found_second;
+  assign walk_on = go && !done;
+  assign stall = stage3_busy && !go;
+  assign walk_cell = stage3_next_valid ? next_of_second : next_of_first;
+
+  // New head context
+  always_comb begin
+    new_context = '0;
+    if (last_first != 3'd7) begin
+      new_context.head = stage3_cell;
+      new_context.offset = end_first + 3'd1;
+      new_context.next = stage3_next_valid ? stage3_next : next_of_first;
+      new_context.next_valid = stage3_next_valid || closed_first;
+    end else if (found_first) begin
+      new_context.head = stage3_next_valid ? stage3_next : next_of_first;
+      new_context.next = next_of_second;
+      new_context.next_valid = stage3_next_valid && closed_second;
+    end else if (last_second != 3'd7) begin
+      new_context.head = stage3_next;
+      new_context.offset = end_second + 3'd1;
+      new_context.next = next_of_second;
+      new_context.next_valid = closed_second;
+    end else begin
+      new_context.head = next_of_second;
+    end
+  end
+
+  // Link reads: repeat on a stall, follow the walk, or start the next request
+  always_comb begin
+    primary_valid = 1'b0;
+    primary_cell = current_context.head;
+    secondary_valid = 1'b0;
+    secondary_cell = current_context.next;
+    if (stall) begin
+      primary_valid = 1'b1;
+      primary_cell = stage3_cell;
+      secondary_valid = stage3_next_valid;
+      secondary_cell = stage3_next;
+    end else if (walk_on) begin
+      primary_valid = 1'b1;
+      primary_cell = walk_cell;
+    end else if (stage2_advance) begin
+      primary_valid = 1'b1;
+      secondary_valid = current_context.next_valid;
+    end
+  end
+
+  // The head cell and its next cell are in opposite banks, so in different link memories
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      link_read_enable[m] = (primary_valid && link_macro(primary_cell) == 2'(m))
+                         || (secondary_valid && link_macro(secondary_cell) == 2'(m));
+      link_read_row[m] = link_macro(primary_cell) == 2'(m) ? primary_cell[6:0] : secondary_cell[6:0];
+    end
+  end
+
+  // Link stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage3_busy <= 1'b0;
+    end else if (stage2_advance) begin
+      stage3_busy <= 1'b1;
+    end else if (go && done) begin
+      stage3_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_advance) begin
+      stage3_first <= 1'b1;
+      stage3_queue <= stage2_queue;
+      stage3_cell <= current_context.head;
+      stage3_offset <= current_context.offset;
+      stage3_next_valid <= current_context.next_valid;
+      stage3_next <= current_context.next;
+    end else if (walk_on) begin
+      stage3_first <= 1'b0;
+      stage3_cell <= walk_cell;
+      stage3_offset <= '0;
+      stage3_next_valid <= 1'b0;
+    end
+  end
+
+  // Chunk reads of this step
+  always_comb begin
+    for (int c = 0; c < CHUNKS; c++) begin
+      push_first[c] = go && OFFSET_WIDTH'(c) >= stage3_offset && OFFSET_WIDTH'(c) <= last_first;
+      push_second[c] = go && stage3_next_valid && !found_first && OFFSET_WIDTH'(c) <= last_second;
+      first_end[c] = found_first && end_first == OFFSET_WIDTH'(c);
+      second_end[c] = found_second && end_second == OFFSET_WIDTH'(c);
+      first_bytes[c] = word_first[LINK_MARKS_LSB + MARK_BITS * c + 2 +: 4];
+      second_bytes[c] = word_second[LINK_MARKS_LSB + MARK_BITS * c + 2 +: 4];
+    end
+  end
+
+  assign first_cell = stage3_cell;
+  assign second_cell = stage3_next;
+
+  assign descriptor_push = go && stage3_first;
+  assign descriptor_queue = stage3_queue;
+  assign descriptor_start = stage3_offset;
+
+  // Cells left behind
+  assign leave_first = go && last_first == 3'd7;
+  assign leave_second = go && stage3_next_valid && !found_first && last_second == 3'd7;
+  assign leave_queue = stage3_queue;
+
+  // Departures from the head cell
+  assign departures_before = stage3_first ? departures[stage3_queue] : 4'd0;
+
+  always_comb begin
+    departures_after = 4'd0;
+    if (last_first != 3'd7) begin
+      departures_after = departures_before + 4'd1;
+    end else if (!found_first && last_second != 3'd7) begin
+      departures_after = 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      departures <= '0;
+    end else if (go && done) begin
+      departures[stage3_queue] <= departures_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_count <= 1'b0;
+    end else begin
+      error_count <= (leave_first && departures_before + 4'd1 != word_first[LINK_COUNT_LSB +: 4])
+                  || (leave_second && word_second[LINK_COUNT_LSB +: 4] != 4'd1);
+    end
+  end
+
+endmodule
