@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it. The first review raised R1 to R12, the second S1 to S4, and the
+model checks raised F1. Every row below has been fixed in the plan, and the
+micro-architecture described in the plan already contains the fix. Bench runs
+are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Cell 20 was last used with next 417 and count 2. It is reused as the
+       tail of queue 5, a 75-byte packet leaves before the cell closes, and
+       the unpacker follows the stale next into cell 417 and later frees
+       cell 20 while it is still the tail.
+     - serious
+     - The first link write into a newly taken cell writes the whole word,
+       with next 0, count 0 and the marks of that beat. A cell counts as
+       closed only when its count field is nonzero.
+     - ``+test=reuse``, both models
+   * - R2
+     - The head of queue 3 enters cell 5 while it is open. A 1,518-byte
+       packet later links cell 40, but the head state still holds the next
+       cell it read before the close, and egress reads another queue's cell.
+     - serious
+     - The head state's next cell carries a valid bit, set only from a link
+       word read after the close. Without it the unpacker reads the head
+       cell's link word first.
+     - ``+test=reuse``, pipeline model
+   * - R3
+     - With writes first, 81-byte packets both ways need 0.70 reads per
+       column and cycle while about 0.65 survive the writes, so egress
+       settles near 763 Gb/s.
+     - serious
+     - Each data macro grants its deferred write, then the read, then one
+       new write. A losing new write waits one cycle in the macro's deferred
+       register and the read-ahead window absorbs the retried read.
+     - ``+test=workload``
+   * - R4
+     - At 75 bytes both ways the tail state is read 0.99 times a cycle and
+       the committed count would need the same single read port 0.99 times a
+       cycle. The head state would need 1.6 reads a cycle.
+     - serious
+     - Committed counts, open-cell packet counts, departures and occupancy
+       live in per-queue flops. The state memories keep only cells and
+       offsets.
+     - ``+test=workload``, pipeline model
+   * - R5
+     - One beat ends a packet of queue 3 and carries all of a 64-byte packet
+       of queue 7. Both tail states must be written through one port, and a
+       start of queue 7 in the next beat would read the old word.
+     - serious
+     - A one-entry tail-state write buffer, covered by the stage-2 bypass.
+       Ends never exceed beats plus one over a busy period, so one entry is
+       enough.
+     - ``+test=back_to_back``, pipeline model
+   * - R6
+     - The tail cells of queues 1 and 2 sit in one link macro, so one beat
+       writes marks into that macro twice. About a quarter of two-packet
+       beats clash.
+     - serious
+     - One deferred-write register per link macro under the data macros'
+       rule. A commit follows the beat by two cycles, after any deferred
+       write has landed.
+     - ``+test=workload``, pipeline model
+   * - R7
+     - Deferred writes hold back packets A and B and packet Z fits in the
+       next beat, so three packets commit in one cycle and a two-entry report
+       FIFO loses a report.
+     - serious
+     - Commits follow execution by exactly two cycles, so at most two commit
+       in a cycle and never two such cycles in a row. The pipeline model
+       shows two entries suffice. The FIFO has four, and ingress readiness
+       still counts it.
+     - pipeline model, ``+test=workload`` (every admitted packet reported
+       once)
+   * - R8
+     - A stall is known in stage 2 but ``ingress_ready`` comes from a flop,
+       so the beats in stages 1 and 2 and the one at the pins are overrun.
+     - serious
+     - A one-beat skid register behind the port register, with holds on
+       stages 1 and 2.
+     - ``+test=stalls``
+   * - R9
+     - After a core reset alone, a dequeue of queue 31 in the first cycle
+       reads head state that initialization has not yet rewritten.
+     - serious
+     - Both readies stay low through reset and the 32 initialization cycles.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - R10
+     - An outline sized from the synthesized area at 48% measures about 50%
+       on the routed layout, since cells grow 8 to 24% and taps add about
+       300 um2.
+     - serious
+     - The outline is fixed at RTL freeze from a routed trial layout, and
+       48% is judged on the final layout.
+     - utilization check on the final layout
+   * - R11
+     - The 10 um channels between facing macros have rows under 14 um, which
+       get no taps, so every channel cell breaks the 30 um tap rule.
+     - minor
+     - The floorplan script places a tap in every channel row.
+     - CI floorplan check, early sign-off taps
+   * - R12
+     - In scan capture one tester clock reaches ``pclk`` registers about
+       250 ps before ``clk`` registers, so the bridge's held address and data
+       fail hold if both domains capture together.
+     - minor
+     - The tester pulses one domain's clock per capture, as the integration
+       notes say.
+     - scan shift simulation, integration notes
+   * - S1
+     - The head state of a queue names cell 7 with no valid next. The packer
+       fills offset 7, sees the cell drained and frees it. Another queue
+       takes cell 7 and clears its link word, and the first queue has lost
+       the only path to its next cell.
+     - serious
+     - Only the unpacker frees cells, when its head moves on, and it learns
+       the next cell from a link word read after the close. A cell closes
+       and its successor is linked in the beat of its offset-7 chunk, so the
+       head never sits on a full cell without a known successor.
+     - ``+test=reuse``, both models
+   * - S2
+     - A free-cell reserve that lowers ``ingress_ready`` in mid-packet can
+       stop ingress for good (the cells that would be freed belong to the
+       stalled packet's queue) and contradicts the rule that packets are
+       dropped whole.
+     - serious
+     - The reserve decides admission only, at a packet's start: each bank
+       must hold at least 40 free cells. ``ingress_ready`` never falls for
+       lack of cells.
+     - ``+test=limits``, pipeline model
+   * - S3
+     - If the next packet's start of a queue is known only two cycles after
+       the previous request, one queue is dequeued every other cycle, which
+       is 404 Gb/s at 75 bytes.
+     - serious
+     - Each request reads the link words of its head cell and next cell in
+       its own step, and the new head is forwarded combinationally into the
+       next request's link read, so the head loop closes in one cycle. The
+       workload gets a single-queue phase.
+     - ``+test=workload`` (single-queue phase), ``+test=back_to_back``
+   * - S4
+     - With banks alternated globally, one held queue can take a whole bank,
+       after which ingress stops or memory bandwidth halves.
+     - serious
+     - Each queue alternates banks for its own cells. One spare per link
+       macro (two per bank) lets a beat take two new cells from one bank,
+       and admission counts free cells per bank.
+     - ``+test=limits``, ``+test=workload``
+   * - F1
+     - Requests A (queue 1), B (queue 0) and C (queue 1) arrive back to
+       back. C reads the head state at the edge where A writes it, then
+       waits in U2 while B spends an extra cycle on a link read. When C moves
+       on, the last-written register no longer holds A's context, and C
+       starts from the head cell of before A, which A has freed.
+     - serious
+     - A request waiting in U2 re-reads its queue's head state every cycle,
+       as the packer's stage 2 does for the tail state.
+     - pipeline model, ``+test=back_to_back`` (case added from the model)

@@ -1,0 +1,564 @@
+Packet buffer plan
+==================
+
+``packet_buffer`` is the shared-memory packet buffer of one 800GbE port of a
+64-port switch. It stores the packets of the port's 32 egress queues in one
+wide memory, keeps each queue as a linked list of 128-byte cells and shares
+the free cells among all queues. Packets are packed, so each packet starts in the
+chunk (16 bytes) after the end of the previous packet of its queue, and small
+packets share a cell. The slice is one flat level in ASAP7 at 1.0625 GHz
+(941 ps), about 50,000 standard cells and 22 SRAM macros.
+
+The organization is the shared-memory, output-queued module of "Technologies
+for Broadband Switching" (section Shared Memory Module), in which logical
+output queues are address lists in one RAM, and the output-queued switch model
+of "Switching Theory: Architecture and Performance in Broadband ATM Networks"
+(chapter 5, section 5.1). Everything seen at the ports and in the registers is
+specified in "Packet buffer interface", which this plan does not repeat.
+
+Each direction peaks at one packet start and one 128-byte beat a cycle, which
+is 128 x 8 bit x 1.0625 GHz = 1,088 Gb/s. At 800GbE a 75-byte packet takes
+95 bytes of line time (with preamble and gap), so 800 Gb/s is 1.053 G packets
+a second against 1.0625 G starts a cycle. One packet start a cycle is
+therefore the binding limit, and 75 bytes is the smallest packet at which
+line rate holds.
+
+Memories and words
+------------------
+
+================== ===================== ===== ===========================================
+Memory             Macro                 Count Use
+================== ===================== ===== ===========================================
+data               fakeram_256x128       16    two banks of eight chunk columns, 512 cells
+link               fakeregfile_128x64    4     one link word per cell
+tail state         fakeregfile_32x46     1     tail cell and offset per queue (packer)
+head state         fakeregfile_32x46     1     head cell, offset and next cell (unpacker)
+================== ===================== ===== ===========================================
+
+A cell address is {bank, row} (9 bits). Chunk k of a cell lives in column k
+of the cell's bank at the cell's row, so each column macro can be written or
+read at its own row in a cycle. The link word of a cell sits in link macro
+{bank, row[7]} at row[6:0]. The register files have separate read and write
+ports, and a read and a write of one row in one cycle return the old word.
+Every macro sits behind a wrapper (``pb_data_ram``, ``pb_link_ram``,
+``pb_state_ram``). We model all three macros ourselves, because the kit's
+register-file models have the wrong ports.
+
+============ ====================================================================
+Link bits    Field
+============ ====================================================================
+8:0          next cell
+12:9         packet count (packets with a chunk in the cell), 0 while open
+13+6k        chunk k start mark
+14+6k        chunk k end mark
+20+6k:15+6k  chunk k bytes minus one
+63:61        0
+============ ====================================================================
+
+The tail state word holds the tail cell (8:0) and the tail offset (11:9),
+which is the next free chunk slot. The head state word holds the head cell
+(8:0), head offset (11:9), next cell (20:12) and its valid bit (21).
+
+Counts that both pipelines need every cycle live in per-queue flops instead of
+the state memories, which have a single read port each: the committed packet
+count (13 bits), the open tail cell's packet count (4 bits), the departures
+from the head cell (4 bits) and the occupancy (10 bits), about 1,000 flops in
+all.
+
+Cells and queues
+----------------
+
+Every queue always owns a tail cell with at least one free slot. When a chunk
+is written at offset 7 the cell is full, and in the same beat the packer takes
+a new cell, writes the next field and the packet count of the full cell, and
+makes the new cell the tail at offset 0. This is the close. A beat therefore
+takes at most two new cells, one for each of its at most two packets.
+
+Each queue alternates banks for its own cells, so a new cell comes from the
+bank opposite to the cell it closes. The head cell and its next cell are thus
+always in different link macros, and one held queue can never take a whole
+bank.
+
+The first link write into a new cell writes the whole word with next 0,
+count 0 and the marks of that beat, because a reused cell still holds its last
+link word. Later writes are masked. A cell is closed exactly when its count is
+nonzero, since the close writes a count of at least one. Cell 0 is a real
+cell, so the next field is never compared with 0.
+
+Only the unpacker frees cells. Queue q starts after reset in cell
+{q[0], 0000, q[4:1]}, and these 32 cells are not in the free lists.
+
+Packer pipeline
+---------------
+
+Stage 1 is the port register, with a one-beat skid register behind it.
+``ingress_ready`` is registered, so the skid takes the beat that arrives in
+the cycle in which stage 2 decides to hold.
+
+Stage 2 classifies the chunks (valid prefix, packet in progress, start, end,
+and the malformed cases), reads the tail state of the queue that starts in the
+beat, decides admission and places the chunks. The packet in progress keeps
+its queue, cell, offset, length and its admitted or discarding state in
+flops, so it never needs the memory. The tail state address is presented in
+the cycle before stage 2, and re-read every cycle while stage 2 holds. The
+word read is then replaced by the newest of these, in order:
+
+#. the tail update that stage 3 executes in this cycle (combinational, so a
+   new cell taken in this cycle is seen),
+#. the tail-state write buffer,
+#. the word written at the edge at which the memory was read, which the read
+   returned as the old word,
+#. the word read.
+
+A start in the same beat as the end of its queue's previous packet follows
+that packet directly in stage 2. For example, if queue 3 ends a packet at
+offset 5 of cell 40 in one beat and starts the next in the following beat,
+stage 2 takes cell 40, offset 6 from stage 3 in the cycle in which stage 3
+writes it, and the tail offset advances every cycle.
+
+Stage 3 rotates each part's chunks to their columns (part 0 by its offset,
+part 1 by its offset minus the part-0 chunk count, modulo 8), takes the
+spares for closing parts, builds up to four link writes (the current and new
+cell of each part, merged when they name one cell) and writes the tail state
+at each packet end. Two ends in one beat put the second write into the
+one-entry write buffer. Over a busy period a beat holds at most one start,
+so ends never exceed beats plus one and one entry is enough. Stage 3 holds on
+``write_stall``, ``link_stall`` or a missing spare.
+
+A packet commits two cycles after stage 3 executes the beat with its end.
+By then every write of the packet has been sampled by its macro, because a
+deferred write always lands in the next cycle. The commit increments the
+unpacker's committed count and pushes (queue, bytes) into the four-entry
+report FIFO, which drives ``scheduler_enqueue_*`` one report a cycle.
+
+Store arbitration
+-----------------
+
+Each data macro does one access a cycle, granted in this order: its deferred
+write, then the read, then one new write. A new write that loses goes into the
+macro's deferred-write register (128 data bits and a row) and lands in the
+next cycle. For one macro in one cycle:
+
+=================== =========== ================================================
+Deferred pending    Read        Outcome
+=================== =========== ================================================
+yes                 any         deferred write lands, read waits, one new write
+                                is deferred, two new writes stall the beat
+no                  yes         read granted and one new write deferred, or with
+                                two new writes one lands, one is deferred and
+                                the read waits
+no                  no          one new write lands, a second is deferred
+=================== =========== ================================================
+
+``write_stall`` depends on the write requests and the registers only, never
+on reads, to keep the read grant out of the packer's hold path. The four link
+macros follow the same rule with one deferred register each (64 data, 64
+mask and 7 row bits). ``link_stall`` is raised when a link macro has a
+deferred write and two new writes, or three new writes.
+
+Unpacker pipeline and head loop
+-------------------------------
+
+U0 is the port register and a four-entry request FIFO that passes a request
+straight through when empty. U1 checks the committed count of the queue and
+reads the head state. A request whose queue has no committed packet is
+dropped and sets ``ERROR.EMPTY``.
+
+U2 takes the newest head context for its queue: the context that U3 computes
+in this cycle (combinational), then the last-written context register, then
+the head state word. A request that waits in U2 re-reads the head state every
+cycle (F1 in "Design review"). U2 issues the link reads of the head cell and,
+if the next cell is valid, of the next cell. They are in different link
+macros, because a queue alternates banks.
+
+U3 gets the link words and finds the packet's end from the head offset in the
+end marks. The new head is (H, p+1), (N, 0) when the packet ends at offset 7
+of H, (N, p+1) when it crosses, or (N.next, 0) when it ends at offset 7 of N.
+The new next cell is valid only when the new head cell's link word was read
+in this step and shows the cell closed. A packet that crosses into a cell
+whose link word was not read (its next was not valid in U2) spends one more
+cycle on that read. A packet of more than two cells follows the next links
+one cell a cycle. U3 writes the head state and the forward registers, pushes
+the chunk reads into the per-column request FIFOs and a descriptor (queue,
+start column, chunk count, end bytes) into the descriptor FIFO, and checks
+the head cell's departures against its packet count when the head leaves it.
+
+The loop from one request's new head to the next request's link read is one
+cycle, so back-to-back requests of one queue go out one a cycle (S3). For
+example, requests for 75-byte packets of queue 4 at cells 12 (offset 0), then
+12 (offset 5), then 77 (offset 2) each take the previous request's new head
+and next cell from U3 in the same cycle.
+
+Each column has a data FIFO of READ_AHEAD_CELLS entries of 128 bits. A read is
+issued only if a slot is free, counting reads in flight. The aligner builds
+egress beats in stream order: part A (the rest of the current packet) from
+level 0 of its columns, and part B (the next packet's first chunks, only if A
+ends in the beat and did not start in it) from level 0 or 1. It takes the
+longest prefix whose data has arrived.
+
+A request taken at edge 0 reads the head state at edge 1, the link words at
+edge 2, enters the column request FIFO at edge 3, reads the macro at edge 4,
+enters the data FIFO at edge 5 and is launched from the egress register at
+edge 6. This leaves two cycles of the eight allowed for a bank conflict or an
+extra link read.
+
+Allocator and frees
+-------------------
+
+The allocator keeps one 128-bit free bitmap per link macro and one
+preallocated spare cell per link macro, two per bank, so a beat can take two
+new cells from one bank. Each spare is refilled from its bitmap (find first
+set), one refill per half and cycle. A closing part takes a spare of the
+opposite bank, and two new cells in one bank take both halves.
+
+The unpacker frees the head cell when its head moves on, after every data
+read of that cell that it has issued has been granted. A small free-pending
+FIFO snapshots the outstanding reads of each column when the head leaves and
+releases the free when they have been granted, one free a cycle. The head
+cannot leave an open cell, since moving on needs the next cell, which exists
+only after the close.
+
+Admission happens at a packet's start, on the registered counts in the cycle
+that places the start chunk. A packet is admitted when its queue's occupancy
+is below its limit and each bank has at least 40 free cells, spares included.
+The largest packet, 9,216 bytes, is 576 chunks and closes at most 72 cells,
+which alternate banks, so it needs 36 cells of each bank. The beat in stage 3
+and the start beat itself can each take two cells of one bank that the
+registered counts do not yet show, which adds 4. Only one packet is in
+progress at a time, so the reserve of 40 (``BANK_RESERVE``) covers every
+admitted packet, and ``ingress_ready`` never falls for lack of cells (S2).
+
+Registers and clock crossing
+----------------------------
+
+All registers (limits, occupancy, drop counts, free cells, error flags) live
+in the core domain. The APB side holds only the bridge, which hands each
+access to the core over a four-phase request and acknowledge handshake with
+two-flop synchronizers (``pb_sync``), and keeps ``apb_pready`` low until the
+acknowledge returns. The address, write flag and data are held stable in
+``pclk`` flops while the request is up, so the core samples them as quasi
+static after the synchronized request.
+
+Resets and initialization
+-------------------------
+
+Both resets are synchronous, and each reset port passes a two-flop
+synchronizer of its own clock (``pb_reset_sync``). Reset goes to control
+registers only, and wide data registers have none. After a core reset the
+queue manager spends 32 cycles, one queue a cycle, writing each queue's tail
+state, head state and the zero link word of its first cell. Both readies stay
+low from reset until initialization ends, and the APB bridge holds an access
+until the core answers. An APB reset clears only the bridge.
+
+Scan and clock gating
+---------------------
+
+Full scan uses 16 chains balanced within 10 flops, stitched by location after
+the first global placement. A DLLx1 lockup latch clocked by ``pclk`` sits
+where a chain passes from ``pclk`` flops to ``clk`` flops. Every register bank
+of 32 bits or more with an enable gets its clock from ``pb_clock_gate``, the
+kit's ICG cell behind a wrapper, with its test enable on ``scan_en``.
+
+Clocks, modes and budgets
+-------------------------
+
+============ ======================= ============================= =====
+Clock        Port                    Period                        Mode
+============ ======================= ============================= =====
+``clk``      ``clk``                 941 ps                        func
+``pclk``     ``pclk``                10 ns, asynchronous to clk    func
+scan clock   ``clk`` and ``pclk``    10 ns                         shift
+============ ======================= ============================= =====
+
+Mode func is the mission mode and also times capture. Mode shift holds
+``scan_en`` at 1. Setup uncertainty is 28 ps and hold uncertainty 8 ps in
+every mode, with 5% OCV, at SS 0.63 V 100 C for setup and hold and at FF for
+hold. Budgets count from the mean clock arrival at the port registers, and
+the port registers sit within 47 ps of that mean. We set aside about 40 ps
+for setup at an input register, and count clock to output inside the output
+path.
+
+===================== ======== ============================== ===========
+Port group            Budget   Left inside                    Path
+===================== ======== ============================== ===========
+ingress inputs        425 ps   941 - 425 - 28 - 47 - 40       about 400 ps
+scheduler inputs      515 ps   941 - 515 - 28 - 47 - 40       about 310 ps
+egress outputs,       375 ps   941 - 375 - 28 - 47            about 490 ps
+``ingress_ready``
+scheduler outputs     515 ps   941 - 515 - 28 - 47            about 350 ps
+APB                   4 ns     10,000 - 4,000 - 28 - 47 - 40  about 5.9 ns
+===================== ======== ============================== ===========
+
+Every north pin goes straight to or from a port register, so the inside path
+is one wire from the pin to a register in the band along the north edge.
+
+The stage-3 crossbar has two 1024-bit barrel rotators (part 0 and part 1) of
+eight 128-bit 8:1 muxes per column, and a 2:1 part select per column, which is
+2 x 1,024 8:1 mux bits and 1,024 2:1 mux bits. We estimate the path from stage 3
+to the far column at 700 to 830 ps of 941. The aligner
+selects each output chunk from 8 x READ_AHEAD_CELLS slots, so 1,024 output
+bits each pick one of 8, 16 or 24 inputs. The read-ahead buffer is 1,024
+flops per cell of READ_AHEAD_CELLS.
+
+The tail-offset loop runs from the register file's read (240 ps with the 10%
+derate) through the bypass and the offset adder back to the read address, and
+fits in one cycle. Every figure that rests on a macro's timing is an estimate,
+because the macro Liberty is typical only (clock to output 218 ps, setup and
+hold 50 ps at every corner), and timing through macros carries the 10%
+derate.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side north, sized for 48%
+utilization of standard cells, taps and macros over the core. The macros
+cover 16 x 16.72 x 84.0 um (22,472 um2) for data, 4 x 8.36 x 33.6 um
+(1,124 um2) for links and 2 x 6.08 x 16.8 um (204 um2) for state, 23,800 um2
+in all. With an estimated 10,000 um2 of routed cells the core is
+33,800 / 0.48 = 70,400 um2, which at 2:1 is about 375 by 188 um. Cell area
+grows from the scan netlist to routing, so the outline is fixed at RTL freeze
+from a routed trial layout (R10). Until then these are estimates.
+
+The 16 data macros stand in one row along the south edge, flush with the core
+edge, in column order from west to east so that column c lies under chunk
+group c. The two macros of a column face each other across a channel of about
+10 um, bank 0 mirrored with its pins east and bank 1 unmirrored with its pins
+west. The row is 16 x 16.72 + 8 x 10 = 347.5 um wide in the 375 um core. The
+channel holds the column's bank mux, read registers and write drivers, and
+neighbouring pairs stand back to back. The floorplan script places a tap in
+every channel row, because rows this short get none from the stock tap step
+(R11). Macro obstructions cover M1 to M4, so the crossbars cross the macros
+on M5 to M7.
+
+The port registers form a band along the north edge. Between that band and
+the macro row, the crossbar, the read-ahead buffer and the aligner are placed
+by column, slot c above column c. The queue manager with the four link macros
+and two state macros sits at the center under the scheduler pins and the clock
+root, with the macros' pin edges facing the logic. The APB bridge sits at the
+west edge.
+
+The 2,201 north pins are placed on M5 and M7 in the neighbour's
+chunk-interleaved order. From the west corner come eight chunk groups, each
+with that chunk's ingress fields (data, valid, start, end, bytes) and then
+its egress fields. The per-beat ingress and egress signals, the scheduler
+signals and ``clk`` sit at the center between groups 3 and 4. Over the
+375 um edge that is about 5.9 pins per micron, one every 7 M5 or 5 M7 tracks. APB, resets and scan stand
+on the west edge.
+
+Clock tree
+----------
+
+The clock root is ``clk`` at the north center. The 2,200 port registers get a
+balanced trunk of their own along the north edge, the 16 data macros a trunk
+along the row of their clock pins at the top of each macro, and the remaining
+flops a tree from the center. Insertion must stay within 350 ps at SS for
+every flop and macro clock pin, with 80 ps of skew over all of them, and the
+port registers must sit within 47 ps of their mean. Macro inputs need 50 ps of
+hold, so the macro clock pins are placed early within the 80 ps, which keeps
+hold buffers under 10% of the cell area. Paths from macro outputs into early
+port flops at the fast corner carry the remaining hold risk. Clock nets run on
+M5 to M7 with double width and spacing, and insertion within 350 ps needs LVT
+or SLVT clock buffers. SLVT stays under 28% of all cells.
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, horizontal straps on M8
+and vertical straps on M9, via stacks down to the rails, and a macro grid down
+to each macro's M4 supply pins. Static IR drop must stay within 2% per rail,
+12.6 mV at 0.63 V, with the macros loaded at 3 mW (data) and 1.5 mW (register
+files), 57 mW and about 90 mA in all. The standard-cell load comes from the
+workload run's activity. The macro loads are estimates and the drop is
+estimated from them. The slice is flat, so the 2% is all its own, and at chip
+level the drops of the levels add (see "Integration notes").
+
+Model checking
+--------------
+
+Cell ownership and per-queue order across the two pipelines are the block's
+main job, so two Murphi models check them. ``make model`` in ``model/`` runs
+both with rumur, whose C output is compiled at -O2 -mcx16. It assumes rumur is
+installed and stops with a message if it is not. Idle fields (empty channel
+and FIFO entries, the cells and words of free cells, empty pipeline stages)
+are undefined, and a read of an undefined value is an error, so a read of a
+freed cell or of a slot never written is caught as well.
+
+``cell_ownership.m`` has the events as messages. The queue manager offers a
+free cell as the packer's spare (allocate), the packer sends appends and
+closes to the store and commits to the unpacker, the scheduler sends dequeue
+requests, the unpacker reads the chunks of a packet (depart) and sends the
+free of the cell its head leaves. Every channel is a FIFO of two entries, and
+a message that a state does not expect is an error. The model has two queues,
+three cells of two chunks, packets of one or two chunks and a reserve of one
+free cell. It checks that each cell on a queue's list is owned by that queue
+alone, that an owned cell stays on its queue's list until its free is sent,
+that the tail is open and that the free count matches. A free must name a
+closed cell of its queue whose chunks have all left, and each chunk that
+leaves must be the expected chunk of the expected packet of its queue. A
+liveness property requires that the buffer can drain from every state, which
+covers deadlock.
+
+``pipelines.m`` fires one rule per clock cycle, with the ingress beat and the
+dequeue request as its inputs. It has two queues, six cells of two chunks in
+two banks, two columns (four data macros with a deferred register each), one
+link macro per bank with a deferred register, two spares per bank, beats of
+two chunks and packets of one to three chunks. The tail state, head state and
+link memories are read with one cycle of latency and return the old word on a
+read during write. It contains stages 2 and 3 of the packer with the tail
+bypass and write buffer, the two-cycle commit, the report FIFO, U1 to U3 of
+the unpacker with the head forwarding and the extra link read, the column
+request FIFOs, a data FIFO of one chunk per column, the egress check, the
+free-pending FIFO and the allocator. It checks ownership at every allocation
+and free, data and order at egress, the tail write buffer and the report FIFO
+against their depth, and the departures against each cell's packet count. The
+scheduler only requests queues with a committed packet, so a state in which
+no input changes anything is a deadlock, and rumur reports it.
+
+========================= ============ ============ ======== ====================
+Model                     States       Rules fired  Time     Result
+========================= ============ ============ ======== ====================
+cell_ownership            5,019,840    16,257,216   88 s     no error
+pipelines, 24 cycles      2,634,471    8,157,516    164 s    no error
+========================= ============ ============ ======== ====================
+
+Times are for four threads on a loaded machine, and varied from 88 to 110 s
+and from 90 to 164 s over our runs. Most of the message model's time goes
+into the liveness check. The pipeline model's count varies between runs (2.2
+to 2.6 million states), because its threads do not explore in strict depth
+order.
+
+The pipeline model is explored only to 24 cycles after reset. Its full state
+space did not finish in ten minutes on two threads even with two packets in
+flight, and at 32 cycles it passed 35 million states in under seven minutes. At 24 cycles cells are
+freed and reused and up to three packets are in flight, and every
+counterexample below came within 15 cycles.
+The bounded model has no liveness property, because states at the bound have
+no successors, so it finds deadlocks but not livelocks.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model found F1 (see "Design review"). A request that waits in U2
+for more than one cycle holds a head word that is older than the
+last-written register covers. With requests for queues 1, 0 and 1 back to
+back, where the request of queue 0 needs the extra link read, the third
+request started from a cell that the first had already freed, and the model
+stopped on a read of the freed cell's link word. We fixed it in the model and
+in the plan by re-reading the head state every cycle that U2 holds.
+
+With four cells (two per bank) and a reserve of one cell per bank, the
+pipeline model deadlocked after 15 cycles. A three-chunk packet was admitted
+on counts that did not yet show the cells taken by the beat ahead of it, and
+later needed a cell of a bank whose other cell held the packet's own first
+chunk, so no free could ever come. The reserve must cover the cells of the
+beats in flight as well as the packet's own. In the design this is the term
+of 4 in the reserve of 40, and the model now uses two cells per bank in six
+cells. With six cells and a reserve of one, no deadlock turned up within 15
+minutes of search, which leaves that question open at this size.
+
+We also checked that each model fails when a rule it relies on is removed.
+
+================================================ =================================================
+Rule removed                                     Counterexample
+================================================ =================================================
+commit waits for the store's writes              the unpacker crossed out of a cell whose close
+(message model)                                  was not yet written, at 326 states
+last-written word in the tail bypass             two packets of one queue with one idle cycle
+                                                 between them were placed in one slot, found at
+                                                 9 cycles
+U2 re-reads the head state while it holds        F1 again, found at 14 cycles
+report FIFO of two entries, cut to one           overflow at 6 cycles
+================================================ =================================================
+
+The report FIFO never holds more than two reports, so two entries are the
+smallest safe depth. Commits follow execution by exactly two cycles and stage
+3 executes at most one beat a cycle, so at most two packets commit in a cycle
+and never in two cycles in a row. The design keeps four entries and still
+counts the FIFO in the ingress ready.
+
+What we had to decide
+~~~~~~~~~~~~~~~~~~~~~
+
+* The tail bypass includes the word written at the edge at which the tail
+  state was read. Stage 3 and the write buffer alone miss a start that comes
+  one idle cycle after its queue's previous end.
+* A cell counts as closed when its count is nonzero. Neither model has a
+  separate closed bit.
+* A dropped packet leaves no trace past stage 2, and spares are taken in
+  stage 3, so a dropped packet never holds a spare.
+* In the message model, data and marks travel as one append message, and the
+  unpacker reads the link words directly. The store's promise to the commit
+  is modelled as no write of the packet still being in the channel.
+* Sequence numbers are modular. The ingress source of the pipeline model keeps
+  at most two unfinished packets per queue and three in all, so three numbers
+  suffice.
+* In the pipeline model a commit pulse counts in the same cycle as U1's check,
+  one cycle earlier than in the design. This can only make a dequeue race the
+  store harder.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model leaves out banks, pipelines, limits and dropped packets
+(a dropped packet changes no state there), and the unpacker takes one packet
+at a time. The pipeline model leaves out the ingress port register and skid
+(a beat enters stage 2 directly), the request FIFO in front of U1, the
+aligner's beat building (chunks leave in stream order, two a cycle), limits
+and occupancy, malformed input, byte counts and requests for empty queues.
+It has one link macro per bank, which makes link collisions more frequent
+than in the design, and a data FIFO of one chunk per column. These parts are
+covered by the bench runs.
+
+Test cases from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample becomes a directed case of the bench.
+
+* ``+test=back_to_back``, stale head while waiting (F1): store two 64-byte
+  packets in queue 1. In queue 0, dequeue a 96-byte packet while its cell is
+  still open, so that the head state has no valid next, then store a packet
+  that crosses into the next cell. Request queue 1, queue 0 and queue 1 on
+  consecutive cycles. Both packets of queue 1 must leave intact and in order,
+  and ``ERROR.COUNT`` must stay clear. Repeat with the queues swapped.
+* ``+test=back_to_back``, tail read during its write: send a one-chunk packet
+  of queue 2, one idle ingress cycle, then a packet of queue 2, and repeat
+  with zero, two and three idle cycles. Both packets must be stored one after
+  the other in the cell and leave intact.
+* ``+test=limits``, reserve with beats in flight: hold every queue but one,
+  bring one bank down to 41 free cells, then send a 9,216-byte packet directly
+  behind a beat that takes two cells of that bank. The long packet must be
+  stored whole or dropped whole, ``ingress_ready`` must not fall for lack of
+  cells, and ``FREE`` must read 240 per bank after draining.
+* ``+test=reuse``, dequeue racing the close: request a packet in the first
+  cycle after its report, where the packet ends at offset 7 of a cell that
+  the head entered while it was open. The packet and the next one must leave
+  intact.
+* ``+test=workload``, report depth: every admitted packet is reported exactly
+  once and in arrival order, and a probe on the report FIFO shows at most two
+  entries in use.
+
+Sizing parameter
+----------------
+
+READ_AHEAD_CELLS sets the read-ahead buffer (1,024 flops a cell) and the
+aligner's width (8, 16 or 24 slots), so it moves the cell count most. It is
+set at the first synthesis to the value that brings the design nearest
+50,000 cells among those at which the workload run meets 800 Gb/s. The plan
+counts about 13,000 flops and 55,000 cells at two cells, so the planned size
+may need correcting from that synthesis.
+
+With one cell, egress loses a cycle at each cell crossing behind a mid-cell
+head. A stream of 75-byte packets (five chunks of a cell's eight) crosses a
+cell boundary 0.625 times a packet, so it would take 1.625 cycles a packet
+instead of one and fall to about 1.0625 GHz / 1.625 x 95 bytes x 8 =
+497 Gb/s. Two cells let the unpacker read the next cell while the aligner
+still drains the current one, so we expect two to be the smallest value that
+meets the workload. The table is filled from the runs.
+
+================ ========= ====== ============ ==============
+READ_AHEAD_CELLS Flops     Cells  Workload     Chosen
+================ ========= ====== ============ ==============
+1
+2
+3
+================ ========= ====== ============ ==============
