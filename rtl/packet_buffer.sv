@@ -5,7 +5,7 @@
 // registers sit behind an APB bridge in the pclk domain. Both resets are
 // synchronized here.
 module packet_buffer #(
-  parameter int READ_AHEAD_CELLS = 2
+  parameter int READ_AHEAD_CELLS = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -82,6 +82,10 @@ module packet_buffer #(
   // Commits
   logic [1:0] commit_valid;
   logic [1:0][4:0] commit_queue;
+  logic [1:0] close_valid;
+  logic [1:0][4:0] close_queue;
+  logic [1:0][8:0] close_cell;
+  logic [1:0][8:0] close_next;
 
   // Data and link reads
   logic [7:0] read_valid;
@@ -170,6 +174,10 @@ module packet_buffer #(
     .limit                  (limit),
     .commit_valid           (commit_valid),
     .commit_queue           (commit_queue),
+    .close_valid            (close_valid),
+    .close_queue            (close_queue),
+    .close_cell             (close_cell),
+    .close_next             (close_next),
     .drop_valid             (drop_valid),
     .drop_queue             (drop_queue),
     .error_format           (error_format),
@@ -233,6 +241,10 @@ module packet_buffer #(
     .init_queue             (init_queue),
     .commit_valid           (commit_valid),
     .commit_queue           (commit_queue),
+    .close_valid            (close_valid),
+    .close_queue            (close_queue),
+    .close_cell             (close_cell),
+    .close_next             (close_next),
     .read_valid             (read_valid),
     .read_cell              (read_cell),
     .read_grant             (read_grant),

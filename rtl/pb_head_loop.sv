@@ -12,6 +12,10 @@ module pb_head_loop (
   input  logic                                         request_valid,
   input  pb_pkg::queue_t                               request_queue,
   output logic                                         request_take,
+  input  logic [1:0]                                   close_valid,
+  input  pb_pkg::queue_t [1:0]                         close_queue,
+  input  pb_pkg::cell_t [1:0]                          close_cell,
+  input  pb_pkg::cell_t [1:0]                          close_next,
   output logic [3:0]                                   link_read_enable,
   output logic [3:0][6:0]                              link_read_row,
   input  logic [3:0][63:0]                             link_read_data,
@@ -77,6 +81,18 @@ module pb_head_loop (
   offset_t stage3_offset;
   logic stage3_next_valid;
   cell_t stage3_next;
+
+  // Last two cell closes of every queue, entry 0 the newer
+  logic [QUEUES-1:0][1:0] closed_known;
+  cell_t [QUEUES-1:0][1:0] closed_cell;
+  cell_t [QUEUES-1:0][1:0] closed_next;
+  logic [1:0] stage2_closed_hit;
+  logic [1:0] head_closed_hit;
+  logic [1:0] next_closed_hit;
+  cell_t stage2_closed_next;
+  cell_t head_closed_next;
+  cell_t next_closed_next;
+  context_t known_context;
 
   logic [QUEUES-1:0][3:0] departures;
   logic [3:0] departures_before;
@@ -148,6 +164,50 @@ module pb_head_loop (
     end
   end
 
+  // Last two closes of every queue
+  // A cell comes back to a queue only through a close of that queue that names
+  // it as the new cell, and we drop the older record of that cell right there.
+  // A record whose cell is the queue's head cell therefore names its next cell.
+  logic [QUEUES-1:0][1:0] close_shift;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      close_shift[q][0] = close_valid[0] && close_queue[0] == QUEUE_WIDTH'(q);
+      close_shift[q][1] = close_valid[1] && close_queue[1] == QUEUE_WIDTH'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_known <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (close_shift[q] == 2'b11) begin
+          closed_known[q] <= 2'b11;
+        end else if (close_shift[q][1]) begin
+          closed_known[q] <= {closed_known[q][0] && closed_cell[q][0] != close_next[1], 1'b1};
+        end else if (close_shift[q][0]) begin
+          closed_known[q] <= {closed_known[q][0] && closed_cell[q][0] != close_next[0], 1'b1};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (close_shift[q] == 2'b11) begin
+        closed_cell[q] <= {close_cell[0], close_cell[1]};
+        closed_next[q] <= {close_next[0], close_next[1]};
+      end else if (close_shift[q][1]) begin
+        closed_cell[q] <= {closed_cell[q][0], close_cell[1]};
+        closed_next[q] <= {closed_next[q][0], close_next[1]};
+      end else if (close_shift[q][0]) begin
+        closed_cell[q] <= {closed_cell[q][0], close_cell[0]};
+        closed_next[q] <= {closed_next[q][0], close_next[0]};
+      end
+    end
+  end
+
   // Head context: forward, last write, stored copy or memory word
   always_comb begin
     base_context = stage2_context;
@@ -156,8 +216,27 @@ module pb_head_loop (
     end
   end
 
+  // A head cell closed after its state was written gets its next cell from the record
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      stage2_closed_hit[i] = closed_known[stage2_queue][i] && closed_cell[stage2_queue][i] == base_context.head;
+      head_closed_hit[i] = closed_known[stage3_queue][i] && closed_cell[stage3_queue][i] == stage3_cell;
+      next_closed_hit[i] = closed_known[stage3_queue][i] && closed_cell[stage3_queue][i] == stage3_next && stage3_next_valid;
+    end
+  end
+
+  assign stage2_closed_next = closed_next[stage2_queue][stage2_closed_hit[0] ? 0 : 1];
+
+  always_comb begin
+    known_context = base_context;
+    if (!base_context.next_valid && stage2_closed_hit != 2'b00) begin
+      known_context.next = stage2_closed_next;
+      known_context.next_valid = 1'b1;
+    end
+  end
+
   assign forward = go && done && stage3_queue == stage2_queue;
-  assign current_context = forward ? new_context : base_context;
+  assign current_context = forward ? new_context : known_context;
 
   // Head read stage
   assign stage2_advance = stage2_valid && (!stage3_busy || (go && done));
@@ -224,23 +303,28 @@ module pb_head_loop (
   assign stall = stage3_busy && !go;
   assign walk_cell = stage3_next_valid ? next_of_second : next_of_first;
 
+  // Records of the two cells of this step
+  // The hits come from registers only, so the link words keep their one mux level.
+  assign head_closed_next = stage3_next_valid ? stage3_next : closed_next[stage3_queue][head_closed_hit[0] ? 0 : 1];
+  assign next_closed_next = closed_next[stage3_queue][next_closed_hit[0] ? 0 : 1];
+
   // New head context
   always_comb begin
     new_context = '0;
     if (last_first != 3'd7) begin
       new_context.head = stage3_cell;
       new_context.offset = end_first + 3'd1;
-      new_context.next = stage3_next_valid ? stage3_next : next_of_first;
-      new_context.next_valid = stage3_next_valid || closed_first;
+      new_context.next = stage3_next_valid || head_closed_hit != 2'b00 ? head_closed_next : next_of_first;
+      new_context.next_valid = stage3_next_valid || head_closed_hit != 2'b00 || closed_first;
     end else if (found_first) begin
       new_context.head = stage3_next_valid ? stage3_next : next_of_first;
-      new_context.next = next_of_second;
-      new_context.next_valid = stage3_next_valid && closed_second;
+      new_context.next = next_closed_hit != 2'b00 ? next_closed_next : next_of_second;
+      new_context.next_valid = next_closed_hit != 2'b00 || (stage3_next_valid && closed_second);
     end else if (last_second != 3'd7) begin
       new_context.head = stage3_next;
       new_context.offset = end_second + 3'd1;
-      new_context.next = next_of_second;
-      new_context.next_valid = closed_second;
+      new_context.next = next_closed_hit != 2'b00 ? next_closed_next : next_of_second;
+      new_context.next_valid = next_closed_hit != 2'b00 || closed_second;
     end else begin
       new_context.head = next_of_second;
     end

@@ -42,6 +42,10 @@ module pb_packer
   input  logic [31:0][9:0]        limit,
   output logic [1:0]              commit_valid,
   output logic [1:0][4:0]         commit_queue,
+  output logic [1:0]              close_valid,
+  output logic [1:0][4:0]         close_queue,
+  output logic [1:0][8:0]         close_cell,
+  output logic [1:0][8:0]         close_next,
   output logic                    drop_valid,
   output logic [4:0]              drop_queue,
   output logic                    error_format,
@@ -389,6 +393,31 @@ module pb_packer
     ended_queue[1] <= part_queue[1];
     ended_bytes[1] <= part_bytes[1];
     commit_queue <= ended_queue;
+  end
+
+  // Cell closes, reported with the commits of their beat
+  logic [1:0]      closed_valid;
+  logic [1:0][4:0] closed_queue;
+  logic [1:0][8:0] closed_cell;
+  logic [1:0][8:0] closed_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_valid <= '0;
+      close_valid <= '0;
+    end else begin
+      closed_valid <= execute ? need : 2'b00;
+      close_valid <= closed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_queue <= part_queue;
+    closed_cell <= current_cell;
+    closed_next <= new_cell;
+    close_queue <= closed_queue;
+    close_cell <= closed_cell;
+    close_next <= closed_next;
   end
 
   pb_report_fifo u_reports (

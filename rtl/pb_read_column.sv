@@ -5,7 +5,7 @@
 // Read data enters the data FIFO at the end of the cycle in which it arrives.
 module pb_read_column #(
   parameter int READ_AHEAD_CELLS = 2,
-  parameter int REQUEST_DEPTH = 4
+  parameter int REQUEST_DEPTH = 7
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
