@@ -1,0 +1,90 @@
+# Packet buffer slice: synthesis, layout through placement, checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BUILD_DIR = build
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOW_WORK = $(abspath $(BUILD_DIR))/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/packet_buffer/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/packet_buffer/base
+FLOW_CONFIG = $(abspath flow/config.mk)
+FLOW_THREADS ?= 8
+
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+# RTL in elaboration order
+RTL_SOURCES = \
+  rtl/pb_pkg.sv \
+  $(filter-out rtl/pb_pkg.sv rtl/packet_buffer.sv,$(sort $(wildcard rtl/*.sv))) \
+  rtl/packet_buffer.sv
+
+# Slow corner libraries of the cells the netlist may hold, and the macros
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS_SLOW = $(foreach vt,R L SL,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: all ci synth place picture equivalence early floorplan-check floorplan-check-bad clean-flow
+
+all: place
+
+%/:
+	mkdir -p $@
+
+include tools/tools.mk
+
+# Synthesis
+synth: $(SYNTH_DIR)/packet_buffer.v
+
+# Layout through detailed placement and its timing repair. The netlist and
+# constraints go to the flow as its own synthesis results, which make must
+# not redo.
+ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/placed.v &: $(SYNTH_DIR)/packet_buffer.v $(FUNC_SDC) $(filter-out flow/picture.tcl,$(wildcard flow/*))
+	rm -rf $(FLOW_WORK) && mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/packet_buffer.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) place_repair_timing
+	cat $(FLOW_REPORTS)/placed_summary.txt
+
+place: $(FLOW_RESULTS)/placed.def
+
+# Layout picture
+picture: doc/placement.png
+
+doc/placement.png: $(FLOW_RESULTS)/placed.def flow/picture.tcl flow/shrink_picture.py
+	PLACED_DEF=$(FLOW_RESULTS)/placed.def PICTURE=$(abspath $(BUILD_DIR))/placement.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/picture.log; exit 1)
+	python3 flow/shrink_picture.py $(BUILD_DIR)/placement.png $@
+
+# Constraints and taps on the placed layout
+early: $(FLOW_RESULTS)/placed.def
+	signoff run signoff/packet_buffer.toml --early $(FLOW_RESULTS)/placed.def --out $(BUILD_DIR)/signoff-early
+
+# Floorplan and scan targets, and the check's own failure on a bad floorplan
+CHECK = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+floorplan-check: $(FLOW_RESULTS)/placed.def
+	PLACED_DEF=$(FLOW_RESULTS)/placed.def $(CHECK)
+
+floorplan-check-bad:
+	! PLACED_DEF=tests/cases/bad_floorplan.def $(CHECK) > $(BUILD_DIR)/check_bad.log 2>&1
+	grep -c 'FLOORPLAN CHECK FAILED' $(BUILD_DIR)/check_bad.log
+
+ci: synth place equivalence early floorplan-check floorplan-check-bad
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,53 @@
+# Flow settings for packet_buffer on ASAP7, through detailed placement
+
+export DESIGN_NAME = packet_buffer
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HOOK_DIR = $(PROJECT_DIR)/flow
+
+# Inputs
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/packet_buffer.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export CORNER = WC
+
+# Synthesis maps to RVT and LVT. Timing repair may also take SLVT cells, which
+# the specification allows for at most 28% of the cells.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# SRAM macros
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Floorplan
+# The first outline is thrown away by the floorplan hook, which sizes the die
+# from the netlist.
+export CORE_UTILIZATION = 40
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(HOOK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(HOOK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOK_DIR)/channels.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(HOOK_DIR)/taps.tcl
+export PDN_TCL = $(HOOK_DIR)/grid.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(HOOK_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HOOK_DIR)/checks.tcl
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,54 @@
+# Outline of packet_buffer from the synthesized netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Target utilization at the routed layout, and the growth of the standard
+# cell area from synthesis to routing (scan flops, taps, clock tree, repair)
+set target_utilization 0.48
+set cell_growth 1.50
+set core_margin 2.16
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($macro_area + $cell_growth * $cell_area) / $target_utilization}]
+
+# The die is twice as wide as it is tall: (W - 2m)(W/2 - 2m) = core area
+set m $core_margin
+set die_width [expr {3.0 * $m + sqrt($m * $m + 2.0 * $core_area)}]
+
+# The data macro row needs eight columns of two macros and a channel
+set macro_row_width [expr {8 * (2 * 16.72 + 10.0) + 2 * $m}]
+if {$die_width < $macro_row_width} {
+  set die_width $macro_row_width
+}
+
+# Put the north centre on an M5 track, where clk goes
+set track_pitch 0.048
+set track_offset 0.012
+set half [expr {$track_offset + $track_pitch * round(($die_width / 2.0 - $track_offset) / $track_pitch)}]
+set die_width [expr {2.0 * $half}]
+set die_height $half
+
+set site_width 0.054
+set row_height 0.27
+set core_right [expr {$m + $site_width * floor(($die_width - 2.0 * $m) / $site_width)}]
+set core_top [expr {$m + $row_height * floor(($die_height - 2.0 * $m) / $row_height)}]
+
+utl::info FLW 901 [format "outline: cells %.0f um2 (x%.2f), macros %.0f um2, die %.3f x %.3f um" \
+  $cell_area $cell_growth $macro_area $die_width $die_height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m $core_right $core_top] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)

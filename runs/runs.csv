@@ -1,0 +1,11 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place-01,place,-412.9,-75177.5,17.4,0.099,-,-
+place-02,place,13.1,0.0,14.9,0.100,-,11527
+place-03,place,-49.4,-1143.5,5.7,0.099,-,11784
+place-04,place,16.9,0.0,17.5,0.099,-,11683
+place-05,place,-2.6,-2.6,20.0,0.099,-,11709
+place-06,place,-55.0,-1198.5,15.8,0.100,-,11890
+place-07,place,33.6,0.0,15.9,0.100,-,11675
+place-08,place,34.7,0.0,12.6,0.100,-,12100
+place-09,place,46.0,0.0,12.2,0.100,-,11914
+place-10,place,24.4,0.0,19.1,0.088,-,15012
