@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ps/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/pb_reference_pkg.sv",
