@@ -1,11 +1,12 @@
 // APB3 slave that passes each register access to the core clock domain
 //
-// An access is captured as soon as apb_psel is seen and handed to the core over
-// a four-phase request and acknowledge handshake. The captured address, write
-// flag and write data stay still while the request is high, so the core reads
-// them directly once it has synchronized the request. When the acknowledge
-// comes back we latch the core's answer, raise apb_pready for one cycle, drop
-// the request and take no new access until the acknowledge has fallen.
+// An access is captured at the first edge of its access phase and handed to the
+// core over a four-phase request and acknowledge handshake. The captured
+// address, write flag and write data stay still while the request is high, so
+// the core reads them directly once it has synchronized the request. When the
+// acknowledge comes back we latch the core's answer, raise apb_pready for one
+// cycle, drop the request and take no new access until the acknowledge has
+// fallen.
 module pb_apb_bridge (
   input  logic        pclk,
   input  logic        reset,
@@ -36,9 +37,8 @@ module pb_apb_bridge (
   logic write_data_clk;
   logic read_data_clk;
 
-  // The setup phase already carries address and data, so penable is not needed
-  logic unused_apb;
-  assign unused_apb = ^{apb_penable, apb_paddr[1:0]};
+  logic unused_address;
+  assign unused_address = ^apb_paddr[1:0];
 
   pb_sync u_acknowledge_sync (
     .clk     (pclk),
@@ -47,7 +47,11 @@ module pb_apb_bridge (
   );
 
   // Handshake control
-  assign start = apb_psel && !register_request && !holdoff && !apb_pready && !acknowledge_sync;
+  // We start in the access phase rather than the setup phase. The core answers
+  // within a few core cycles, so an answer launched from the setup phase is
+  // already in the synchronizer when the access phase begins, and a core reset
+  // in the access phase could no longer turn it back.
+  assign start = apb_psel && apb_penable && !register_request && !holdoff && !apb_pready && !acknowledge_sync;
   assign complete = register_request && acknowledge_sync;
 
   // After a reset we skip one cycle before looking at the acknowledge. An
