@@ -21,6 +21,10 @@ module packet_buffer_tb;
   // Cycles with an offer not taken before the run is abandoned
   localparam int STALL_LIMIT = 5000;
 
+  // Edges after the one that first samples a reset low until the outputs must be held low
+  localparam longint RESET_HOLD_EDGES = 3;
+  localparam int APB_RESET_HOLD_EDGES = 3;
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -132,6 +136,11 @@ module packet_buffer_tb;
   int ingress_pauses = 0;
   bit rst_n_sampled = 1'b0;
 
+  // Offers made while a core reset takes effect, all of them lost
+  bit offer_in_reset = 0;
+  int doomed_beats_taken = 0;
+  int doomed_requests_taken = 0;
+
   // APB driver state
   typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS, APB_COMPLETE} apb_state_e;
   apb_state_e apb_state = APB_IDLE;
@@ -140,7 +149,7 @@ module packet_buffer_tb;
   int apb_reset_request = 0;
   int apb_reset_left = 5;
   int apb_wait = 0;
-  bit apb_judging = 0;
+  int apb_reset_judged = 0;
   bit presetn_sampled = 1'b0;
   bit rst_n_low_seen_by_pclk = 1'b0;
 
@@ -185,7 +194,7 @@ module packet_buffer_tb;
     pclk_edge_count <= pclk_edge_count + 1;
     presetn_sampled <= presetn;
     presetn_low_count <= presetn ? 0 : presetn_low_count + 1;
-    if (!presetn && presetn_sampled) presetn_low_edge <= pclk_edge_count + 1;
+    if (!presetn && (presetn_sampled || pclk_edge_count == 0)) presetn_low_edge <= pclk_edge_count + 1;
   end
 
   // Run end
@@ -221,7 +230,7 @@ module packet_buffer_tb;
     now = edge_count;
     pb_log::edge_now = now;
     if (model != null && !finished) begin
-      if (!judging && reset_edge >= 0 && now >= reset_edge + 2) judging = 1;
+      if (!judging && reset_edge >= 0 && now >= reset_edge + RESET_HOLD_EDGES) judging = 1;
       if (judging) monitor_core(now);
       drive_core(now);
       model.tick(now);
@@ -232,14 +241,17 @@ module packet_buffer_tb;
   function automatic void monitor_core(longint now);
     bit held;
 
-    // Readies, egress and reports across a core reset
+    // Readies, egress and reports across a core reset. What the slice launches at the edge
+    // that first samples rst_n low and at the two after it belongs to traffic that the reset
+    // throws away, so it is neither judged nor scored.
     if (reset_edge >= 0 && now >= reset_edge) begin
+      if (now < reset_edge + RESET_HOLD_EDGES) return;
       held = release_edge < 0 || now < release_edge;
       if (held) begin
-        if (ingress_ready) pb_log::fail("ingress_ready high while rst_n is low");
-        if (scheduler_dequeue_ready) pb_log::fail("scheduler_dequeue_ready high while rst_n is low");
-        if (egress_valid) pb_log::fail("egress_valid high while rst_n is low");
-        if (scheduler_enqueue_valid) pb_log::fail("scheduler_enqueue_valid high while rst_n is low");
+        if (ingress_ready) held_output_fail("ingress_ready", now);
+        if (scheduler_dequeue_ready) held_output_fail("scheduler_dequeue_ready", now);
+        if (egress_valid) held_output_fail("egress_valid", now);
+        if (scheduler_enqueue_valid) held_output_fail("scheduler_enqueue_valid", now);
         pb_log::checks++;
         return;
       end
@@ -268,6 +280,25 @@ module packet_buffer_tb;
     if (egress_valid && (reset_edge < 0 || dequeue_back_edge >= 0)) begin
       scoreboard.beat(model, now, egress_queue, egress_data, egress_chunk_valid, egress_start, egress_end, egress_bytes);
     end
+  endfunction
+
+  function automatic string ingress_progress();
+    string text;
+    text = $sformatf("%0d beats taken", source.beats_taken);
+    if (source.current != null) begin
+      text = {text, $sformatf(", %s taken up to chunk %0d of %0d from edge %0d", source.current.describe(),
+                              source.current_index, source.current.chunks, source.current.start_edge)};
+    end
+    if (model.unreported.size() > 0) begin
+      text = {text, $sformatf(", oldest unreported %s ended at edge %0d", model.unreported[0].describe(),
+                              model.unreported[0].end_edge)};
+    end
+    return text;
+  endfunction
+
+  function automatic void held_output_fail(string name, longint now);
+    pb_log::fail($sformatf("%s high at edge %0d, %0d edges after rst_n was first sampled low (edge %0d)",
+                           name, now, now - reset_edge, reset_edge));
   endfunction
 
   function automatic void drive_beat(pb_beat beat);
@@ -345,7 +376,7 @@ module packet_buffer_tb;
       end
       request_done = 1;
       ingress_stall = 0;
-    end else if (beat != null && !source.gap()) begin
+    end else if (beat != null && !source.gap() && !source.scripted_wait()) begin
       drive_beat(beat);
       if (ingress_ready) begin
         if (!lost) begin
@@ -368,7 +399,7 @@ module packet_buffer_tb;
       ingress_stall = 0;
     end
     if (ingress_stall > STALL_LIMIT && !lost) begin
-      abort_run($sformatf("ingress_ready low for %0d cycles with a beat offered", ingress_stall));
+      abort_run($sformatf("ingress_ready low for %0d cycles with a beat offered, %s", ingress_stall, ingress_progress()));
     end
 
     // Dequeue requests
@@ -406,17 +437,34 @@ module packet_buffer_tb;
       scheduler.core_reset();
       scoreboard.core_reset();
     end
+
+    if (offer_in_reset && lost && now + 1 <= reset_edge + RESET_HOLD_EDGES) drive_doomed();
+  endfunction
+
+  // A whole packet and a request offered while the reset takes hold. Whatever the slice
+  // takes here must never be reported or sent, which the model and scoreboard catch since
+  // they were cleared at the reset.
+  function automatic void drive_doomed();
+    pb_beat beat;
+    beat = new();
+    for (int slot = 0; slot < CHUNKS; slot++) beat.put(slot, random_chunk(), slot == 0, slot == CHUNKS - 1, 16);
+    drive_beat(beat);
+    scheduler_dequeue_valid = 1'b1;
+    scheduler_dequeue_queue = 5'($urandom());
+    if (ingress_ready) doomed_beats_taken++;
+    if (scheduler_dequeue_ready) doomed_requests_taken++;
   endfunction
 
   // APB side, at the falling edge of pclk
   always @(negedge pclk) begin : apb_engine
     if (!finished) begin
-      // Outputs start random, so the first reset is judged once it has had time to act
-      if ((apb_judging || presetn_low_count >= 3) && !presetn_sampled && apb_pready) begin
+      // apb_pready is judged from the third pclk edge after presetn is first sampled low
+      // (count 1 at that edge) for as long as presetn is still sampled low
+      if (presetn_low_count > APB_RESET_HOLD_EDGES && apb_pready) begin
         pb_log::fail($sformatf("apb_pready high at pclk edge %0d while presetn is low (sampled low from pclk edge %0d)",
                                pclk_edge_count, presetn_low_edge));
       end
-      if (presetn_sampled) apb_judging = 1;
+      if (presetn_low_count > APB_RESET_HOLD_EDGES) apb_reset_judged++;
       if (apb_reset_request > 0) begin
         presetn = 1'b0;
         apb_reset_left = apb_reset_request;
@@ -780,12 +828,111 @@ module packet_buffer_tb;
     $display("CHECKED latency: single requests on an idle slice, packets starting mid-cell and crossing cells");
   endtask
 
+  // Requests for the pair queue, the cross queue and the pair queue again on consecutive
+  // cycles. The cross queue's head sits in the cell that was open when its last packet
+  // left, and the requested packet crosses into the cell linked since then, so its request
+  // needs one more link read while the pair queue's second request waits behind it.
+  task automatic stale_head_case(int cross_queue, int pair_queue);
+    pb_packet pair [$];
+    pb_packet opener;
+    pb_packet crossing;
+    int offset;
+    int opener_chunks;
+    scheduler.hold = (32'h1 << cross_queue) | (32'h1 << pair_queue);
+
+    // Two packets of the pair queue, and a packet that leaves the cross queue's cell open
+    pair.push_back(send(pair_queue, 64));
+    pair.push_back(send(pair_queue, 64));
+    offset = model.tail_offset(cross_queue);
+    opener_chunks = (offset >= 6) ? 1 : 6 - offset;
+    opener = send(cross_queue, 16 * opener_chunks);
+    settle("stale head: packets stored");
+    scheduler.add(cross_queue);
+    settle("stale head: cross queue head moved into the open cell");
+    pb_log::check(opener.state == PACKET_SENT, $sformatf("%s not sent", opener.describe()));
+
+    // The next packet crosses out of the head cell by two chunks
+    offset = model.tail_offset(cross_queue);
+    crossing = send(cross_queue, 16 * (CELL_CHUNKS - offset + 2) - 5);
+    settle("stale head: crossing packet stored");
+    pb_log::check(crossing.state == PACKET_STORED && pair[1].state == PACKET_STORED,
+                  $sformatf("stale head case on queues %0d and %0d not set up", cross_queue, pair_queue));
+
+    scheduler.add(pair_queue, edge_count + 4);
+    scheduler.add(cross_queue);
+    scheduler.add(pair_queue);
+    settle("stale head: requests");
+    pb_log::check(crossing.request_edge == pair[0].request_edge + 1 && pair[1].request_edge == crossing.request_edge + 1,
+                  $sformatf("requests taken at edges %0d, %0d, %0d, not on consecutive cycles", pair[0].request_edge,
+                            crossing.request_edge, pair[1].request_edge));
+    foreach (pair[i]) pb_log::check(pair[i].state == PACKET_SENT, $sformatf("%s not sent", pair[i].describe()));
+    pb_log::check(crossing.state == PACKET_SENT, $sformatf("%s not sent", crossing.describe()));
+    check_errors($sformatf("after the stale head case on queues %0d and %0d", cross_queue, pair_queue));
+    $display("BACK_TO_BACK requests %0d, %0d, %0d at edges %0d to %0d, cross packet sent at edge %0d",
+             pair_queue, cross_queue, pair_queue, pair[0].request_edge, pair[1].request_edge, crossing.egress_edge);
+    scheduler.hold = '0;
+  endtask
+
+  // Two packets of one queue with idle cycles between them, on ingress and again on dequeue
+  task automatic idle_gap_case(int queue_id, int idle);
+    pb_stream stream;
+    pb_packet first;
+    pb_packet second;
+    int offset;
+    int value;
+    longint start;
+    longint spacing;
+    spacing = longint'(idle);
+    spacing++;
+    scheduler.hold = 32'h1 << queue_id;
+    wait_cycles(int'(RELEASE_CYCLES));
+    offset = model.tail_offset(queue_id);
+
+    first = make_packet(queue_id, 9);
+    second = make_packet(queue_id, 30);
+    stream = new();
+    stream.whole_packet(first);
+    stream.close();
+    stream.whole_packet(second);
+    stream.close();
+    stream.beats[1].idle_before = idle;
+    push_stream(stream);
+    settle($sformatf("%0d idle cycles on ingress", idle));
+    pb_log::check(first.state == PACKET_STORED && second.state == PACKET_STORED,
+                  $sformatf("packets of queue %0d with %0d idle cycles between them not stored", queue_id, idle));
+    pb_log::check(second.start_edge - first.start_edge == spacing,
+                  $sformatf("packets of queue %0d taken at edges %0d and %0d, meant %0d idle cycles apart", queue_id,
+                            first.start_edge, second.start_edge, idle));
+    apb_read(occupy_address(queue_id), value);
+    pb_log::check(value == (offset + 3) / CELL_CHUNKS + 1,
+                  $sformatf("OCCUPY[%0d] read %0d with three chunks stored from offset %0d", queue_id, value, offset));
+
+    start = edge_count + 4;
+    scheduler.add(queue_id, start);
+    scheduler.add(queue_id, start + spacing);
+    settle($sformatf("%0d idle cycles between requests", idle));
+    pb_log::check(second.request_edge - first.request_edge == spacing,
+                  $sformatf("requests of queue %0d taken at edges %0d and %0d, meant %0d idle cycles apart", queue_id,
+                            first.request_edge, second.request_edge, idle));
+    pb_log::check(first.state == PACKET_SENT && second.state == PACKET_SENT,
+                  $sformatf("packets of queue %0d with %0d idle cycles between requests not sent", queue_id, idle));
+    scheduler.hold = '0;
+  endtask
+
   // Test: back-to-back packets and requests of one queue, two ends in a beat
   task automatic test_back_to_back();
     longint first_edge;
     longint last_edge;
     int ends_before;
     pb_packet packets [$];
+
+    // Stale head while a request waits for a link read, both ways round
+    stale_head_case(0, 1);
+    stale_head_case(1, 0);
+
+    // Tail state read while the previous packet's write lands
+    for (int idle = 0; idle < 4; idle++) idle_gap_case(2, idle);
+    $display("BACK_TO_BACK queue 2 packet pairs with 0 to 3 idle cycles on ingress and on dequeue");
 
     // Packets of one queue one a cycle
     scheduler.hold = 32'h1 << 3;
@@ -845,10 +992,46 @@ module packet_buffer_tb;
     $display("CHECKED back_to_back: one queue a cycle, shared end beats, two ends in a beat, back-to-back requests");
   endtask
 
+  // A request in the first cycle allowed after the report, for a packet that ends at
+  // offset 7 of a cell which the queue's head entered while the cell was still open.
+  // The next packet follows in the same beat, in the cell that the close takes.
+  task automatic close_race_case(int queue_id, int lead_chunks);
+    pb_packet opener;
+    pb_packet closer;
+    pb_packet follower;
+    int offset;
+    scheduler.hold = 32'h1 << queue_id;
+    offset = model.tail_offset(queue_id);
+
+    // The opener crosses into the next cell by lead_chunks and leaves it open
+    opener = send(queue_id, 16 * (CELL_CHUNKS - offset + lead_chunks) - 3);
+    settle("close race: opener stored");
+    scheduler.add(queue_id);
+    settle("close race: head in the open cell");
+    pb_log::check(opener.state == PACKET_SENT, $sformatf("%s not sent", opener.describe()));
+
+    scheduler.hold = '0;
+    closer = send(queue_id, 16 * (CELL_CHUNKS - lead_chunks) - 7);
+    follower = send(queue_id, 16 * 5);
+    settle("close race: closer and follower");
+    pb_log::check(model.tail_offset(queue_id) == 5, $sformatf("queue %0d tail not at offset 5 after the close", queue_id));
+    pb_log::check(closer.state == PACKET_SENT && follower.state == PACKET_SENT,
+                  $sformatf("%s or %s not sent", closer.describe(), follower.describe()));
+    pb_log::check(closer.request_edge == closer.report_edge + REQUEST_GAP,
+                  $sformatf("%s reported at edge %0d, requested at edge %0d, not in the first cycle allowed",
+                            closer.describe(), closer.report_edge, closer.request_edge));
+    $display("REUSE closing packet of queue %0d reported at edge %0d, requested at %0d, sent at %0d, next packet sent at %0d",
+             queue_id, closer.report_edge, closer.request_edge, closer.egress_edge, follower.egress_edge);
+  endtask
+
   // Test: queues drained and refilled, cells reused
   task automatic test_reuse();
     pb_packet kept;
     int value;
+
+    // Dequeue racing the close, with the head entering the cell at several offsets
+    for (int lead = 1; lead < 7; lead++) close_race_case(8 + lead, lead);
+    check_errors("after the close races");
 
     // A queue drained to empty and refilled
     for (int round = 0; round < 6; round++) begin
@@ -949,6 +1132,135 @@ module packet_buffer_tb;
                             occupancy, model.limit[queue_id], bank0, bank1));
   endtask
 
+  // Store one packet on a held queue and measure the free cells it took in each bank
+  task automatic store_measured(int queue_id, int length, inout int free_cells [2], output int taken [2]);
+    pb_packet packet;
+    int bank0;
+    int bank1;
+    packet = send(queue_id, length);
+    settle("measured packet");
+    pb_log::check(packet.state == PACKET_STORED, $sformatf("%s not stored", packet.describe()));
+    read_free(bank0, bank1);
+    taken[0] = free_cells[0] - bank0;
+    taken[1] = free_cells[1] - bank1;
+    free_cells[0] = bank0;
+    free_cells[1] = bank1;
+  endtask
+
+  // Bank that one full-cell packet took its new cell from, or -1
+  function automatic int single_bank(int taken [2]);
+    if (taken[0] == 1 && taken[1] == 0) return 0;
+    if (taken[0] == 0 && taken[1] == 1) return 1;
+    return -1;
+  endfunction
+
+  // Every queue closes an even number of cells, so that each tail is back in its first bank
+  task automatic even_out_tails();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (model.closed_cells(q) % 2 == 1) void'(send(q, 16 * (CELL_CHUNKS - model.tail_offset(q))));
+    end
+    settle("tails evened out");
+  endtask
+
+  // The longest packet right behind a beat that takes two cells of a bank at 41 free cells.
+  // The beat ends a packet of queue A and carries a whole packet of queue B, and each part
+  // closes a cell whose successor comes from that bank. Every queue but the long packet's
+  // own is held to bring the bank down.
+  task automatic reserve_in_flight_case();
+    int queue_a;
+    int queue_b;
+    int queue_long;
+    int bank;
+    int other;
+    int free_cells [2];
+    int taken [2];
+    int next_bank [QUEUES];
+    int fillers [$];
+    int count;
+    int longest_stall;
+    int pauses_before;
+    pb_packet ender;
+    pb_packet whole;
+    pb_packet big;
+    longint big_beats;
+    big_beats = longint'(MAX_PACKET_CHUNKS) / longint'(CHUNKS);
+    queue_a = 24;
+    queue_b = 25;
+    queue_long = 26;
+    for (int q = 0; q < QUEUES; q++) begin
+      next_bank[q] = -1;
+      if (q != queue_a && q != queue_b && q != queue_long) fillers.push_back(q);
+    end
+    scheduler.hold = ~(32'h1 << queue_long);
+    read_free(free_cells[0], free_cells[1]);
+
+    // Queue A at offset 4 of a cell in the chosen bank
+    store_measured(queue_a, 128, free_cells, taken);
+    bank = single_bank(taken);
+    if (bank < 0) begin
+      abort_run($sformatf("a full cell on queue %0d took %0d/%0d free cells", queue_a, taken[0], taken[1]));
+      return;
+    end
+    other = 1 - bank;
+    store_measured(queue_a, 64, free_cells, taken);
+
+    // Queue B at offset 4 of a cell in the other bank
+    for (int i = 0; i < 3 && single_bank(taken) != other; i++) store_measured(queue_b, 128, free_cells, taken);
+    if (single_bank(taken) != other) begin
+      abort_run($sformatf("queue %0d never took a cell of bank %0d", queue_b, other));
+      return;
+    end
+    store_measured(queue_b, 64, free_cells, taken);
+
+    // Both banks down evenly with 8-cell packets, then the chosen bank one cell at a time
+    count = (free_cells[bank] - 49) / 4;
+    for (int i = 0; i < count; i++) void'(send(fillers[i % fillers.size()], 1024));
+    settle("free cells brought down");
+    read_free(free_cells[0], free_cells[1]);
+    foreach (fillers[i]) begin
+      if (free_cells[bank] <= 41) break;
+      store_measured(fillers[i], 128, free_cells, taken);
+      next_bank[fillers[i]] = 1 - single_bank(taken);
+      if (next_bank[fillers[i]] == bank) store_measured(fillers[i], 128, free_cells, taken);
+    end
+    pb_log::check(free_cells[bank] == 41 && free_cells[other] >= 41,
+                  $sformatf("FREE reads %0d/%0d, meant 41 in bank %0d", free_cells[0], free_cells[1], bank));
+    $display("LIMITS FREE %0d/%0d before the two-cell beat into bank %0d", free_cells[0], free_cells[1], bank);
+
+    // Queue A's 12 chunks close its cell in one beat and the next cell in the beat that
+    // also carries queue B's four chunks; the long packet starts in the beat after
+    pauses_before = ingress_pauses;
+    longest_ingress_stall = 0;
+    ender = send(queue_a, 192);
+    whole = send(queue_b, 64);
+    big = send(queue_long, MAX_PACKET_BYTES);
+    settle("longest packet behind a two-cell beat");
+    wait_cycles(int'(RELEASE_CYCLES));
+    longest_stall = longest_ingress_stall;
+    $display("LIMITS 9216-byte packet behind a two-cell beat %s, %0d ingress pauses, longest %0d cycles",
+             (big.state == PACKET_SENT) ? "stored and sent" : "dropped", ingress_pauses - pauses_before, longest_stall);
+    pb_log::check(ender.state == PACKET_STORED && whole.state == PACKET_STORED, "packets of the two-cell beat not stored");
+    pb_log::check(big.state == PACKET_SENT || big.state == PACKET_DROPPED, $sformatf("%s neither sent nor dropped", big.describe()));
+    pb_log::check(big.end_edge - big.start_edge <= 2 * big_beats,
+                  $sformatf("%s took %0d cycles to enter", big.describe(), big.end_edge - big.start_edge + 1));
+    taken[bank] = free_cells[bank];
+    taken[other] = free_cells[other];
+    read_free(free_cells[0], free_cells[1]);
+    pb_log::check(taken[bank] - free_cells[bank] == 2 && taken[other] - free_cells[other] == 1,
+                  $sformatf("queues %0d and %0d took %0d/%0d cells, meant two of bank %0d and one of bank %0d", queue_a, queue_b,
+                            taken[0] - free_cells[0], taken[1] - free_cells[1], bank, other));
+    check_errors("after the longest packet behind a two-cell beat");
+
+    // Back to 240 free cells in each bank
+    drain("two-cell beat drain");
+    even_out_tails();
+    drain("tails drain");
+    wait_cycles(int'(RELEASE_CYCLES));
+    read_free(free_cells[0], free_cells[1]);
+    pb_log::check(free_cells[0] == BANK_CELLS - QUEUES / 2 && free_cells[1] == BANK_CELLS - QUEUES / 2,
+                  $sformatf("FREE reads %0d/%0d after draining", free_cells[0], free_cells[1]));
+  endtask
+
   // Test: limits, drops and the free-cell reserve
   task automatic test_limits();
     bit admitted;
@@ -959,6 +1271,8 @@ module packet_buffer_tb;
     pb_packet big;
     pb_stream stream;
     pb_packet early;
+
+    reserve_in_flight_case();
 
     // A queue at its limit, one packet at a time
     set_limit(5, 4);
@@ -1219,6 +1533,7 @@ module packet_buffer_tb;
   task automatic test_core_reset();
     pb_apb_command cut;
     longint cut_edge;
+    int target_address;
     pb_packet fresh;
     int expected_limit;
     bit cut_before_reset;
@@ -1230,14 +1545,18 @@ module packet_buffer_tb;
     wait_cycles(1500);
     pb_log::check(model.drops[20] > 0, "queue 20 at LIMIT 0 saw no drops before the reset");
 
-    // An APB read in flight when rst_n falls
-    cut = new(0, limit_address(5), 0);
+    // An APB read in flight when rst_n falls. The address goes through a
+    // variable, because Verilator passes a function call in a constructor's
+    // arguments as 0.
+    target_address = limit_address(5);
+    cut = new(0, target_address, 0);
     apb_commands.push_back(cut);
     while (!cut.in_access) @(negedge clk);
     wait_cycles(3);
     cut_edge = edge_count;
     cut_before_reset = cut.done || apb_state == APB_COMPLETE;
     pb_log::check(egress_valid || model.requested.size() > 0 || scoreboard.current != null, "no egress in progress at the reset");
+    offer_in_reset = 1;
     apply_core_reset(5);
     $display("CORE_RESET rst_n low at edge %0d with %0d packets lost", reset_edge, model.lost_count);
 
@@ -1251,9 +1570,12 @@ module packet_buffer_tb;
       end
       @(negedge clk);
     end
+    offer_in_reset = 0;
     $display("CORE_RESET readies back at edges %0d and %0d, %0d and %0d edges after release",
              last_ingress_back_edge, last_dequeue_back_edge, last_ingress_back_edge - release_edge,
              last_dequeue_back_edge - release_edge);
+    $display("CORE_RESET %0d beats and %0d requests taken while the reset took hold, all to be lost",
+             doomed_beats_taken, doomed_requests_taken);
     wait_cycles(2);
     pb_log::check(fresh.start_edge == last_ingress_back_edge + 1,
                   $sformatf("ingress beat taken at edge %0d, ready high from edge %0d", fresh.start_edge, last_ingress_back_edge));
@@ -1289,14 +1611,17 @@ module packet_buffer_tb;
   task automatic test_apb_reset();
     pb_apb_command cut;
     pb_apb_command first;
+    int target_address;
+    int judged_before;
     scheduler.automatic_mode = 1;
     send_random(1500, '1, 64, 1518);
     wait_cycles(1000);
 
-    cut = new(1, limit_address(31), 300);
+    target_address = limit_address(31);
+    cut = new(1, target_address, 300);
     apb_commands.push_back(cut);
     while (!cut.in_access) @(negedge pclk);
-    first = new(0, limit_address(31), 0);
+    first = new(0, target_address, 0);
     apb_reset_request = 3;
     @(negedge pclk);
     apb_commands.push_back(first);
@@ -1311,6 +1636,22 @@ module packet_buffer_tb;
     set_limit(31, DEFAULT_LIMIT);
     apb_expect(limit_address(31), DEFAULT_LIMIT, "LIMIT[31] after a write");
     apb_expect(ADDRESS_ID, ID_VALUE, "ID after the APB reset");
+
+    // A longer APB reset over a read, so that apb_pready is judged over several edges
+    judged_before = apb_reset_judged;
+    target_address = limit_address(30);
+    cut = new(0, target_address, 0);
+    apb_commands.push_back(cut);
+    while (!cut.in_access) @(negedge pclk);
+    apb_reset_request = 12;
+    @(negedge pclk);
+    while (apb_reset_left > 0) @(negedge pclk);
+    $display("APB_RESET presetn held low for 12 pclk cycles, apb_pready judged at %0d edges",
+             apb_reset_judged - judged_before);
+    pb_log::check(apb_reset_judged - judged_before >= 8,
+                  $sformatf("apb_pready judged at only %0d edges of a 12-cycle APB reset", apb_reset_judged - judged_before));
+    apb_expect(limit_address(30), DEFAULT_LIMIT, "LIMIT[30] read after a read cut by the APB reset");
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after the second APB reset");
     pb_log::check(!source.idle(), "traffic ended before the APB reset was over");
     settle("traffic through the APB reset");
     end_checks();

@@ -24,6 +24,7 @@ package pb_bench_pkg;
     bit scripted;
     bit has_request;
     int request_queue;
+    int idle_before;
 
     function new();
       queue_id = 5'($urandom());
@@ -36,6 +37,7 @@ package pb_bench_pkg;
       scripted = 0;
       has_request = 0;
       request_queue = 0;
+      idle_before = 0;
     endfunction
 
     function void put(int slot, logic [127:0] chunk, bit start_mark, bit last_mark, int byte_count);
@@ -162,6 +164,13 @@ package pb_bench_pkg;
 
     function bit gap();
       return gap_percent > 0 && $urandom_range(99) < gap_percent;
+    endfunction
+
+    // Idle cycles that a scripted beat asks for after the beat ahead of it
+    function bit scripted_wait();
+      if (offer == null || offer.idle_before == 0) return 0;
+      offer.idle_before--;
+      return 1;
     endfunction
 
     function void taken(pb_reference model, longint at_edge);

@@ -143,6 +143,9 @@ package pb_reference_pkg;
     int upper_chunks [QUEUES];
     int lower_chunks [QUEUES];
 
+    // Chunks stored since reset, which place the tail inside its cell
+    int written_chunks [QUEUES];
+
     int started_count;
     int reported_count;
     int dropped_count;
@@ -178,6 +181,7 @@ package pb_reference_pkg;
         drops[q] = 0;
         upper_chunks[q] = 0;
         lower_chunks[q] = 0;
+        written_chunks[q] = 0;
         dropped_by_queue[q] = 0;
       end
       lost_count += unreported.size() + requested.size();
@@ -285,6 +289,7 @@ package pb_reference_pkg;
         stored[queue_id].push_back(packet);
         stored_order.push_back(packet);
         lower_chunks[queue_id] += packet.chunks;
+        written_chunks[queue_id] += packet.chunks;
         reported_count++;
       end
     endfunction
@@ -432,6 +437,14 @@ package pb_reference_pkg;
 
     function int expected_drops(int queue_id);
       return (drops[queue_id] > DROPS_MAX) ? DROPS_MAX : drops[queue_id];
+    endfunction
+
+    function int tail_offset(int queue_id);
+      return written_chunks[queue_id] % CELL_CHUNKS;
+    endfunction
+
+    function int closed_cells(int queue_id);
+      return written_chunks[queue_id] / CELL_CHUNKS;
     endfunction
 
     function bit busy();
