@@ -207,9 +207,12 @@ Allocator and frees
 
 The allocator keeps one 128-bit free bitmap per link macro and one
 preallocated spare cell per link macro, two per bank, so a beat can take two
-new cells from one bank. Each spare is refilled from its bitmap (find first
-set), one refill per half and cycle. A closing part takes a spare of the
-opposite bank, and two new cells in one bank take both halves.
+new cells from one bank. Each spare is refilled from its own bitmap (lowest
+free row), one refill per half and cycle. When its own half has no free cell
+left, it takes the highest free row of the other half of its bank instead,
+because a bank that has filled one half must still give two cells to a beat.
+A closing part takes a spare of the opposite bank, and two new cells in one
+bank take both spares of that bank, which may then share a link macro.
 
 The unpacker frees the head cell when its head moves on, after every data
 read of that cell that it has issued has been granted. A small free-pending
