@@ -1,8 +1,8 @@
 // One data macro with its access arbitration and deferred-write register.
-// Each cycle the macro does one access: a pending deferred write first, then
-// the read, then one new write. A new write that loses goes into the deferred
-// register, which is always written in the very next cycle, so the register is
-// free again for that cycle's loser.
+// Each cycle the macro does one access: a deferred write that has reached its
+// deadline, else the read, else a deferred write that can still wait, else one
+// new write. A new write that loses is deferred and executes at the latest two
+// cycles later, so a read arriving meanwhile usually finds a free slot first.
 module pb_data_bank (
   input  logic                 clk,
   input  logic                 reset,
@@ -19,11 +19,15 @@ module pb_data_bank (
 );
 
   logic         deferred_valid;
+  logic         deferred_due;
   logic [7:0]   deferred_row;
   logic [127:0] deferred_data;
   logic [1:0]   write_execute;
   logic         both_writes;
+  logic         write_waiting;
   logic         new_write;
+  logic         deferred_execute;
+  logic         deferred_hold;
   logic         defer_load;
   logic         defer_capture;
   logic [7:0]   defer_row_next;
@@ -40,7 +44,22 @@ module pb_data_bank (
   // Arbitration
   assign write_execute = write_valid & {2{write_go}};
   assign both_writes = write_execute[0] && write_execute[1];
-  assign read_grant = read_valid && !deferred_valid && !both_writes;
+  assign write_waiting = write_valid != 2'b00;
+
+  // A waiting deferred write gives way to the read only when no new write
+  // shows up. A new write, even one held back by write_go, makes the deferred
+  // write execute now, so the register is free for it and the hold below
+  // never has to look at write_go.
+  always_comb begin
+    if (deferred_valid) begin
+      read_grant = read_valid && !deferred_due && !write_waiting;
+    end else begin
+      read_grant = read_valid && !both_writes;
+    end
+  end
+
+  assign deferred_execute = deferred_valid && !read_grant;
+  assign deferred_hold = deferred_valid && read_grant;
   assign new_write = !deferred_valid && !read_grant && (write_execute != 2'b00);
   assign defer_load = (write_execute != 2'b00) && (deferred_valid || read_grant || both_writes);
 
@@ -51,14 +70,17 @@ module pb_data_bank (
   always_ff @(posedge clk) begin
     if (reset) begin
       deferred_valid <= 1'b0;
+      deferred_due <= 1'b0;
     end else begin
-      deferred_valid <= defer_load;
+      deferred_valid <= defer_load || deferred_hold;
+      deferred_due <= deferred_hold;
     end
   end
 
   // The data register loads whenever a write may lose, without waiting for
-  // write_go, so the gate enable is early. Only deferred_valid says it holds a write.
-  assign defer_capture = (write_valid != 2'b00) && (deferred_valid || read_valid || (write_valid == 2'b11));
+  // write_go, so the gate enable is early. A held entry is never overwritten,
+  // because a hold needs a cycle without write requests.
+  assign defer_capture = write_waiting && (deferred_valid || read_valid || (write_valid == 2'b11));
 
   pb_clock_gate u_deferred_gate (
     .clk      (clk),
@@ -74,13 +96,13 @@ module pb_data_bank (
 
   // Macro port
   assign macro_enable = deferred_valid || read_grant || new_write;
-  assign macro_write = deferred_valid || new_write;
+  assign macro_write = deferred_execute || new_write;
 
   always_comb begin
-    if (deferred_valid) begin
-      macro_row = deferred_row;
-    end else if (read_grant) begin
+    if (read_grant) begin
       macro_row = read_row;
+    end else if (deferred_valid) begin
+      macro_row = deferred_row;
     end else if (write_valid[0]) begin
       macro_row = write_row[0];
     end else begin

@@ -2,7 +2,7 @@
 // that starts in a beat is read at the edge that takes the beat. Stage 2 places the beat's
 // two packet parts at their queues' tails, and stage 3 rotates each part to its columns,
 // takes new cells, builds the link writes and updates the tail state and the open cells'
-// packet counts. A beat's packets are committed and reported two cycles after stage 3
+// packet counts. A beat's packets are committed and reported three cycles after stage 3
 // executes it, when every deferred data and link write has reached its macro.
 module pb_packer
   import pb_pkg::*;
@@ -367,10 +367,13 @@ module pb_packer
     assign update_offset[p] = part_post_offset[p];
   end
 
-  // Commit two cycles after execution, and reports
+  // Commit three cycles after execution, and reports
   logic [1:0]       ended_valid;
   logic [1:0][4:0]  ended_queue;
   logic [1:0][13:0] ended_bytes;
+  logic [1:0]       written_valid;
+  logic [1:0][4:0]  written_queue;
+  logic [1:0][13:0] written_bytes;
 
   // A packet that ends alone goes to element 0, even when it is part 1
   logic [1:0] part_ends;
@@ -380,10 +383,12 @@ module pb_packer
   always_ff @(posedge clk) begin
     if (reset) begin
       ended_valid <= '0;
+      written_valid <= '0;
       commit_valid <= '0;
     end else begin
       ended_valid <= execute ? {&part_ends, |part_ends} : 2'b00;
-      commit_valid <= ended_valid;
+      written_valid <= ended_valid;
+      commit_valid <= written_valid;
     end
   end
 
@@ -392,7 +397,9 @@ module pb_packer
     ended_bytes[0] <= part_ends[0] ? part_bytes[0] : part_bytes[1];
     ended_queue[1] <= part_queue[1];
     ended_bytes[1] <= part_bytes[1];
-    commit_queue <= ended_queue;
+    written_queue <= ended_queue;
+    written_bytes <= ended_bytes;
+    commit_queue <= written_queue;
   end
 
   // Cell closes, reported with the commits of their beat
@@ -400,14 +407,20 @@ module pb_packer
   logic [1:0][4:0] closed_queue;
   logic [1:0][8:0] closed_cell;
   logic [1:0][8:0] closed_next;
+  logic [1:0]      close_wait_valid;
+  logic [1:0][4:0] close_wait_queue;
+  logic [1:0][8:0] close_wait_cell;
+  logic [1:0][8:0] close_wait_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       closed_valid <= '0;
+      close_wait_valid <= '0;
       close_valid <= '0;
     end else begin
       closed_valid <= execute ? need : 2'b00;
-      close_valid <= closed_valid;
+      close_wait_valid <= closed_valid;
+      close_valid <= close_wait_valid;
     end
   end
 
@@ -415,17 +428,20 @@ module pb_packer
     closed_queue <= part_queue;
     closed_cell <= current_cell;
     closed_next <= new_cell;
-    close_queue <= closed_queue;
-    close_cell <= closed_cell;
-    close_next <= closed_next;
+    close_wait_queue <= closed_queue;
+    close_wait_cell <= closed_cell;
+    close_wait_next <= closed_next;
+    close_queue <= close_wait_queue;
+    close_cell <= close_wait_cell;
+    close_next <= close_wait_next;
   end
 
   pb_report_fifo u_reports (
     .clk         (clk),
     .reset       (reset),
-    .push_valid  (ended_valid),
-    .push_queue  (ended_queue),
-    .push_bytes  (ended_bytes),
+    .push_valid  (written_valid),
+    .push_queue  (written_queue),
+    .push_bytes  (written_bytes),
     .report_valid(scheduler_enqueue_valid),
     .report_queue(scheduler_enqueue_queue),
     .report_bytes(scheduler_enqueue_bytes),
