@@ -33,7 +33,7 @@ CELL_LIBS_SLOW = $(foreach vt,R L SL,\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46,$(LIB_DIR)/$(macro).lib)
 
-.PHONY: all ci synth place picture equivalence early floorplan-check floorplan-check-bad clean-flow
+.PHONY: all ci function model synth place picture equivalence early floorplan-check floorplan-check-bad clean-flow
 
 all: place
 
@@ -41,6 +41,14 @@ all: place
 	mkdir -p $@
 
 include tools/tools.mk
+
+# Lock, design description and testbench on the RTL
+function:
+	signoff run signoff/packet_buffer.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-function
+
+# Murphi models of cell ownership and of the pipelines, outside CI
+model:
+	$(MAKE) -C model model
 
 # Synthesis
 synth: $(SYNTH_DIR)/packet_buffer.v
@@ -84,7 +92,7 @@ floorplan-check-bad:
 	! PLACED_DEF=tests/cases/bad_floorplan.def $(CHECK) > $(BUILD_DIR)/check_bad.log 2>&1
 	grep -c 'FLOORPLAN CHECK FAILED' $(BUILD_DIR)/check_bad.log
 
-ci: synth place equivalence early floorplan-check floorplan-check-bad
+ci: function synth place equivalence early floorplan-check floorplan-check-bad
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
