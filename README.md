@@ -1,0 +1,93 @@
+# Packet buffer slice
+
+`packet_buffer` is the shared-memory packet buffer of one 800GbE port of a
+64-port data-center switch: one flat block in ASAP7 at 1.0625 GHz (941 ps),
+with 22 SRAM macros. It stores the packets of the port's 32 egress queues as
+linked lists of 128-byte cells in sixteen 256x128 data memories, packs small
+packets of a queue into shared cells, and sends one packet for each dequeue
+request of the scheduler on a 1,024-bit egress bus. The specification is
+`doc/plan.rst` with the ports and registers in `doc/interface.rst`; the design
+review is `doc/design_review.rst` and the integration notes
+`doc/integration.rst`.
+
+![Placed layout](doc/placement.png)
+
+The picture shows the placed block (427 by 213 um): the data macros in column
+order along the south edge with their bank logic in the channels, the link
+and state macros at the center, and the port registers under the 2,201 north
+pins.
+
+## Status
+
+The RTL, testbench, reference model, Murphi models, constraints and the layout
+flow through placement are in place. The block is not signed off: clock tree,
+routing and the whole sign-off run are still to come, and the egress line
+rate over 32 queues is not met. Figures below are from commit 306772d
+(RTL of 2793fc5), from the CI steps run on a clean checkout.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained rate, both ways at once | at least 800 Gb/s | 772.5 Gb/s (75 B 776.9, 81/129 B 772.5, 1,518 B 1,033.5, mix 1,007.3, one queue 807.7) | bench `test=workload`, runs/workload-rate.rst |
+| Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
+| Testbench runs | all pass | 9 of 10 pass; workload fails on the rate | `make function` |
+| Placed setup slack at SS, 5% OCV, 28 ps, scan and clock gates | at least -47 ps | +21.8 ps (TNS 0) | `make place`, runs/place-11.rst |
+| Placed hold slack (ideal clocks) | at least 0 | +20.2 ps | `make place` |
+| Cells | about 50,000 | 90,700 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
+| Utilization | 48% on the final layout | 44.1% placed (outline not yet frozen) | `make floorplan-check` |
+| Scan | 16 chains within 10 flops | 16 chains of 1,001 to 1,002 flops, one lockup latch | `make floorplan-check` |
+| Equivalence of the placed netlist with the RTL | equivalent | equivalent | `make equivalence` |
+| Constraints and taps | pass | sdc, constrained, exceptions and taps pass | `make early` |
+| Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet (no clock tree or routing) | |
+
+## Open items
+
+- Egress misses the line rate over 32 queues at 75 and 81/129 bytes: data
+  reads are refused behind deferred writes in the single-port data memories.
+  Three changes raised it from 651 to 772.5 Gb/s (runs/workload-rate.rst).
+  The item stands in `signoff/pending`.
+- The cell count is 90,700 against the planned 50,000 (runs/sizing.rst).
+- Clock tree, routing, GDS, the whole sign-off run, the insertion-delay
+  report, coverage and mutants are not done. Mutants join CI once every
+  testbench run passes.
+- The crossbar, read-ahead buffer and aligner are not yet placed by column.
+
+## Use
+
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's
+lock, design and testbench checks, synthesis, the flow through placement, the
+equivalence check of the placed netlist, the early sign-off on the placed DEF
+and the floorplan check (with its expected failure on a bad floorplan). It
+takes about 12 minutes on 8 cores.
+
+| Target | What it does |
+|---|---|
+| `make function` | `signoff run --only lock,design,bench` on the RTL |
+| `make synth` | synthesis into `build/synth` |
+| `make place` | floorplan, grid, scan, placement and repair into `build/flow` |
+| `make equivalence` | placed, scan-stitched netlist against the RTL |
+| `make early` | `signoff run --early` on the placed DEF |
+| `make floorplan-check` | outline, macros, pins, taps, chains and layers |
+| `make picture` | `doc/placement.png` |
+| `make model` | the Murphi models (needs Debian's rumur; outside CI) |
+
+The project needs the sign-off command `signoff` (the project's sign-off:
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
+platform, OpenROAD, Verilator and the team's synthesis, layout, simulation
+and equivalence tools, which `tools/README.rst` lists with their versions and
+the steps they run. `build/` holds every result and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | testbench, reference model, macro models |
+| `constraints/` | SDC of the func and shift modes |
+| `flow/` | flow settings and the floorplan, pin, grid, tap and scan scripts |
+| `tools/` | everything that names the team's tools |
+| `scripts/` | the floorplan check |
+| `model/` | Murphi models |
+| `signoff/` | locked limits, configuration, pending items |
+| `runs/` | run table and records |
+| `doc/` | specification, interface, review, integration notes |
+| `tests/cases/` | inputs of the project's own checks |
