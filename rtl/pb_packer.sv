@@ -2,7 +2,7 @@
 // that starts in a beat is read at the edge that takes the beat. Stage 2 places the beat's
 // two packet parts at their queues' tails, and stage 3 rotates each part to its columns,
 // takes new cells, builds the link writes and updates the tail state and the open cells'
-// packet counts. A beat's packets are committed and reported three cycles after stage 3
+// packet counts. A beat's packets are committed and reported five cycles after stage 3
 // executes it, when every deferred data and link write has reached its macro.
 module pb_packer
   import pb_pkg::*;
@@ -367,13 +367,15 @@ module pb_packer
     assign update_offset[p] = part_post_offset[p];
   end
 
-  // Commit three cycles after execution, and reports
-  logic [1:0]       ended_valid;
-  logic [1:0][4:0]  ended_queue;
-  logic [1:0][13:0] ended_bytes;
-  logic [1:0]       written_valid;
-  logic [1:0][4:0]  written_queue;
-  logic [1:0][13:0] written_bytes;
+  // Commit and reports. A beat is held for COMMIT_DELAY cycles after execution, one
+  // more than the data macros' deferred write deadline, and its reports are pushed a
+  // cycle earlier because the report queue adds a register.
+  localparam int COMMIT_DELAY = 5;
+  localparam int HOLD = COMMIT_DELAY - 1;
+
+  logic [HOLD-1:0][1:0]       ended_valid;
+  logic [HOLD-1:0][1:0][4:0]  ended_queue;
+  logic [HOLD-1:0][1:0][13:0] ended_bytes;
 
   // A packet that ends alone goes to element 0, even when it is part 1
   logic [1:0] part_ends;
@@ -383,65 +385,67 @@ module pb_packer
   always_ff @(posedge clk) begin
     if (reset) begin
       ended_valid <= '0;
-      written_valid <= '0;
       commit_valid <= '0;
     end else begin
-      ended_valid <= execute ? {&part_ends, |part_ends} : 2'b00;
-      written_valid <= ended_valid;
-      commit_valid <= written_valid;
+      ended_valid[0] <= execute ? {&part_ends, |part_ends} : 2'b00;
+      for (int k = 1; k < HOLD; k++) begin
+        ended_valid[k] <= ended_valid[k-1];
+      end
+      commit_valid <= ended_valid[HOLD-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    ended_queue[0] <= part_ends[0] ? part_queue[0] : part_queue[1];
-    ended_bytes[0] <= part_ends[0] ? part_bytes[0] : part_bytes[1];
-    ended_queue[1] <= part_queue[1];
-    ended_bytes[1] <= part_bytes[1];
-    written_queue <= ended_queue;
-    written_bytes <= ended_bytes;
-    commit_queue <= written_queue;
+    ended_queue[0][0] <= part_ends[0] ? part_queue[0] : part_queue[1];
+    ended_bytes[0][0] <= part_ends[0] ? part_bytes[0] : part_bytes[1];
+    ended_queue[0][1] <= part_queue[1];
+    ended_bytes[0][1] <= part_bytes[1];
+    for (int k = 1; k < HOLD; k++) begin
+      ended_queue[k] <= ended_queue[k-1];
+      ended_bytes[k] <= ended_bytes[k-1];
+    end
+    commit_queue <= ended_queue[HOLD-1];
   end
 
   // Cell closes, reported with the commits of their beat
-  logic [1:0]      closed_valid;
-  logic [1:0][4:0] closed_queue;
-  logic [1:0][8:0] closed_cell;
-  logic [1:0][8:0] closed_next;
-  logic [1:0]      close_wait_valid;
-  logic [1:0][4:0] close_wait_queue;
-  logic [1:0][8:0] close_wait_cell;
-  logic [1:0][8:0] close_wait_next;
+  logic [HOLD-1:0][1:0]      closed_valid;
+  logic [HOLD-1:0][1:0][4:0] closed_queue;
+  logic [HOLD-1:0][1:0][8:0] closed_cell;
+  logic [HOLD-1:0][1:0][8:0] closed_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       closed_valid <= '0;
-      close_wait_valid <= '0;
       close_valid <= '0;
     end else begin
-      closed_valid <= execute ? need : 2'b00;
-      close_wait_valid <= closed_valid;
-      close_valid <= close_wait_valid;
+      closed_valid[0] <= execute ? need : 2'b00;
+      for (int k = 1; k < HOLD; k++) begin
+        closed_valid[k] <= closed_valid[k-1];
+      end
+      close_valid <= closed_valid[HOLD-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    closed_queue <= part_queue;
-    closed_cell <= current_cell;
-    closed_next <= new_cell;
-    close_wait_queue <= closed_queue;
-    close_wait_cell <= closed_cell;
-    close_wait_next <= closed_next;
-    close_queue <= close_wait_queue;
-    close_cell <= close_wait_cell;
-    close_next <= close_wait_next;
+    closed_queue[0] <= part_queue;
+    closed_cell[0] <= current_cell;
+    closed_next[0] <= new_cell;
+    for (int k = 1; k < HOLD; k++) begin
+      closed_queue[k] <= closed_queue[k-1];
+      closed_cell[k] <= closed_cell[k-1];
+      closed_next[k] <= closed_next[k-1];
+    end
+    close_queue <= closed_queue[HOLD-1];
+    close_cell <= closed_cell[HOLD-1];
+    close_next <= closed_next[HOLD-1];
   end
 
   pb_report_fifo u_reports (
     .clk         (clk),
     .reset       (reset),
-    .push_valid  (written_valid),
-    .push_queue  (written_queue),
-    .push_bytes  (written_bytes),
+    .push_valid  (ended_valid[HOLD-1]),
+    .push_queue  (ended_queue[HOLD-1]),
+    .push_bytes  (ended_bytes[HOLD-1]),
     .report_valid(scheduler_enqueue_valid),
     .report_queue(scheduler_enqueue_queue),
     .report_bytes(scheduler_enqueue_bytes),
