@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no
-part in it. The first review raised R1 to R12, the second S1 to S4, and the
-model checks raised F1. Every row below has been fixed in the plan, and the
-micro-architecture described in the plan already contains the fix. Bench runs
-are named by their ``+test=`` argument.
+part in it. The first review raised R1 to R12, the second S1 to S4, the model
+checks raised F1, and the bench runs on the RTL raised F2 to F4. Every row
+below has been fixed in the plan and the RTL, except F4, which cannot be fixed
+in the handshake and is stated in the interface instead. Where a later change
+replaced a fix, the row gives the fix as it stands. Bench runs are named by
+their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -32,18 +34,20 @@ are named by their ``+test=`` argument.
        cell it read before the close, and egress reads another queue's cell.
      - serious
      - The head state's next cell carries a valid bit, set only from a link
-       word read after the close. Without it the unpacker reads the head
-       cell's link word first.
+       word read after the close or from the packer's report of the close.
+       Without it the unpacker reads the head cell's link word first.
      - ``+test=reuse``, pipeline model
    * - R3
      - With writes first, 81-byte packets both ways need 0.70 reads per
        column and cycle while about 0.65 survive the writes, so egress
        settles near 763 Gb/s.
      - serious
-     - Each data macro grants its deferred write, then the read, then one
-       new write. A losing new write waits one cycle in the macro's deferred
-       register and the read-ahead window absorbs the retried read.
-     - ``+test=workload``
+     - Each data macro holds up to two deferred writes, each of which must
+       reach the macro within four cycles of its beat. The macro grants the
+       oldest entry when it is due, else the read, else the oldest entry,
+       else one new write, so a read waits only for a due entry or a buffer
+       without room. The read-ahead window absorbs the retried read (see F2).
+     - ``+test=workload``, data bank unit test
    * - R4
      - At 75 bytes both ways the tail state is read 0.99 times a cycle and
        the committed count would need the same single read port 0.99 times a
@@ -67,19 +71,19 @@ are named by their ``+test=`` argument.
        writes marks into that macro twice. About a quarter of two-packet
        beats clash.
      - serious
-     - One deferred-write register per link macro under the data macros'
-       rule. A commit follows the beat by two cycles, after any deferred
-       write has landed.
+     - One deferred-write register per link macro, whose write lands in the
+       next cycle. A commit follows the beat by five cycles, after every
+       deferred data and link write has landed.
      - ``+test=workload``, pipeline model
    * - R7
      - Deferred writes hold back packets A and B and packet Z fits in the
        next beat, so three packets commit in one cycle and a two-entry report
        FIFO loses a report.
      - serious
-     - Commits follow execution by exactly two cycles, so at most two commit
-       in a cycle and never two such cycles in a row. The pipeline model
-       shows two entries suffice. The FIFO has four, and ingress readiness
-       still counts it.
+     - Commits follow execution by exactly five cycles, so at most two
+       commit in a cycle and never two such cycles in a row. The pipeline
+       model, which commits after two cycles, shows two entries suffice. The
+       FIFO has four, and ingress readiness still counts it.
      - pipeline model, ``+test=workload`` (every admitted packet reported
        once)
    * - R8
@@ -166,3 +170,35 @@ are named by their ``+test=`` argument.
      - A request waiting in U2 re-reads its queue's head state every cycle,
        as the packer's stage 2 does for the tail state.
      - pipeline model, ``+test=back_to_back`` (case added from the model)
+   * - F2
+     - With traffic over 32 queues, egress fell short of the line rate (651
+       Gb/s at 81/129 bytes in the first full RTL). About 17% of data reads
+       were refused behind deferred writes, the head of a queue often had no
+       known next cell at U2, and the request and read-ahead FIFOs were too
+       shallow for the wait.
+     - serious
+     - The packer reports each cell close to the head loop, which keeps the
+       last two closes per queue. Column request FIFOs hold seven entries and
+       READ_AHEAD_CELLS is 3. Each data macro holds two deferred writes with
+       a deadline of four cycles, and packets commit five cycles after stage
+       3.
+     - ``+test=workload`` (every phase at line rate: 75 B 803.4, 81/129 B
+       829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7 Gb/s)
+   * - F3
+     - A beat whose two parts both need a new cell in one bank takes both
+       spares of that bank. Once one half of the bank had no free cell left,
+       its spare stayed empty and ingress hung, with over a hundred free
+       cells in the other half.
+     - serious
+     - A spare whose own half is empty is refilled with the highest free
+       cell of the other half of its bank.
+     - ``+test=limits``
+   * - F4
+     - An APB access whose answer is already crossing back to ``pclk`` when
+       a core reset arrives, in the last two ``pclk`` cycles before
+       ``apb_pready``, completes with the answer from before the reset.
+     - minor
+     - None. The two-flop handshake cannot recall an acknowledge already in
+       its synchronizer. The bridge starts in the access phase, which keeps
+       the window to these two cycles, and the interface states the case.
+     - ``+test=core_reset``

@@ -68,6 +68,13 @@ bridge, and traffic goes on. Either reset can be applied alone in
 mid-traffic, with the outcome given in "Packet buffer interface" (section
 Resets).
 
+A register access that overlaps a core reset normally completes against the
+reset registers. An access whose answer is already crossing back in the last
+two ``pclk`` cycles before ``apb_pready`` completes with its answer from
+before the reset instead. Software that resets the core should therefore read
+the registers it depends on again once the reset is over, rather than trust
+an access that overlapped it.
+
 Scan
 ----
 

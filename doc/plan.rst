@@ -7,7 +7,8 @@ wide memory, keeps each queue as a linked list of 128-byte cells and shares
 the free cells among all queues. Packets are packed, so each packet starts in the
 chunk (16 bytes) after the end of the previous packet of its queue, and small
 packets share a cell. The slice is one flat level in ASAP7 at 1.0625 GHz
-(941 ps), about 50,000 standard cells and 22 SRAM macros.
+(941 ps) with 22 SRAM macros. It comes to about 98,000 standard cells (see
+Sizing parameter).
 
 The organization is the shared-memory, output-queued module of "Technologies
 for Broadband Switching" (section Shared Memory Module), in which logical
@@ -125,36 +126,81 @@ one-entry write buffer. Over a busy period a beat holds at most one start,
 so ends never exceed beats plus one and one entry is enough. Stage 3 holds on
 ``write_stall``, ``link_stall`` or a missing spare.
 
-A packet commits two cycles after stage 3 executes the beat with its end.
-By then every write of the packet has been sampled by its macro, because a
-deferred write always lands in the next cycle. The commit increments the
-unpacker's committed count and pushes (queue, bytes) into the four-entry
-report FIFO, which drives ``scheduler_enqueue_*`` one report a cycle.
+A packet commits five cycles after stage 3 executes the beat with its end,
+one cycle more than the data macros' write deadline. By then every write of
+the packet has been sampled by its macro, because a deferred data write lands
+within four cycles of its beat and a deferred link write in the next cycle.
+The commit increments the unpacker's committed count. The packet's report
+(queue, bytes) is pushed into the four-entry report FIFO one cycle earlier,
+four cycles after stage 3, because the FIFO adds a register, so the report
+reaches ``scheduler_enqueue_*`` no earlier than the commit. The FIFO drives
+the scheduler one report a cycle.
+
+Each cell close of the beat (queue, cell, next cell), at most two a beat, is
+reported to the unpacker together with the beat's commits. The head loop uses
+these close records (see below).
 
 Store arbitration
 -----------------
 
-Each data macro does one access a cycle, granted in this order: its deferred
-write, then the read, then one new write. A new write that loses goes into the
-macro's deferred-write register (128 data bits and a row) and lands in the
-next cycle. For one macro in one cycle:
+Each data macro does one access a cycle. A new write that cannot reach the
+macro in its own cycle is deferred into the macro's write buffer, which holds
+two entries of a row and 128 data bits. The entries form a two-slot ring with
+a head pointer, so an entry never moves, and each slot sits behind its own
+clock gate. Every deferred write must reach the macro within four cycles of
+its beat (``DEADLINE``). Each cycle the macro grants the first of these that
+applies:
 
-=================== =========== ================================================
-Deferred pending    Read        Outcome
-=================== =========== ================================================
-yes                 any         deferred write lands, read waits, one new write
-                                is deferred, two new writes stall the beat
-no                  yes         read granted and one new write deferred, or with
-                                two new writes one lands, one is deferred and
-                                the read waits
-no                  no          one new write lands, a second is deferred
-=================== =========== ================================================
+#. the oldest entry, if it is due,
+#. the read,
+#. the oldest entry,
+#. one new write, directly, which happens only with an empty buffer.
 
-``write_stall`` depends on the write requests and the registers only, never
-on reads, to keep the read grant out of the packer's hold path. The four link
-macros follow the same rule with one deferred register each (64 data, 64
-mask and 7 row bits). ``link_stall`` is raised when a link macro has a
-deferred write and two new writes, or three new writes.
+The oldest entry is due when its age (cycles since it was deferred) has
+reached ``DEADLINE`` - 1, or when the buffer is full and the younger entry
+has reached ``DEADLINE`` - 2, because the younger one needs the following
+cycle for its own deadline. A read is granted when no entry is due and the
+buffer has room for the cycle's new writes. Every new write that is not
+executed is deferred, and two new writes of one cycle share their deadline
+and take slots 0 and 1 by part. ``write_stall`` is raised when the buffer is
+full and both parts write the macro. For one macro in one cycle:
+
+============ ========== =======================================================
+Buffer       New writes Outcome
+============ ========== =======================================================
+empty        0 to 2     A pending read is granted and the new writes are
+                        deferred. Without a read, one new write lands and a
+                        second is deferred.
+one entry    0 or 1     A pending read is granted unless the entry is due,
+                        otherwise the entry lands. A new write is deferred.
+one entry    2          The entry lands, the read waits and both new writes
+                        are deferred.
+two entries  0          A pending read is granted unless the oldest is due,
+                        otherwise the oldest lands.
+two entries  1          The oldest lands, the read waits and the new write is
+                        deferred.
+two entries  2          The oldest lands, the read waits and ``write_stall``
+                        holds the beat.
+============ ========== =======================================================
+
+For example, a beat writes column 3 of bank 0 in both parts while that
+column has reads waiting every cycle. Both writes are deferred and the reads
+are granted for three cycles. In the fourth cycle the younger entry has age
+2, so the oldest is due and lands, and in the fifth the other entry is due at
+age 3 and lands. That is the worst case, four cycles after the beat.
+
+The read grant depends on the requests and the buffer only, not on
+``write_go``, and ``write_stall`` never depends on reads, so neither sits on
+the other's path. The slots load whenever a request may be deferred into
+them, before ``write_go`` is known, which keeps the gate enables early.
+Loading a free slot that then stays free does no harm.
+
+The four link macros keep the earlier rule with one deferred register each
+(64 data, 64 mask and 7 row bits). Per macro the deferred write goes first,
+then the lowest-numbered new write, and one further new write waits in the
+register and lands in the next cycle. Link reads use the separate read port,
+so nothing delays a deferred link write. ``link_stall`` is raised when a link
+macro has a deferred write and two new writes, or three new writes.
 
 Unpacker pipeline and head loop
 -------------------------------
@@ -167,21 +213,33 @@ dropped and sets ``ERROR.EMPTY``.
 U2 takes the newest head context for its queue: the context that U3 computes
 in this cycle (combinational), then the last-written context register, then
 the head state word. A request that waits in U2 re-reads the head state every
-cycle (F1 in "Design review"). U2 issues the link reads of the head cell and,
+cycle (F1 in "Design review"). When the context has no valid next cell, U2
+looks for it in the queue's close records. The head loop keeps the last two
+closes reported by the packer for every queue, and a record whose cell is the
+head cell gives the next cell. A close that hands cell Y to the queue as its
+new cell drops an older record of Y, because Y has been freed and taken again
+since that record was made. A record that matches the head cell therefore
+names its current next cell. U2 issues the link reads of the head cell and,
 if the next cell is valid, of the next cell. They are in different link
 macros, because a queue alternates banks.
+
+The records matter when one packet per queue is in flight. The head then
+usually enters a cell while it is still filling, so the head state is written
+without a next cell, and without a record every crossing packet would spend a
+second cycle on a link read.
 
 U3 gets the link words and finds the packet's end from the head offset in the
 end marks. The new head is (H, p+1), (N, 0) when the packet ends at offset 7
 of H, (N, p+1) when it crosses, or (N.next, 0) when it ends at offset 7 of N.
-The new next cell is valid only when the new head cell's link word was read
-in this step and shows the cell closed. A packet that crosses into a cell
-whose link word was not read (its next was not valid in U2) spends one more
-cycle on that read. A packet of more than two cells follows the next links
-one cell a cycle. U3 writes the head state and the forward registers, pushes
-the chunk reads into the per-column request FIFOs and a descriptor (queue,
-start column, chunk count, end bytes) into the descriptor FIFO, and checks
-the head cell's departures against its packet count when the head leaves it.
+The new next cell is valid only when the new head cell's link word was read in
+this step and shows the cell closed, or when a close record names it. A packet
+that crosses into a cell whose link word was not read (its next was not valid
+in U2) spends one more cycle on that read. A packet of more than two cells
+follows the next links one cell a cycle. U3 writes the head state and the
+forward registers, pushes the chunk reads into the per-column request FIFOs
+(seven entries each) and a descriptor (queue, start column, chunk count, end
+bytes) into the descriptor FIFO, and checks the head cell's departures against
+its packet count when the head leaves it.
 
 The loop from one request's new head to the next request's link read is one
 cycle, so back-to-back requests of one queue go out one a cycle (S3). For
@@ -189,11 +247,11 @@ example, requests for 75-byte packets of queue 4 at cells 12 (offset 0), then
 12 (offset 5), then 77 (offset 2) each take the previous request's new head
 and next cell from U3 in the same cycle.
 
-Each column has a data FIFO of READ_AHEAD_CELLS entries of 128 bits. A read is
-issued only if a slot is free, counting reads in flight. The aligner builds
-egress beats in stream order: part A (the rest of the current packet) from
-level 0 of its columns, and part B (the next packet's first chunks, only if A
-ends in the beat and did not start in it) from level 0 or 1. It takes the
+Each column has a data FIFO of READ_AHEAD_CELLS (3) entries of 128 bits. A
+read is issued only if a slot is free, counting reads in flight. The aligner
+builds egress beats in stream order: part A (the rest of the current packet)
+from level 0 of its columns, and part B (the next packet's first chunks, only
+if A ends in the beat and did not start in it) from level 0 or 1. It takes the
 longest prefix whose data has arrived.
 
 A request taken at edge 0 reads the head state at edge 1, the link words at
@@ -207,15 +265,19 @@ Allocator and frees
 
 The allocator keeps one 128-bit free bitmap per link macro and one
 preallocated spare cell per link macro, two per bank, so a beat can take two
-new cells from one bank. Each spare is refilled from its own bitmap (lowest
-free row), one refill per half and cycle. When its own half has no free cell
-left, it takes the highest free row of the other half of its bank instead,
-because a bank that has filled one half must still give two cells to a beat.
+new cells from one bank. A spare that is empty or taken is refilled at the
+same edge with the lowest free row of its own half. When its own half has no
+free cell left, it takes the highest free row of the other half of its bank
+instead. A beat whose two parts both need a cell of one bank takes both
+spares of that bank, and the bank must still supply them once one half is
+used up (F3 in "Design review"). Both spares of a bank therefore stay filled
+as long as the bank has two free cells. A cross refill waits in the cycle in
+which the other half's own spare takes that half's last free cell.
 A closing part takes a spare of the opposite bank, and two new cells in one
 bank take both spares of that bank, which may then share a link macro.
 
-The unpacker frees the head cell when its head moves on, after every data
-read of that cell that it has issued has been granted. A small free-pending
+The unpacker frees the head cell when its head moves on, after every data read
+of that cell that it has issued has been granted. An eight-entry free-pending
 FIFO snapshots the outstanding reads of each column when the head leaves and
 releases the free when they have been granted, one free a cycle. The head
 cannot leave an open cell, since moving on needs the next cell, which exists
@@ -235,12 +297,24 @@ Registers and clock crossing
 ----------------------------
 
 All registers (limits, occupancy, drop counts, free cells, error flags) live
-in the core domain. The APB side holds only the bridge, which hands each
-access to the core over a four-phase request and acknowledge handshake with
-two-flop synchronizers (``pb_sync``), and keeps ``apb_pready`` low until the
-acknowledge returns. The address, write flag and data are held stable in
-``pclk`` flops while the request is up, so the core samples them as quasi
-static after the synchronized request.
+in the core domain. The APB side holds only the bridge, which captures each
+access at the first ``pclk`` edge of its access phase (``apb_psel`` and
+``apb_penable`` high) and hands it to the core over a four-phase request and
+acknowledge handshake with two-flop synchronizers (``pb_sync``). It keeps
+``apb_pready`` low until the acknowledge returns. The address, write flag and
+data are held stable in ``pclk`` flops while the request is up, so the core
+samples them as quasi static after the synchronized request. After an APB
+reset the bridge ignores the acknowledge for one cycle, so that a pulse left
+over from a cut request is not taken as the answer to a new one.
+
+The bridge used to start in the setup phase. The core answers within a few of
+its own cycles, so that answer was already crossing back when the access phase
+began, and a core reset during the access phase could not turn it back. With
+the start in the access phase, only an access whose answer is crossing back in
+the last two ``pclk`` cycles before ``apb_pready`` completes with the answer
+from before a core reset that arrives then. The two-flop handshake cannot
+recall an acknowledge that is already in its synchronizer, and "Packet buffer
+interface" states the case (F4 in "Design review").
 
 Resets and initialization
 -------------------------
@@ -402,20 +476,23 @@ liveness property requires that the buffer can drain from every state, which
 covers deadlock.
 
 ``pipelines.m`` fires one rule per clock cycle, with the ingress beat and the
-dequeue request as its inputs. It has two queues, six cells of two chunks in
-two banks, two columns (four data macros with a deferred register each), one
-link macro per bank with a deferred register, two spares per bank, beats of
-two chunks and packets of one to three chunks. The tail state, head state and
-link memories are read with one cycle of latency and return the old word on a
-read during write. It contains stages 2 and 3 of the packer with the tail
-bypass and write buffer, the two-cycle commit, the report FIFO, U1 to U3 of
-the unpacker with the head forwarding and the extra link read, the column
-request FIFOs, a data FIFO of one chunk per column, the egress check, the
-free-pending FIFO and the allocator. It checks ownership at every allocation
-and free, data and order at egress, the tail write buffer and the report FIFO
-against their depth, and the departures against each cell's packet count. The
-scheduler only requests queues with a committed packet, so a state in which
-no input changes anything is a deadlock, and rumur reports it.
+dequeue request as its inputs. It models the store arbitration as first
+planned, before the two-entry write buffer: one deferred register per data
+macro, whose write lands in the next cycle, and a commit two cycles after
+stage 3. It has two queues, six cells of two chunks in two banks, two columns
+(four data macros with a deferred register each), one link macro per bank with
+a deferred register, two spares per bank, beats of two chunks and packets of
+one to three chunks. The tail state, head state and link memories are read
+with one cycle of latency and return the old word on a read during write. It
+contains stages 2 and 3 of the packer with the tail bypass and write buffer,
+the two-cycle commit, the report FIFO, U1 to U3 of the unpacker with the head
+forwarding and the extra link read, the column request FIFOs, a data FIFO of
+one chunk per column, the egress check, the free-pending FIFO and the
+allocator. It checks ownership at every allocation and free, data and order at
+egress, the tail write buffer and the report FIFO against their depth, and the
+departures against each cell's packet count. The scheduler only requests
+queues with a committed packet, so a state in which no input changes anything
+is a deadlock, and rumur reports it.
 
 ========================= ============ ============ ======== ====================
 Model                     States       Rules fired  Time     Result
@@ -437,6 +514,15 @@ freed and reused and up to three packets are in flight, and every
 counterexample below came within 15 cycles.
 The bounded model has no liveness property, because states at the bound have
 no successors, so it finds deadlocks but not livelocks.
+
+The pipeline model therefore checks ownership and order under that earlier
+arbitration, not under the current one. The two-entry buffer with its
+four-cycle deadline, the five-cycle commit that rests on the deadline, and the
+close records of the head loop are not in it. The buffer is covered by the
+bench runs and by a unit test of one data bank against a reference model. Over
+200,000 cycles of random writes, reads and stalls every accepted write reached
+the macro in order per row and within the deadline, every read returned the
+stored data, and the longest wait of a deferred write was exactly four cycles.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -474,10 +560,10 @@ report FIFO of two entries, cut to one           overflow at 6 cycles
 ================================================ =================================================
 
 The report FIFO never holds more than two reports, so two entries are the
-smallest safe depth. Commits follow execution by exactly two cycles and stage
-3 executes at most one beat a cycle, so at most two packets commit in a cycle
-and never in two cycles in a row. The design keeps four entries and still
-counts the FIFO in the ingress ready.
+smallest safe depth. Commits follow execution by a fixed delay (five cycles in
+the design, two in the model) and stage 3 executes at most one beat a cycle,
+so at most two packets commit in a cycle and never in two cycles in a row. The
+design keeps four entries and still counts the FIFO in the ingress ready.
 
 What we had to decide
 ~~~~~~~~~~~~~~~~~~~~~
@@ -509,8 +595,10 @@ at a time. The pipeline model leaves out the ingress port register and skid
 aligner's beat building (chunks leave in stream order, two a cycle), limits
 and occupancy, malformed input, byte counts and requests for empty queues.
 It has one link macro per bank, which makes link collisions more frequent
-than in the design, and a data FIFO of one chunk per column. These parts are
-covered by the bench runs.
+than in the design, column request FIFOs of two entries, a data FIFO of one
+chunk per column and a free-pending FIFO of two entries. It also keeps the
+earlier store arbitration and commit timing and has no close records (see
+above). These parts are covered by the bench runs.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,24 +632,38 @@ Sizing parameter
 ----------------
 
 READ_AHEAD_CELLS sets the read-ahead buffer (1,024 flops a cell) and the
-aligner's width (8, 16 or 24 slots), so it moves the cell count most. It is
-set at the first synthesis to the value that brings the design nearest
-50,000 cells among those at which the workload run meets 800 Gb/s. The plan
-counts about 13,000 flops and 55,000 cells at two cells, so the planned size
-may need correcting from that synthesis.
+aligner's width (8, 16 or 24 slots), so it moves the cell count most. The
+rule was to take the value nearest 50,000 cells among those at which the
+workload run meets the line rate. Only 3 meets it, so READ_AHEAD_CELLS is 3.
 
 With one cell, egress loses a cycle at each cell crossing behind a mid-cell
 head. A stream of 75-byte packets (five chunks of a cell's eight) crosses a
 cell boundary 0.625 times a packet, so it would take 1.625 cycles a packet
 instead of one and fall to about 1.0625 GHz / 1.625 x 95 bytes x 8 =
-497 Gb/s. Two cells let the unpacker read the next cell while the aligner
-still drains the current one, so we expect two to be the smallest value that
-meets the workload. The table is filled from the runs.
+497 Gb/s. We expected two cells to be enough, but with traffic over 32 queues
+refused reads and heads without a known next cell cost more than the second
+cell could absorb (F2 in "Design review").
 
-================ ========= ====== ============ ==============
-READ_AHEAD_CELLS Flops     Cells  Workload     Chosen
-================ ========= ====== ============ ==============
-1
-2
-3
-================ ========= ====== ============ ==============
+The first three rows were synthesized before the two-entry write buffer, with
+one deferred register per data macro and a two-cycle deadline. The egress
+figures at 1 and 2 were measured one step earlier still, with close records
+but before the deadline. The two-entry buffer adds about 7,300 cells and
+2,256 registers to the store, so the last row is the value at 3 plus that
+increase, not a synthesis of the whole design. The earlier figures are
+recorded in ``runs/sizing.rst`` and ``runs/workload-rate.rst``.
+
+================ ========= ======= ========================= ======
+READ_AHEAD_CELLS Registers Cells   Egress at 75 B, 32 queues Chosen
+================ ========= ======= ========================= ======
+1                13,898    78,084  421.7 Gb/s
+2                14,962    83,447  680.0 Gb/s
+3                16,026    90,700  776.9 Gb/s
+3, two entries   18,282    98,000  803.4 Gb/s                yes
+================ ========= ======= ========================= ======
+
+The buffer added 26.5 Gb/s at 3, far less than the 120 Gb/s by which 2 falls
+short of 800 Gb/s, so no smaller value is expected to reach the line rate.
+Every value is well above the planned 50,000 cells. The registers alone exceed
+the plan's 13,000, and the 8:1 and rotator muxes of the 1,024-bit paths
+account for most of the rest, so the planned size was an underestimate and
+nothing was padded or cut to meet it.
