@@ -237,9 +237,10 @@ packet.
 * Two packets ending in one beat: both are stored and both are reported, the
   earlier one first.
 * The two packets of a beat writing one data memory, or one link memory: one
-  write waits a cycle. The report may be a cycle later, and ingress may pause.
-* A read and a write on one data memory in one cycle: the read waits. Egress
-  may pause but keeps its order.
+  write waits, a data write up to four cycles. Ingress may pause.
+* A read and a write on one data memory in one cycle: the write waits, unless
+  an earlier write has waited four cycles, and then the read waits. Egress may
+  pause but keeps its order.
 * A dequeue of a queue whose oldest packet lies in the cell that is still
   being filled: the packet is sent normally.
 * A queue drained to empty and refilled: the queue keeps its cell, and the
