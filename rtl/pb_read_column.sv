@@ -59,15 +59,8 @@ module pb_read_column #(
   logic [127:0] data [READ_AHEAD_CELLS];
   logic [1:0] level_count;
   logic [1:0] kept;
-  logic [READ_AHEAD_CELLS-1:0] slot_load;
-  logic [1:0] oldest;
-  logic [1:0] oldest_next;
-  logic [1:0] fill_slot;
+  logic [READ_AHEAD_CELLS-1:0] level_load;
   logic slot_next;
-
-  function automatic logic [1:0] slot_after(input logic [1:0] slot, input logic [2:0] steps);
-    return 2'((3'(slot) + steps) % 3'(READ_AHEAD_CELLS));
-  endfunction
 
   // Request FIFO, two pushes and one grant a cycle
   assign first_request = '{end_mark: first_end, bytes: first_bytes, address: first_cell};
@@ -123,10 +116,13 @@ module pb_read_column #(
   always_comb begin
     for (int i = 0; i < READ_AHEAD_CELLS; i++) begin
       tags_next[i] = tags[i];
+      level_load[i] = 1'b0;
       if (2'(i) < kept && take_count != '0) begin
         tags_next[i] = tags[(i + 32'(take_count)) % READ_AHEAD_CELLS];
+        level_load[i] = 1'b1;
       end else if (2'(i) == kept && read_data_valid) begin
         tags_next[i] = flight_tag;
+        level_load[i] = 1'b1;
       end
     end
   end
@@ -143,50 +139,38 @@ module pb_read_column #(
     tags <= tags_next;
   end
 
-  // Data slots
-  // Read data goes straight into the free slot after the oldest entries, and the
-  // aligner's levels are picked by the oldest pointer, so taken entries never
-  // move. Only the small tags still shift, because the planning needs them early.
-  assign oldest_next = slot_after(oldest, 3'(take_count));
-  assign fill_slot = slot_after(oldest, 3'(level_count));
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      oldest <= '0;
-    end else begin
-      oldest <= oldest_next;
-    end
-  end
-
-  for (genvar i = 0; i < READ_AHEAD_CELLS; i++) begin : g_slot
-    logic slot_clk;
-    logic [127:0] slot_register;
-
-    assign slot_load[i] = read_data_valid && fill_slot == 2'(i);
+  // Data levels
+  for (genvar i = 0; i < READ_AHEAD_CELLS; i++) begin : g_level
+    logic level_clk;
+    logic [127:0] level_register;
 
     pb_clock_gate u_gate (
       .clk      (clk),
-      .enable   (slot_load[i]),
+      .enable   (level_load[i]),
       .scan_en  (scan_en),
-      .gated_clk(slot_clk)
+      .gated_clk(level_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      slot_register <= read_data;
+    always_ff @(posedge level_clk) begin
+      if (2'(i) < kept) begin
+        level_register <= data[(i + 32'(take_count)) % READ_AHEAD_CELLS];
+      end else begin
+        level_register <= read_data;
+      end
     end
 
-    assign data[i] = slot_register;
+    assign data[i] = level_register;
   end
 
   // Levels 0 and 1 for the aligner; level 1 exists only with two or more cells
   assign level_end_next[0] = tags_next[0].end_mark;
   assign level_bytes_next[0] = tags_next[0].bytes;
-  assign level_data[0] = data[oldest];
+  assign level_data[0] = data[0];
 
   if (READ_AHEAD_CELLS > 1) begin : g_second
     assign level_end_next[1] = tags_next[1].end_mark;
     assign level_bytes_next[1] = tags_next[1].bytes;
-    assign level_data[1] = data[slot_after(oldest, 3'd1)];
+    assign level_data[1] = data[1];
   end else begin : g_single
     assign level_end_next[1] = 1'b0;
     assign level_bytes_next[1] = '0;
