@@ -42,6 +42,7 @@ first full RTL (8191e62)   677.0    650.9      975.8    917.0    807.7
 close records (5deec29)    753.1    715.7      1020.5   953.9    807.7
 playout delay, D=2         753.1    715.5      1018.1   945.4    807.7
 deadline 2 (2793fc5)       776.9    772.5      1033.5   1007.3   807.7
+two entries (f635f32)      803.4    829.6      1037.6   1009.7   807.7
 ========================== ======== ========== ======== ======== ==========
 
 The last row is from the sign-off bench run (``make function``) of commit
@@ -49,4 +50,12 @@ The last row is from the sign-off bench run (``make function``) of commit
 772.5``; the rows above it were measured with the bench before its last
 update. With READ_AHEAD_CELLS at 2 and 1 the 75-byte
 phase gave 680.0 and 421.7 Gb/s (close records, playout delay 2), so 3 is
-the only value worth keeping. The goal stays open in signoff/pending.
+the only value worth keeping. Two deferred entries per macro (commit f635f32). The probes of the deadline
+rule pointed at the single register, so each data macro now holds two
+deferred writes in a ring, with a deadline of four cycles, and packets commit
+five cycles after stage 3. A read now waits only for an entry at its deadline
+or for a buffer without room for the cycle's writes. Every phase meets the
+line rate, with ingress unchanged at line rate and dequeue latency still six
+cycles. The store grows by about 7,300 cells (2,256 registers). The margin at
+75 bytes is thin (803.4 against 800). The sign-off bench run of the same RTL,
+with its own random seed, gave ``FIGURE sustained_gbps 805.5``.
