@@ -9,17 +9,17 @@ the target out of reach (RSZ-9960).
 
 The misses sat in a few units, none of them in the floorplan:
 
-======================== ============== ===============
-Unit                     Worst slack ps Failing ends
-======================== ============== ===============
-u_packer.u_placement     -412.9         128
-u_unpacker.u_aligner     -211.8         129
-u_unpacker.u_dequeue_port -174.6        117
-u_store.u_queue_manager  -173.5         145
-u_unpacker.g_column      -171.1         64
-u_store.u_allocator      -131.2         42
-u_unpacker.u_free_queue  -63.2          12
-======================== ============== ===============
+========================== ============== ===============
+Unit                       Worst slack ps Failing ends
+========================== ============== ===============
+u_packer.u_placement       -412.9         128
+u_unpacker.u_aligner       -211.8         129
+u_unpacker.u_dequeue_port  -174.6         117
+u_store.u_queue_manager    -173.5         145
+u_unpacker.g_column        -171.1         64
+u_store.u_allocator        -131.2         42
+u_unpacker.u_free_queue    -63.2          12
+========================== ============== ===============
 
 The worst path runs from ``u_packer.u_port.skid_valid`` through 50 cells to
 ``u_packer.u_placement.control[77]``; synthesis already estimated it 488 ps

@@ -1,5 +1,5 @@
 place-11: the RTL with close records and the deferred-write deadline
-===================================================================
+====================================================================
 
 This placement is the one that CI makes from commit 306772d (the RTL of
 2793fc5): the close records and deeper read buffers of the egress side, the
