@@ -1108,6 +1108,35 @@ module packet_buffer_tb;
     scheduler.automatic_mode = 1;
     send_random(800, '1, 1, 100);
     settle("burst drain");
+
+    // Held queues of multi-cell packets requested back to back while other queues
+    // write at full rate. Reads refused by the writes pile up cells waiting to be freed
+    // and fill the data macros' deferred writes.
+    for (int round = 0; round < 24; round++) begin
+      int shortest;
+      int longest;
+      int count;
+      bit [31:0] group;
+      case (round % 3)
+        0: begin shortest = 144; longest = 272; count = 20; end
+        1: begin shortest = 1400; longest = 1518; count = 5; end
+        default: begin shortest = 129; longest = 144; count = 24; end
+      endcase
+      if (round >= 12) shortest = 17;
+      group = 32'hf << (4 * (round % 4));
+      scheduler.hold = group;
+      for (int i = 0; i < count; i++) begin
+        for (int q = 0; q < QUEUES; q++) if (group[q]) void'(send(q, $urandom_range(longest, shortest)));
+      end
+      settle("held multi-cell packets");
+      for (int i = 0; i < count; i++) begin
+        for (int q = 0; q < QUEUES; q++) if (group[q]) scheduler.add(q);
+      end
+      send_random(400, 32'hffff0000, 64, 256);
+      settle("held queues drained under ingress load");
+      scheduler.hold = '0;
+      settle("held queue leftovers");
+    end
     $display("STALLS ingress pauses with a beat offered %0d (longest %0d cycles), beats with two ends %0d",
              ingress_pauses, longest_ingress_stall, source.two_end_beats);
     end_checks();
@@ -1311,6 +1340,19 @@ module packet_buffer_tb;
     settle("request of an empty queue");
     pb_log::check(model.error_bits == ERROR_EMPTY, "request of an empty queue not ignored by the model");
     check_errors("after a request of an empty queue");
+    clear_errors();
+
+    // Every queue requested while it holds nothing, one at a time and then one a cycle
+    for (int q = 0; q < QUEUES; q++) begin
+      scheduler.add(q);
+      settle($sformatf("request of empty queue %0d", q));
+      check_errors($sformatf("after a request of empty queue %0d", q));
+      clear_errors();
+    end
+    for (int q = 0; q < QUEUES; q++) scheduler.add(q);
+    settle("requests of every empty queue");
+    pb_log::check(model.requested.size() == 0, "a request of an empty queue was taken as a packet");
+    check_errors("after requests of every empty queue");
     clear_errors();
     early = make_packet(21, 1000);
     stream = new();
@@ -1665,6 +1707,7 @@ module packet_buffer_tb;
     int bank0;
     int bank1;
     pb_packet held [$];
+    int counted [$];
 
     // Reset values
     apb_expect(ADDRESS_ID, ID_VALUE, "ID");
@@ -1739,6 +1782,31 @@ module packet_buffer_tb;
     apb_expect(drops_address(10), 7, "DROPS[10] after a write to DROPS[9]");
     set_limit(9, DEFAULT_LIMIT);
     set_limit(10, DEFAULT_LIMIT);
+
+    // A DROPS write clears its own queue only
+    counted = '{0, 6, 15, 16, 30, 31};
+    foreach (counted[i]) begin
+      set_limit(counted[i], 0);
+      for (int k = 0; k <= i; k++) void'(send(counted[i], 16 * k + 5));
+    end
+    settle("drops on six queues");
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q inside {counted}) continue;
+      apb_write(drops_address(q), 32'hffff);
+      model.clear_drops(q);
+    end
+    foreach (counted[i]) begin
+      apb_expect(drops_address(counted[i]), i + 1, $sformatf("DROPS[%0d] after writes to other queues", counted[i]));
+    end
+    foreach (counted[i]) begin
+      apb_write(drops_address(counted[i]), 0);
+      model.clear_drops(counted[i]);
+      foreach (counted[k]) begin
+        apb_expect(drops_address(counted[k]), model.expected_drops(counted[k]),
+                   $sformatf("DROPS[%0d] after a write to DROPS[%0d]", counted[k], counted[i]));
+      end
+    end
+    foreach (counted[i]) set_limit(counted[i], DEFAULT_LIMIT);
 
     // ERROR bits set by traffic, cleared by writing ones
     begin
