@@ -10,3 +10,4 @@ place-08,place,34.7,0.0,12.6,0.100,-,12100
 place-09,place,46.0,0.0,12.2,0.100,-,11914
 place-10,place,24.4,0.0,19.1,0.088,-,15012
 place-11,place,21.8,0.0,20.2,-,-,15146
+place-12,place,16.0,0.0,8.3,-,-,16665

@@ -12,56 +12,63 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placed block (427 by 213 um): the data macros in column
-order along the south edge with their bank logic in the channels, the link
-and state macros at the center, and the port registers under the 2,201 north
-pins.
+The picture shows the placed block of commit 306772d: the data macros in
+column order along the south edge with their bank logic in the channels, the
+link and state macros at the center, and the port registers under the 2,201
+north pins. The layout of the current RTL has the same floorplan (435 by 218
+um).
 
 ## Status
 
 The RTL, testbench, reference model, Murphi models, constraints and the layout
-flow through placement are in place. The block is not signed off: clock tree,
-routing and the whole sign-off run are still to come, and the egress line
-rate over 32 queues is not met. Figures below are from commit 306772d
-(RTL of 2793fc5), from the CI steps run on a clean checkout.
+flow through placement are in place, every testbench run passes, and the
+workload meets the line rate in every phase. The block is not signed off:
+clock tree, routing and the whole sign-off run are still to come. Figures are
+from commit 7bb0565 (the RTL that CI builds), from the CI steps run on a clean
+checkout, unless the table says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both ways at once | at least 800 Gb/s | 772.5 Gb/s (75 B 776.9, 81/129 B 772.5, 1,518 B 1,033.5, mix 1,007.3, one queue 807.7) | bench `test=workload`, runs/workload-rate.rst |
+| Sustained rate, both ways at once | at least 800 Gb/s | 803.4 Gb/s (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7); 805.5 in the sign-off run | bench `test=workload`, runs/workload-rate.rst |
 | Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
-| Testbench runs | all pass | 9 of 10 pass; workload fails on the rate | `make function` |
-| Placed setup slack at SS, 5% OCV, 28 ps, scan and clock gates | at least -47 ps | +21.8 ps (TNS 0) | `make place`, runs/place-11.rst |
-| Placed hold slack (ideal clocks) | at least 0 | +20.2 ps | `make place` |
-| Cells | about 50,000 | 90,700 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
-| Utilization | 48% on the final layout | 44.1% placed (outline not yet frozen) | `make floorplan-check` |
-| Scan | 16 chains within 10 flops | 16 chains of 1,001 to 1,002 flops, one lockup latch | `make floorplan-check` |
+| Testbench runs | all pass | 10 of 10 | `make function` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `make function` |
+| Placed setup slack at SS, 5% OCV, 28 ps, scan and clock gates | at least -47 ps | +16.0 ps (TNS 0) | `make place`, runs/place-12.rst |
+| Placed hold slack (ideal clocks) | at least 0 | +8.3 ps | `make place` |
+| Cells | about 50,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
+| Utilization | 48% on the final layout | 44.0% placed (outline not yet frozen) | `make floorplan-check` |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch | `make floorplan-check` |
 | Equivalence of the placed netlist with the RTL | equivalent | equivalent | `make equivalence` |
 | Constraints and taps | pass | sdc, constrained, exceptions and taps pass | `make early` |
 | Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet (no clock tree or routing) | |
 
 ## Open items
 
-- Egress misses the line rate over 32 queues at 75 and 81/129 bytes: data
-  reads are refused behind deferred writes in the single-port data memories.
-  Three changes raised it from 651 to 772.5 Gb/s (runs/workload-rate.rst).
-  The item stands in `signoff/pending`.
-- The cell count is 90,700 against the planned 50,000 (runs/sizing.rst).
+- The cell count is 97,168 against the planned 50,000 (runs/sizing.rst). A
+  change that saves about 4,760 cells with the same behaviour was reverted
+  because the equivalence check could not decide it (runs/area-slots.rst).
+- The 75-byte workload phase clears the line rate by only 3.4 Gb/s.
+- Four drawn mutants survive within the bar: a write stall of one column
+  that the bench catches only with other seeds, a drop-mode bit that we
+  believe cannot change behaviour (not proved), an early free behind a
+  refused read, and an allocator search bit that only changes which free cell
+  is chosen.
 - Clock tree, routing, GDS, the whole sign-off run, the insertion-delay
-  report, coverage and mutants are not done. Mutants join CI once every
-  testbench run passes.
+  report and coverage are not done. The picture step draws no standard cells
+  for the current layout, so the picture is from an earlier commit.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
 ## Use
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's
-lock, design and testbench checks, synthesis, the flow through placement, the
+lock, design, testbench and mutant checks, synthesis, the flow through placement, the
 equivalence check of the placed netlist, the early sign-off on the placed DEF
 and the floorplan check (with its expected failure on a bad floorplan). It
-takes about 12 minutes on 8 cores.
+takes about 25 minutes on 8 cores.
 
 | Target | What it does |
 |---|---|
-| `make function` | `signoff run --only lock,design,bench` on the RTL |
+| `make function` | `signoff run --only lock,design,bench,mutants` on the RTL |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, grid, scan, placement and repair into `build/flow` |
 | `make equivalence` | placed, scan-stitched netlist against the RTL |
