@@ -42,9 +42,9 @@ all: place
 
 include tools/tools.mk
 
-# Lock, design description, testbench and mutants on the RTL
+# Lock, design description, testbench, coverage and mutants on the RTL
 function:
-	signoff run signoff/packet_buffer.toml --only lock,design,bench,mutants -j 6 --out $(BUILD_DIR)/signoff-function
+	signoff run signoff/packet_buffer.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff-function
 
 # Murphi models of cell ownership and of the pipelines, outside CI
 model:

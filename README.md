@@ -33,6 +33,7 @@ checkout, unless the table says otherwise.
 | Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
 | Testbench runs | all pass | 10 of 10 | `make function` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `make function` |
+| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
 | Placed setup slack at SS, 5% OCV, 28 ps, scan and clock gates | at least -47 ps | +16.0 ps (TNS 0) | `make place`, runs/place-12.rst |
 | Placed hold slack (ideal clocks) | at least 0 | +8.3 ps | `make place` |
 | Cells | about 50,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
@@ -54,21 +55,21 @@ checkout, unless the table says otherwise.
   refused read, and an allocator search bit that only changes which free cell
   is chosen.
 - Clock tree, routing, GDS, the whole sign-off run, the insertion-delay
-  report and coverage are not done. The picture step draws no standard cells
+  report are not done. The picture step draws no standard cells
   for the current layout, so the picture is from an earlier commit.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
 ## Use
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's
-lock, design, testbench and mutant checks, synthesis, the flow through placement, the
+lock, design, testbench, coverage and mutant checks, synthesis, the flow through placement, the
 equivalence check of the placed netlist, the early sign-off on the placed DEF
 and the floorplan check (with its expected failure on a bad floorplan). It
 takes about 25 minutes on 8 cores.
 
 | Target | What it does |
 |---|---|
-| `make function` | `signoff run --only lock,design,bench,mutants` on the RTL |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, grid, scan, placement and repair into `build/flow` |
 | `make equivalence` | placed, scan-stitched netlist against the RTL |
