@@ -19,4 +19,6 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-save_image -area $area -width 1600 $::env(PICTURE)
+# The viewer leaves out cells narrower than about a pixel, so the picture is
+# drawn at four times its final width and averaged down afterwards.
+save_image -area $area -width 3200 $::env(PICTURE)

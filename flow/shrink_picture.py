@@ -1,4 +1,4 @@
-"""Halve a layout picture into a small grey PNG; cells then show as shades."""
+"""Shrink a layout picture to 800 pixels wide in grey; cells then show as shades."""
 import struct
 import sys
 import zlib
@@ -69,8 +69,9 @@ def write_png(path, grey):
 
 source, target = sys.argv[1], sys.argv[2]
 picture = read_png(source).astype(np.float32).mean(axis=2)
-height, width = (picture.shape[0] // 2) * 2, (picture.shape[1] // 2) * 2
-halved = picture[:height, :width].reshape(height // 2, 2, width // 2, 2).mean(axis=(1, 3))
+factor = max(1, picture.shape[1] // 800)
+height, width = (picture.shape[0] // factor) * factor, (picture.shape[1] // factor) * factor
+halved = picture[:height, :width].reshape(height // factor, factor, width // factor, factor).mean(axis=(1, 3))
 
 # Sixteen shades keep the file small
 shades = (np.clip(halved * 1.6, 0, 255) // 16 * 17).astype(np.uint8)

@@ -26,5 +26,7 @@ place-12 97,168   18,458    16.0     8.3       44.0%        16,665
 The die is 435.3 by 217.6 um, and the 16 scan chains hold 1,153 or 1,154
 flops each. The placed, scan-stitched netlist was proved equivalent to the
 RTL. Timing uses ideal clocks; congestion, the clock tree and routing were not
-looked at. The layout picture step drew no standard cells for this layout,
-for reasons not yet found, so doc/placement.png stays at place-11.
+looked at. The picture step first drew no standard cells for this layout: the
+viewer leaves out cells narrower than about a pixel, and the wider die had
+pushed them under that at 1,600 pixels. It now draws at 3,200 pixels and
+averages down to 800.

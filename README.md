@@ -12,11 +12,10 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placed block of commit 306772d: the data macros in
-column order along the south edge with their bank logic in the channels, the
-link and state macros at the center, and the port registers under the 2,201
-north pins. The layout of the current RTL has the same floorplan (435 by 218
-um).
+The picture shows the placed block (435 by 218 um): the data macros in column
+order along the south edge with their bank logic in the channels, the link
+and state macros at the center, and the port registers under the 2,201 north
+pins.
 
 ## Status
 
@@ -55,8 +54,7 @@ checkout, unless the table says otherwise.
   refused read, and an allocator search bit that only changes which free cell
   is chosen.
 - Clock tree, routing, GDS, the whole sign-off run, the insertion-delay
-  report are not done. The picture step draws no standard cells
-  for the current layout, so the picture is from an earlier commit.
+  report are not done.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
 ## Use
