@@ -53,7 +53,7 @@ checkout, unless the table says otherwise.
   believe cannot change behaviour (not proved), an early free behind a
   refused read, and an allocator search bit that only changes which free cell
   is chosen.
-- Clock tree, routing, GDS, the whole sign-off run, the insertion-delay
+- Clock tree, routing, GDS, the whole sign-off run and the insertion-delay
   report are not done.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
