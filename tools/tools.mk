@@ -25,6 +25,12 @@ $(SYNTH_DIR)/packet_buffer.v: $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl | $(SYN
 # Layout: the stock flow with the layout tool in place of openroad
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
+# From the clock tree on, the trunks keep to their layers by the tool's own
+# per-net layer range, and its tree repair evens out the clock on the
+# global routes
+ORFS_ROUTE_TOOLS = $(ORFS_TOOLS) TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
+  CLOCK_BALANCE_TCL=$(abspath tools/clock_balance.tcl)
+
 # Equivalence of the placed, scan-stitched netlist with the RTL. The checker
 # refuses paths through links and inputs in its working folder, so it runs in
 # the real folder with its inputs one level down.
