@@ -96,3 +96,36 @@ ci: function synth place equivalence early floorplan-check floorplan-check-bad
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Clock tree, timing repair at both corners, routing, fill and GDS. Each
+# stage goes on from the database of the one before and leaves a DEF of its
+# own beside it. After a change of a later stage's scripts alone,
+# make -o $(FLOW_RESULTS)/placed.def keeps the placement.
+.PHONY: cts grt route gds
+
+ORFS_ROUTE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/route.mk) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) $(ORFS_ROUTE_TOOLS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+ROUTE_COMMON = flow/route.mk flow/wire_rc.tcl flow/clock_nets.tcl flow/layout_report.tcl
+
+# The tree starts from the placement after its timing repair
+$(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(ROUTE_COMMON) flow/clock_tree.tcl flow/clock_repair.tcl
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS_ROUTE) do-cts
+	cat $(FLOW_REPORTS)/cts_summary.txt
+
+$(FLOW_RESULTS)/grt.def: $(FLOW_RESULTS)/cts.def flow/route_layers.tcl flow/global_route_done.tcl tools/trunk_layers.tcl tools/clock_balance.tcl
+	$(ORFS_ROUTE) do-grt
+	cat $(FLOW_REPORTS)/grt_summary.txt
+
+$(FLOW_RESULTS)/route.def: $(FLOW_RESULTS)/grt.def flow/detail_route_done.tcl
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/route.def flow/final_report.tcl flow/final_summary.tcl
+	$(ORFS_ROUTE) do-finish do-gds
+	cat $(FLOW_REPORTS)/final_summary.txt
+
+cts: $(FLOW_RESULTS)/cts.def
+grt: $(FLOW_RESULTS)/grt.def
+route: $(FLOW_RESULTS)/route.def
+gds: $(FLOW_RESULTS)/6_final.gds

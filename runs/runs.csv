@@ -11,3 +11,14 @@ place-09,place,46.0,0.0,12.2,0.100,-,11914
 place-10,place,24.4,0.0,19.1,0.088,-,15012
 place-11,place,21.8,0.0,20.2,-,-,15146
 place-12,place,16.0,0.0,8.3,-,-,16665
+route-01,cts,10.1,0.0,7.0,-,-,16220
+route-01,grt,-121.8,-10243.0,-0.8,44942,-,16922
+route-02,grt,-,-,-,84561,-,-
+route-03,grt,-8.1,-21.6,7.7,2,-,16780
+route-03,route,-,-,-,-,1317,-
+route-04,route,-,-,-,-,1317,-
+route-05,cts,10.0,0.0,5.9,-,-,15984
+route-05,grt,-47.1,-69.0,7.0,1,-,16472
+route-05,route,-,-,-,-,1559,-
+route-06,grt,-17.0,-19.5,8.8,1,-,16746
+route-06,route,-,-,-,-,1677,-

@@ -1,0 +1,61 @@
+# Clock net and sink queries shared by the clock tree, routing and report hooks
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|CKBUF|CKINV)} [[$inst getMaster] getName]
+}
+
+# Nets of the tree that drive only tree cells: the root and the trunks
+proc clock_trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set loads 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {![is_tree_cell [$iterm getInst]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$loads > 0 && !$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Clock pins of clk by group: port registers, macros and the other flops
+proc clock_sink_groups {} {
+  # The port registers stand fixed in the band of rows along the north edge
+  set block [ord::get_db_block]
+  set band_bottom [expr {[[$block getCoreArea] yMax] - 20 * [$block getDefUnits]}]
+
+  set groups {port {} macro {} other {}}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend groups macro $pin
+    } elseif {[$inst isFixed] && [lindex [$inst getLocation] 1] > $band_bottom} {
+      dict lappend groups port $pin
+    } else {
+      dict lappend groups other $pin
+    }
+  }
+  return $groups
+}
+
+# Late clock arrival of each pin at one corner
+proc clock_arrivals {pins corner} {
+  set head "(clk ^) r "
+  set found {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      dict set found [get_full_name $pin] $late
+    }
+  }
+  return $found
+}

@@ -1,0 +1,18 @@
+# Clock gates and the trunk rule, before the tree is built
+
+# Clock gates
+# The RTL's gates are the smallest RVT ones and each drives a tree of its
+# own, which put up to 66 ps on their registers' insertion. The SLVT x4 gate
+# has the same pins and function.
+set gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate
+    incr swapped
+  }
+}
+utl::info FLW 982 "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
+
+# Trunk rule, given to the trunk nets once the tree stands
+create_ndr -name clock_trunk -width *2 -spacing *2

@@ -1,0 +1,3 @@
+# Routed database, before fill cells
+
+write_def $::env(RESULTS_DIR)/route.def

@@ -1,0 +1,5 @@
+# Resistance of the M8 and M9 straps, which the platform leaves at zero and
+# the drop analysis of the final report refuses
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,38 @@
+# Flow settings for packet_buffer from the clock tree to GDS
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Corners
+# Timing is repaired at SS for setup and at SS and FF for hold. The macros
+# have a typical view only, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/wire_rc.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT buffers, since LVT ones gave 402 ps of insertion against the 350 ps
+# limit. The skew bound leaves 30 ps of the 80 ps for routing.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 -apply_ndr none -repair_clock_nets
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/detail_route_done.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Final views
+# The register file macros come without a layout, so the GDS merge leaves
+# their cells empty.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/final_summary.tcl
