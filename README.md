@@ -22,9 +22,10 @@ pins.
 The RTL, testbench, reference model, Murphi models, constraints and the layout
 flow through placement are in place, every testbench run passes, and the
 workload meets the line rate in every phase. The block is not signed off:
-clock tree, routing and the whole sign-off run are still to come. Figures are
+routing does not close yet, and the whole sign-off run is still to come. Figures are
 from commit 7bb0565 (the RTL that CI builds), from the CI steps run on a clean
-checkout, unless the table says otherwise.
+checkout; the clock tree and routing figures are from run route-06 on the same
+RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +41,14 @@ checkout, unless the table says otherwise.
 | Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch | `make floorplan-check` |
 | Equivalence of the placed netlist with the RTL | equivalent | equivalent | `make equivalence` |
 | Constraints and taps | pass | sdc, constrained, exceptions and taps pass | `make early` |
-| Clock insertion, skew, IR drop, DRC, LVS | per the specification | not run yet (no clock tree or routing) | |
+| Clock insertion at SS | at most 350 ps | 395 ps on global routes (estimate) | `make grt`, runs/route-06.rst |
+| Clock skew | at most 80 ps | 78 ps on global routes (estimate) | `make grt`, runs/route-06.rst |
+| Port registers off their mean | within 47 ps | 23 ps (estimate) | `make grt`, runs/route-06.rst |
+| Hold buffers | under 10% of cell area | 6.0% | `make grt`, runs/route-06.rst |
+| SLVT share | at most 28% of cells | 18% | `make grt`, runs/route-06.rst |
+| Setup on global routes at SS | at least 0 | -17 ps (TNS -19.5 ps) | `make grt`, runs/route-06.rst |
+| Detailed routing | no violation | stops with 1,677 violations | `make route`, runs/route-06.rst |
+| IR drop, DRC, LVS, whole sign-off | per the specification | not run yet (no routed layout) | |
 
 ## Open items
 
@@ -53,8 +61,12 @@ checkout, unless the table says otherwise.
   believe cannot change behaviour (not proved), an early free behind a
   refused read, and an allocator search bit that only changes which free cell
   is chosen.
-- Clock tree, routing, GDS, the whole sign-off run and the insertion-delay
-  report are not done.
+- The clock tree and routing stages run (`make cts`, `grt`, `route`, `gds`),
+  but detailed routing stops with about 1,700 violations beside the east link
+  macros and along the top of the data macro row, insertion is 395 ps against
+  350, and the planned trunks for the port registers and the data macros are
+  not built yet (runs/route-01.rst to route-06.rst). No GDS, whole sign-off
+  run or insertion-delay report exists yet.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
 ## Use
@@ -74,6 +86,7 @@ takes about 25 minutes on 8 cores.
 | `make early` | `signoff run --early` on the placed DEF |
 | `make floorplan-check` | outline, macros, pins, taps, chains and layers |
 | `make picture` | `doc/placement.png` |
+| `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS (not closed yet) |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 The project needs the sign-off command `signoff` (the project's sign-off:
