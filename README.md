@@ -24,8 +24,9 @@ flow through placement are in place, every testbench run passes, and the
 workload meets the line rate in every phase. The block is not signed off:
 routing does not close yet, and the whole sign-off run is still to come. Figures are
 from commit 7bb0565 (the RTL that CI builds), from the CI steps run on a clean
-checkout; the clock tree and routing figures are from run route-06 on the same
-RTL.
+checkout. The clock tree and routing figures are from run route-06, on the
+RTL of commit 36154cd, which differs from the current RTL only in the
+read-ahead slots that were reverted since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
