@@ -1074,6 +1074,81 @@ module packet_buffer_tb;
     $display("CHECKED reuse: queue drained and refilled, drained while filling, full last cell reused across queues");
   endtask
 
+  // Tail of a queue moved to an offset in a cell of one bank
+  function automatic void place_tail(int queue_id, int bank, int offset);
+    int chunks;
+    int tail_bank;
+    tail_bank = (queue_id % 2) ^ (model.closed_cells(queue_id) % 2);
+    chunks = offset - model.tail_offset(queue_id);
+    if (tail_bank != bank) chunks += CELL_CHUNKS;
+    else if (chunks < 0) chunks += 2 * CELL_CHUNKS;
+    if (chunks > 0) void'(send(queue_id, 16 * chunks));
+  endfunction
+
+  // Two-chunk packets of different queues, one ending and one starting in each beat, with
+  // every other beat writing one column of one bank from both parts. The beats between leave
+  // that macro alone, so its deferred writes stay full only while a read of it waits, which
+  // the long packets of the held queues supply. A write stall of that one column then
+  // pauses ingress on its own, with no other column or link macro stalling.
+  task automatic column_pair_case(int bank, int column, bit [31:0] held);
+    pb_stream stream;
+    pb_packet packets [$];
+    pb_packet first;
+    int queues [$];
+    for (int q = 0; q < QUEUES; q++) if (!held[q]) queues.push_back(q);
+    scheduler.hold = held;
+
+    // Each pair of queues closes a cell of the other bank in one beat, so that the second
+    // queue's new cell comes from the upper half of the bank. Consecutive queues of the
+    // sequence then write different link macros and never stall on link writes.
+    for (int i = 0; i + 1 < queues.size(); i += 2) begin
+      place_tail(queues[i], 1 - bank, CELL_CHUNKS - 2);
+      place_tail(queues[i + 1], 1 - bank, CELL_CHUNKS - 1);
+    end
+    settle("column pairs: tails before the other bank's last column");
+    stream = new();
+    for (int i = 0; i + 1 < queues.size(); i += 2) begin
+      first = make_packet(queues[i], 32);
+      stream.on_start(first);
+      stream.packet_chunk(first, 0, 1, 0);
+      stream.close();
+      stream.packet_chunk(first, 1, 0, 1);
+      stream.on_end(first);
+      stream.whole_packet(make_packet(queues[i + 1], 16));
+      stream.close();
+    end
+    push_stream(stream);
+    settle("column pairs: new cells in both halves");
+
+    foreach (queues[i]) place_tail(queues[i], bank, (i % 2 == 0) ? column - 1 : column);
+    for (int i = 0; i < 8; i++) begin
+      for (int q = 0; q < QUEUES; q++) if (held[q]) void'(send(q, 1518));
+    end
+    settle("column pairs: long packets held and tails placed");
+
+    stream = new();
+    foreach (queues[i]) begin
+      packets.push_back(make_packet(queues[i], $urandom_range(32, 17)));
+      if (i > 0) begin
+        stream.packet_chunk(packets[i - 1], 1, 0, 1);
+        stream.on_end(packets[i - 1]);
+      end
+      stream.on_start(packets[i]);
+      stream.packet_chunk(packets[i], 0, 1, 0);
+      stream.close();
+    end
+    stream.packet_chunk(packets[$], 1, 0, 1);
+    stream.on_end(packets[$]);
+    stream.beats[0].idle_before = 24;
+    for (int i = 0; i < 8; i++) begin
+      for (int q = 0; q < QUEUES; q++) if (held[q]) scheduler.add(q);
+    end
+    push_stream(stream);
+    settle("column pairs under back-to-back reads");
+    scheduler.hold = '0;
+    settle("column pairs drained");
+  endtask
+
   // Test: ingress pauses, untaken offers changed, bursts of stores
   task automatic test_stalls();
     int pauses_before;
@@ -1137,6 +1212,9 @@ module packet_buffer_tb;
       scheduler.hold = '0;
       settle("held queue leftovers");
     end
+
+    // Column 6 of each bank, read from two held queues
+    for (int round = 0; round < 4; round++) column_pair_case(round % 2, 6, 32'h3 << (2 * round + 24));
     $display("STALLS ingress pauses with a beat offered %0d (longest %0d cycles), beats with two ends %0d",
              ingress_pauses, longest_ingress_stall, source.two_end_beats);
     end_checks();
