@@ -33,7 +33,7 @@ read-ahead slots that were reverted since.
 | Sustained rate, both ways at once | at least 800 Gb/s | 803.4 Gb/s (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7); 805.5 in the sign-off run | bench `test=workload`, runs/workload-rate.rst |
 | Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
 | Testbench runs | all pass | 10 of 10 | `make function` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `make function` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `make function` |
 | Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
 | Placed setup slack at SS, 5% OCV, 28 ps, scan and clock gates | at least -47 ps | +16.0 ps (TNS 0) | `make place`, runs/place-12.rst |
 | Placed hold slack (ideal clocks) | at least 0 | +8.3 ps | `make place` |
@@ -57,11 +57,11 @@ read-ahead slots that were reverted since.
   change that saves about 4,760 cells with the same behaviour was reverted
   because the equivalence check could not decide it (runs/area-slots.rst).
 - The 75-byte workload phase clears the line rate by only 3.4 Gb/s.
-- Four drawn mutants survive within the bar: a write stall of one column
-  that the bench catches only with other seeds, a drop-mode bit that we
+- Three drawn mutants survive within the bar: a drop-mode bit that we
   believe cannot change behaviour (not proved), an early free behind a
-  refused read, and an allocator search bit that only changes which free cell
-  is chosen.
+  refused read (a test needs a full half bank, a new cell every beat and
+  reads refused for several cycles at once), and an allocator search bit that
+  only changes which free cell is chosen.
 - The clock tree and routing stages run (`make cts`, `grt`, `route`, `gds`),
   but detailed routing stops with about 1,700 violations beside the east link
   macros and along the top of the data macro row, insertion is 395 ps against
