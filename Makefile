@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR = build
 SYNTH_DIR = $(BUILD_DIR)/synth
-FLOW_WORK = $(abspath $(BUILD_DIR))/flow
+FLOW_WORK ?= $(abspath $(BUILD_DIR))/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/packet_buffer/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/packet_buffer/base
 FLOW_CONFIG = $(abspath flow/config.mk)
@@ -41,6 +41,7 @@ all: place
 	mkdir -p $@
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Lock, design description, testbench, coverage and mutants on the RTL
 function:
@@ -129,3 +130,54 @@ cts: $(FLOW_RESULTS)/cts.def
 grt: $(FLOW_RESULTS)/grt.def
 route: $(FLOW_RESULTS)/route.def
 gds: $(FLOW_RESULTS)/6_final.gds
+
+# Whole sign-off
+# The layout from the netlist to GDS, every check of the sign-off command in
+# both modes at both corners, and the project's own checks of what the
+# command does not measure. Each step runs even when one before it fails,
+# and the target fails when any of them did. SIGNOFF OPEN (every failure on
+# signoff/pending) counts as a pass of the command.
+.PHONY: signoff own-checks own-checks-bad layout-check clock-check layout-check-bad clock-check-bad
+
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
+SIGNOFF_JOBS ?= 3
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+OPENROAD_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
+
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/packet_buffer.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) \
+	  > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(BUILD_DIR)/signoff.log; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: layout-check clock-check scan-shift four-state
+own-checks-bad: layout-check-bad clock-check-bad scan-shift-bad four-state-bad
+
+# Outline, utilization, hold buffers, SLVT share and pins of the final layout
+layout-check: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/check_layout.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/layout-check.log | grep -E '^(die|standard|tap|macros|core|utilization|hold|slvt|north|layout|LAYOUT)'
+
+# Clock insertion, skew and port registers at SS on the extracted wires, and
+# the insertion-delay report of the hand-off
+clock-check: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_ss.rpt \
+	  $(OPENROAD_CHECK) scripts/clock_insertion.tcl > $(BUILD_DIR)/clock-check.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/clock_insertion_ss.rpt; grep 'CHECK FAILED' $(BUILD_DIR)/clock-check.log; \
+	  exit $$status
+
+# Each check must fail on a bad input: a small layout that misses every area,
+# cell mix and pin target, and the final layout with 80 ps more clock latency
+layout-check-bad:
+	! LAYOUT_DEF=tests/cases/bad_layout.def $(OPENROAD_CHECK) scripts/check_layout.tcl \
+	  > $(BUILD_DIR)/layout-check-bad.log 2>&1
+	grep 'LAYOUT CHECK FAILED' $(BUILD_DIR)/layout-check-bad.log
+
+clock-check-bad: $(FINAL_DEF)
+	! LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC="$(FUNC_SDC) tests/cases/clock_latency.sdc" \
+	  CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_bad.rpt \
+	  $(OPENROAD_CHECK) scripts/clock_insertion.tcl > $(BUILD_DIR)/clock-check-bad.log 2>&1
+	grep 'CLOCK CHECK FAILED' $(BUILD_DIR)/clock-check-bad.log

@@ -1,0 +1,185 @@
+# Clock insertion and skew of clk at SS, with the insertion report for hand-off
+
+set failures 0
+
+proc fail {message} {
+  puts "CLOCK CHECK FAILED: $message"
+  incr ::failures
+}
+
+# Targets (ps)
+set insertion_most 350.0
+set skew_most 80.0
+set port_spread_most 47.0
+set band_depth 20.0
+
+set layout $::env(LAYOUT_DEF)
+set report_path $::env(CLOCK_REPORT)
+set_thread_count 4
+
+# Slow corner libraries: all three flavours and the macros
+set platform $::env(PLATFORM_DIR)
+set libraries $platform/lib/NLDM
+foreach vt {R L SL} {
+  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  foreach group {INVBUF_%_220122 SIMPLE_%_211120 AO_%_211120 OA_%_211120} {
+    read_liberty $libraries/asap7sc7p5t_[string map [list % ${vt}VT_SS_nldm] $group].lib.gz
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
+  read_liberty $libraries/$macro.lib
+}
+
+# Layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $layout
+
+# Extracted parasitics go in before the constraints, whose port budgets
+# measure the tree as they are read
+set spef ""
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+}
+if {$spef ne ""} {
+  if {![file readable $spef]} {
+    fail "parasitics file $spef cannot be read"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+}
+
+# Constraints with the tree in place
+set ::clock_tree_built 1
+set constraints [file normalize [file join [file dirname [info script]] .. constraints func.sdc]]
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set constraints $::env(SDC)
+}
+foreach sdc $constraints {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Without SPEF, wires are estimated from the placement after the constraints
+# have named the clock nets. This serves development only.
+if {$spef eq ""} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "ESTIMATED from the placement, no SPEF given"
+  puts "note: no SPEF given, so every figure below is an estimate from the placement"
+}
+
+# Every driver in the clock network must have extracted wires. Drivers
+# without a load (unused ports and macro outputs) have none and are let be.
+if {$spef ne ""} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "parasitic annotation report has no count of unannotated drivers"
+  }
+  set clock_drivers 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "unannotated driver $name is not in the netlist"
+    } elseif {[sta::is_clock $pin]} {
+      fail "clock driver $name has no parasitics in $spef"
+      incr clock_drivers
+    }
+  }
+  puts "drivers without parasitics: $unannotated, of them in the clock network: $clock_drivers"
+}
+
+# Latest arrival at each clock pin of clk, by group: the port registers fixed
+# in the band of rows along the north edge, the macros and the other flops
+set block [ord::get_db_block]
+set band_bottom [expr {[[$block getCoreArea] yMax] - $band_depth * [$block getDefUnits]}]
+set arrivals {port {} macro {} other {}}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    set group macro
+  } elseif {[$inst isFixed] && [lindex [$inst getLocation] 1] > $band_bottom} {
+    set group port
+  } else {
+    set group other
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival <= 0.0 || $arrival > 1e6} {
+    fail "clock pin [get_full_name $pin] has no rising clock arrival ($arrival)"
+    continue
+  }
+  dict lappend arrivals $group $arrival
+}
+
+# Report
+set report [open $report_path w]
+puts $report "# Clock insertion of clk at SS, written by scripts/clock_insertion.tcl"
+puts $report "# layout $layout"
+puts $report "# parasitics $parasitics"
+puts $report "# constraints $constraints"
+puts $report "# latest arrival at each clock pin with derates, ps"
+puts $report [format "%-8s %6s %8s %8s %8s %10s" group count min mean max from_mean]
+set every {}
+set means {}
+set spreads {}
+dict for {group values} $arrivals {
+  if {![llength $values]} {
+    fail "no $group clock pins found"
+    continue
+  }
+  lappend every {*}$values
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set spread [expr {max($high - $mean, $mean - $low)}]
+  dict set means $group $mean
+  dict set spreads $group $spread
+  puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %10.1f" $group [llength $values] $low $mean $high $spread]
+}
+if {[llength $every]} {
+  set insertion [tcl::mathfunc::max {*}$every]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$every]}]
+  set mean_values [dict values $means]
+  set between [expr {[tcl::mathfunc::max {*}$mean_values] - [tcl::mathfunc::min {*}$mean_values]}]
+  puts $report ""
+  puts $report [format "clock pins %d" [llength $every]]
+  puts $report [format "spread between group means %.1f" $between]
+  puts $report [format "insertion %.1f (limit %.0f)" $insertion $insertion_most]
+  puts $report [format "skew %.1f (limit %.0f)" $skew $skew_most]
+  if {[dict exists $spreads port]} {
+    puts $report [format "port registers from their mean %.1f (limit %.0f)" [dict get $spreads port] $port_spread_most]
+  }
+}
+close $report
+set report [open $report_path r]
+puts -nonewline [read $report]
+close $report
+
+# Limits
+if {[llength $every]} {
+  if {$insertion > $insertion_most} {
+    fail [format "insertion %.1f ps is over %.0f ps" $insertion $insertion_most]
+  }
+  if {$skew > $skew_most} {
+    fail [format "skew %.1f ps is over %.0f ps" $skew $skew_most]
+  }
+  if {[dict exists $spreads port] && [dict get $spreads port] > $port_spread_most} {
+    fail [format "port registers spread %.1f ps from their mean, over %.0f ps" [dict get $spreads port] $port_spread_most]
+  }
+}
+
+if {$spef eq ""} {
+  puts "note: figures estimated from the placement, not extracted"
+}
+if {$failures} {
+  puts "clock check: $failures failures"
+  exit 1
+}
+puts "clock check passed"
