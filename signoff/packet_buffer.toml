@@ -36,6 +36,36 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized in its own clock domain"
 
+# Register handshake between pclk and clk
+# A four-phase handshake: the request and its acknowledge each pass a
+# two-flop synchronizer, and the address, data and read result stay still
+# from one edge of the handshake to the next.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.register_request", "u_registers.register_acknowledge"]
+reason = "request and acknowledge of the register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.register_address", "u_apb_bridge.register_write", "u_apb_bridge.register_write_data"]
+reason = "held by the bridge while the request is high; the core side reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.register_read_data", "u_registers.register_error"]
+reason = "held by the core side while the acknowledge is high; the bridge takes them only on its synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and at most ten bits wide"
+
 # Scan ports in mission mode, held by case analysis or unused
 [[timing.port]]
 name = "scan_*"
