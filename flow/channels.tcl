@@ -66,3 +66,28 @@ foreach channel $channels {
   utl::info FLW 926 "column $column: $count cells kept in its channel"
   incr column
 }
+
+# Room at the pins of the link and state macros
+# Each of these macros has about 200 pins on one 17 to 34 um edge, all on
+# M4. With cells placed up to the halo, the router found no way in to many
+# of them, so a band in front of the pin edge is kept free of cells.
+set pin_band 3.0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "fakeregfile_128x64" && $master ne "fakeregfile_32x46"} continue
+  set box [$inst getBBox]
+  set band [expr {round($pin_band * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set left [$box xMax]
+    set right [expr {[$box xMax] + $band}]
+  } else {
+    set left [expr {[$box xMin] - $band}]
+    set right [$box xMin]
+  }
+  # Soft, since the row end caps beside the macro stand inside the band
+  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+  $blockage setSoft
+  incr kept
+}
+utl::info FLW 927 "pin bands: $kept macros with $pin_band um kept free at their pins"

@@ -42,7 +42,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The standard cells fill about a quarter of the room beside the macros. At
+# a density of 0.62 the placer packed them at the centre, and global routing
+# ended with 5,544 gcell edges short of tracks there, against 1,162 at 0.56,
+# 9 at 0.50 and 3 at 0.45.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(HOOK_DIR)/port_registers.tcl

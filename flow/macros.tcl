@@ -83,7 +83,10 @@ if {$tail ne "" && $tail ne [[lindex $state 0] getName]} {
 set data_top [expr {$::core_bottom + [[[lindex $data 0] getMaster] getHeight] / double($dbu)}]
 set middle [expr {($data_top + $core_top) / 2.0}]
 set centre [expr {($::core_left + $core_right) / 2.0}]
-set pair_offset 40.0
+# The link pairs stand 50 um either side of the centre, which leaves about
+# 36 um between each of them and the state pair for the head loop logic and
+# the pin bands.
+set pair_offset 50.0
 
 proc put_pair {west east centre_x middle_y} {
   set dbu [[ord::get_db_block] getDefUnits]

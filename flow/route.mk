@@ -24,6 +24,9 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Global and detailed routing
+# The last overflow of global routing is left to detailed routing, which
+# reports what it cannot mend.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/detail_route_done.tcl

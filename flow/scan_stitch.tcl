@@ -152,6 +152,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex $drivers 0] getInst]
       odb::dbNet_destroy $old
+    } elseif {[string match scan_out* [$old getName]]} {
+      # Synthesis may share the tie of the scan outputs with other constant
+      # inputs. That net keeps its loads but must not keep the port's name,
+      # or a netlist written from the layout has two drivers on scan_out.
+      $old rename "scan_tie_$chain"
     }
   }
 
