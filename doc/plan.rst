@@ -391,16 +391,31 @@ The outline is a 2:1 rectangle with its long side north, sized for 48%
 utilization of standard cells, taps and macros over the core. The macros
 cover 16 x 16.72 x 84.0 um (22,472 um2) for data, 4 x 8.36 x 33.6 um
 (1,124 um2) for links and 2 x 6.08 x 16.8 um (204 um2) for state, 23,800 um2
-in all. With an estimated 10,000 um2 of routed cells the core is
-33,800 / 0.48 = 70,400 um2, which at 2:1 is about 375 by 188 um. Cell area
-grows from the scan netlist to routing, so the outline is fixed at RTL freeze
-from a routed trial layout (R10). Until then these are estimates.
+in all. Cell area grows from the scan netlist to routing, so the outline was
+fixed at RTL freeze from a routed layout of the frozen RTL (R10, run
+route-08):
+
+========================== ==============
+Routed area                um2
+========================== ==============
+standard cells             17,452
+taps                       474
+macros                     23,800
+total                      41,726
+core at 48%                86,928
+========================== ==============
+
+With a core margin of 2.16 um on each side, (W - 4.32)(W/2 - 4.32) = 86,928
+gives a die of 423.48 by 211.74 um (89,668 um2), with its north centre on an
+M5 track for ``clk``. The first estimate, 10,000 um2 of routed cells and a
+375 by 188 um die, assumed the planned 50,000 cells; the RTL came out at
+97,000 (see Sizing parameter).
 
 The 16 data macros stand in one row along the south edge, flush with the core
 edge, in column order from west to east so that column c lies under chunk
 group c. The two macros of a column face each other across a channel of about
 10 um, bank 0 mirrored with its pins east and bank 1 unmirrored with its pins
-west. The row is 16 x 16.72 + 8 x 10 = 347.5 um wide in the 375 um core. The
+west. The row is 16 x 16.72 + 8 x 10 = 347.5 um wide in the 419 um core. The
 channel holds the column's bank mux, read registers and write drivers, and
 neighbouring pairs stand back to back. The floorplan script places a tap in
 every channel row, because rows this short get none from the stock tap step
@@ -419,7 +434,7 @@ chunk-interleaved order. From the west corner come eight chunk groups, each
 with that chunk's ingress fields (data, valid, start, end, bytes) and then
 its egress fields. The per-beat ingress and egress signals, the scheduler
 signals and ``clk`` sit at the center between groups 3 and 4. Over the
-375 um edge that is about 5.9 pins per micron, one every 7 M5 or 5 M7 tracks. APB, resets and scan stand
+423 um edge that is about 5.2 pins per micron. APB, resets and scan stand
 on the west edge.
 
 Clock tree
@@ -667,3 +682,11 @@ Every value is well above the planned 50,000 cells. The registers alone exceed
 the plan's 13,000, and the 8:1 and rotator muxes of the 1,024-bit paths
 account for most of the rest, so the planned size was an underestimate and
 nothing was padded or cut to meet it.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7bb0565, the last commit that changed
+``rtl/``. The outline in Floorplan comes from a routed layout of this RTL.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it.

@@ -69,25 +69,48 @@ foreach channel $channels {
 
 # Room at the pins of the link and state macros
 # Each of these macros has about 200 pins on one 17 to 34 um edge, all on
-# M4. With cells placed up to the halo, the router found no way in to many
-# of them, so a band in front of the pin edge is kept free of cells.
-set pin_band 3.0
-set kept 0
+# M4. With cells up to the halo the router found no way in to many of them,
+# so the rows stop short of the pin edge by the halo and a free band.
+set pin_band 5.0
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set band [expr {round($pin_band * $dbu)}]
+set cut 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne "fakeregfile_128x64" && $master ne "fakeregfile_32x46"} continue
   set box [$inst getBBox]
-  set band [expr {round($pin_band * $dbu)}]
   if {[$inst getOrient] eq "MY"} {
     set left [$box xMax]
-    set right [expr {[$box xMax] + $band}]
+    set right [expr {[$box xMax] + $halo + $band}]
   } else {
-    set left [expr {[$box xMin] - $band}]
+    set left [expr {[$box xMin] - $halo - $band}]
     set right [$box xMin]
   }
-  # Soft, since the row end caps beside the macro stand inside the band
-  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
-  $blockage setSoft
-  incr kept
+  set bottom [expr {[$box yMin] - $halo}]
+  set top [expr {[$box yMax] + $halo}]
+
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top} continue
+    if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x [$row_box xMin]
+    set x_end [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $x) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr {$x + $pitch * (($right - $x + $pitch - 1) / $pitch)}]
+    set east_sites [expr {($x_end - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $pitch
+    }
+    incr cut
+  }
 }
-utl::info FLW 927 "pin bands: $kept macros with $pin_band um kept free at their pins"
+utl::info FLW 927 "pin bands: $cut rows stop $pin_band um short of the link and state macro pins"

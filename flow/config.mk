@@ -21,8 +21,8 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Floorplan
-# The first outline is thrown away by the floorplan hook, which sizes the die
-# from the netlist.
+# The first outline is thrown away by the floorplan hook, which sets the
+# frozen outline.
 export CORE_UTILIZATION = 40
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16

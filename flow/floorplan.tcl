@@ -1,26 +1,16 @@
-# Outline of packet_buffer from the synthesized netlist
+# Frozen outline of packet_buffer
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Target utilization at the routed layout, and the growth of the standard
-# cell area from synthesis to routing (scan flops, taps, clock tree, repair)
+# Frozen outline
+# The routed layout of the frozen RTL held 17,452 um2 of standard cells,
+# 474 um2 of taps and 23,800 um2 of macros (run route-08). At the
+# specification's 48% utilization they need a core of 86,928 um2.
 set target_utilization 0.48
-set cell_growth 1.50
+set routed_area [expr {17452.4 + 473.6 + 23799.6}]
 set core_margin 2.16
-
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($macro_area + $cell_growth * $cell_area) / $target_utilization}]
+set core_area [expr {$routed_area / $target_utilization}]
 
 # The die is twice as wide as it is tall: (W - 2m)(W/2 - 2m) = core area
 set m $core_margin
@@ -44,8 +34,8 @@ set row_height 0.27
 set core_right [expr {$m + $site_width * floor(($die_width - 2.0 * $m) / $site_width)}]
 set core_top [expr {$m + $row_height * floor(($die_height - 2.0 * $m) / $row_height)}]
 
-utl::info FLW 901 [format "outline: cells %.0f um2 (x%.2f), macros %.0f um2, die %.3f x %.3f um" \
-  $cell_area $cell_growth $macro_area $die_width $die_height]
+utl::info FLW 901 [format "outline: %.0f um2 of cells, taps and macros, die %.3f x %.3f um" \
+  $routed_area $die_width $die_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
