@@ -20,18 +20,23 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids
 # M5 straps cross each macro's M4 supply pins and stack up to M8 straps,
-# which meet the M9 straps of the core grid.
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch -exact $macro_masters [$master getName]] < 0} {
-    lappend macro_masters [$master getName]
-  }
-}
-define_pdn_grid -macro -cells $macro_masters -name macros -voltage_domains CORE \
+# which meet the M9 straps of the core grid. The grids start at the halo, so
+# the first M5 strap pair stands 1 um inside the macro: one in the halo
+# hemmed in the pins of the link macros. The data macros get half the straps
+# of the small ones, since M6 over them is the only horizontal layer left to
+# the crossbar wires.
+define_pdn_grid -macro -cells fakeram_256x128 -name data_macros -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.88 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_stripe -grid macros -layer M8 -width 0.8 -spacing 2.0 -pitch 5.6 -offset 1.0
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid data_macros -layer M5 -width 0.12 -spacing 0.6 -pitch 5.76 -offset 2.0
+add_pdn_connect -grid data_macros -layers {M4 M5}
+add_pdn_stripe -grid data_macros -layer M8 -width 0.8 -spacing 2.0 -pitch 11.2 -offset 1.0
+add_pdn_connect -grid data_macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid data_macros -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -macro -cells {fakeregfile_128x64 fakeregfile_32x46} -name small_macros \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.6 -pitch 4.0 -offset 2.0
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_stripe -grid small_macros -layer M8 -width 0.8 -spacing 2.0 -pitch 5.6 -offset 1.0
+add_pdn_connect -grid small_macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid small_macros -layers {M8 M9} -cut_pitch {0.114 0.114}
