@@ -13,7 +13,7 @@ else is route-09.
 =========================== =============== ===============
 Stage                        route-09        route-10
 =========================== =============== ===============
-placed WNS (ps)              +2.0            +6.4
+placed WNS (ps)              +2.0            +9.5
 tree WNS (ps)                -5.3            +9.7
 global routes WNS / TNS (ps) -121.9 / -1,167 +2.8 / 0
 insertion / skew (ps)        364.0 / 77.8    392.4 / 76.1

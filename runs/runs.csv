@@ -39,7 +39,7 @@ route-09,place,2.0,0.0,13.8,-,-,16448
 route-09,cts,-5.3,-8.7,20.0,-,-,-
 route-09,grt,-121.9,-1167.4,20.7,21,-,17515
 route-09,route,-,-,-,-,1345,-
-route-10,place,6.4,0.0,12.7,-,-,16407
+route-10,place,9.5,0.0,12.7,-,-,16523
 route-10,cts,9.7,0.0,-,-,-,-
 route-10,grt,2.8,0.0,22.9,1,-,17309
 route-10,route,-,-,-,-,1387,-
