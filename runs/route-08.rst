@@ -11,7 +11,7 @@ to 401 violations.
 After global routing (SS)   density 0.50     density 0.45
 =========================== ================ ================
 WNS / TNS (ps)              -293.8 / -20,187 -131.9 / -3,605
-hold SS / FF (ps)           +21.8 / +2.5     +19.5 / +5.7
+hold SS / FF (ps)           +21.8 / +2.5     +19.5 / -1.9
 insertion / skew (ps)       378.3 / 77.7     390.7 / 102.4
 hold buffers (area)         4.7%             4.8%
 SLVT cells                  20.4%            17.9%

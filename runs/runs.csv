@@ -23,23 +23,23 @@ route-05,route,-,-,-,-,1559,-
 route-06,grt,-17.0,-19.5,8.8,1,-,16746
 route-06,route,-,-,-,-,1677,-
 route-07a,place,24.4,0.0,7.4,-,-,16564
-route-07a,cts,21.8,0.0,17.4,-,-,-
+route-07a,cts,21.8,0.0,5.0,-,-,-
 route-07a,grt,-,-,-,5544,-,-
-route-07b,place,35.8,0.0,-,-,-,-
-route-07b,cts,2.4,0.0,-,-,-,-
+route-07b,place,35.8,0.0,2.5,-,-,-
+route-07b,cts,2.4,0.0,6.4,-,-,-
 route-07b,grt,-,-,-,1162,-,-
 route-07c,place,23.8,0.0,6.5,-,-,16553
-route-07c,cts,25.6,0.0,19.0,-,-,16678
+route-07c,cts,25.6,0.0,6.2,-,-,16678
 route-07c,grt,-,-,-,9,-,-
 route-08,place,11.9,0.0,7.1,-,-,16529
-route-08,cts,8.0,0.0,17.1,-,-,-
-route-08,grt,-131.9,-3604.7,19.5,3,-,17445
+route-08,cts,8.0,0.0,5.7,-,-,-
+route-08,grt,-131.9,-3604.7,-1.9,3,-,17445
 route-08,route,-,-,-,-,401,17452
 route-09,place,2.0,0.0,13.8,-,-,16448
-route-09,cts,-5.3,-8.7,20.0,-,-,-
-route-09,grt,-121.9,-1167.4,20.7,21,-,17515
+route-09,cts,-5.3,-8.7,6.1,-,-,-
+route-09,grt,-121.9,-1167.4,6.4,21,-,17515
 route-09,route,-,-,-,-,1345,-
 route-10,place,9.5,0.0,12.7,-,-,16523
-route-10,cts,9.7,0.0,-,-,-,-
-route-10,grt,2.8,0.0,22.9,1,-,17309
+route-10,cts,9.7,0.0,6.5,-,-,-
+route-10,grt,2.8,0.0,6.5,1,-,17309
 route-10,route,-,-,-,-,1387,-
