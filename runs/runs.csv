@@ -43,3 +43,7 @@ route-10,place,9.5,0.0,12.7,-,-,16523
 route-10,cts,9.7,0.0,6.5,-,-,-
 route-10,grt,2.8,0.0,6.5,1,-,17309
 route-10,route,-,-,-,-,1387,-
+route-11,place,-5.1,-5.1,8.7,-,-,16471
+route-11,cts,-10.5,-54.5,6.3,-,-,16571
+route-11,grt,-24.8,-188.5,5.2,2,-,17219
+route-11,route,-,-,-,-,1709,-
