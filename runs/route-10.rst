@@ -43,7 +43,9 @@ a wire that ends on a pin next to a stripe breaks the end-of-line keep-out
 against it. No placement or grid change reaches that. A second detailed
 routing call with a 30-minute limit and off-track wires allowed (run
 route-10b, same global routes) ended at the same 1,387 after four rounds,
-so those options were not kept.
+so those options were not kept. A third try from the same global routes
+with vias kept inside the M4 pins (route-10c, ``VIA_IN_PIN_MIN_LAYER`` and
+``VIA_IN_PIN_MAX_LAYER`` at M4) also ended at 1,387.
 
 Left open
 ---------
