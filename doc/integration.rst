@@ -9,8 +9,8 @@ buffer interface", and the design itself in "Packet buffer plan".
 Pins
 ----
 
-The outline is a 2:1 rectangle, about 375 by 188 um until the outline is
-fixed at RTL freeze, with its long side north. All 2,201 ingress, egress and
+The outline is fixed at RTL freeze as a 2:1 rectangle of 423.48 by
+211.74 um, with its long side north. All 2,201 ingress, egress and
 scheduler pins stand on the north edge on M5 and M7, in the order of the
 neighbouring ingress and egress pipelines, so that their port registers
 line up without crossing wires.

@@ -47,3 +47,4 @@ route-11,place,-5.1,-5.1,8.7,-,-,16471
 route-11,cts,-10.5,-54.5,6.3,-,-,16571
 route-11,grt,-24.8,-188.5,5.2,2,-,17219
 route-11,route,-,-,-,-,1709,-
+route-08,signoff,-22.7,-45.1,-111.0,-,401,17452

@@ -12,21 +12,31 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placed block (435 by 218 um): the data macros in column
-order along the south edge with their bank logic in the channels, the link
-and state macros at the center, and the port registers under the 2,201 north
-pins.
+The picture shows the placement of run route-08 (435 by 218 um): the data
+macros in column order along the south edge with their bank logic in the
+channels, the link and state macros at the center, and the port registers
+under the 2,201 north pins.
 
 ## Status
 
-The RTL, testbench, reference model, Murphi models, constraints and the layout
-flow through placement are in place, every testbench run passes, and the
-workload meets the line rate in every phase. The block is not signed off:
-routing does not close yet, and the whole sign-off run is still to come. Figures are
-from commit 7bb0565 (the RTL that CI builds), from the CI steps run on a clean
-checkout. The clock tree and routing figures are from run route-06, on the
-RTL of commit 36154cd, which differs from the current RTL only in the
-read-ahead slots that were reverted since.
+The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
+`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um, sized
+for 48% utilization from the routed areas of route-08. The slice has been
+carried through the clock tree, routing and GDS once, and one whole sign-off
+run has finished on that layout with SIGNOFF FAIL: 21 checks pass, and
+routing, DRC, LVS (shorts), IR drop, slack, slew and clock slew do not, as
+listed below and in `signoff/pending`. It is not signed off.
+
+Figures come from these sources:
+
+- RTL, testbench, coverage and mutants: the RTL of 7bb0565 (unchanged since),
+  `make function`.
+- Layout and sign-off: run route-08, built from commit d992a1f with the
+  outline of that commit (435.29 by 217.64 um, before the freeze). The whole
+  sign-off run on it is runs/signoff-01.rst.
+- Later layouts on the frozen outline (route-09 to route-11, at HEAD's flow
+  apart from route-11's channels) reach global routing with +2.8 ps of slack
+  but stop in detailed routing, so they have no GDS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,24 +45,43 @@ read-ahead slots that were reverted since.
 | Testbench runs | all pass | 10 of 10 | `make function` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `make function` |
 | Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
-| Placed setup slack at SS, 5% OCV, 28 ps, scan and clock gates | at least -47 ps | +16.0 ps (TNS 0) | `make place`, runs/place-12.rst |
-| Placed hold slack (ideal clocks) | at least 0 | +8.3 ps | `make place` |
 | Cells | about 50,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
-| Utilization | 48% on the final layout | 44.0% placed (outline not yet frozen) | `make floorplan-check` |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch | `make floorplan-check` |
-| Equivalence of the placed netlist with the RTL | equivalent | equivalent | `make equivalence` |
-| Constraints and taps | pass | sdc, constrained, exceptions and taps pass | `make early` |
-| Clock insertion at SS | at most 350 ps | 395 ps on global routes (estimate) | `make grt`, runs/route-06.rst |
-| Clock skew | at most 80 ps | 78 ps on global routes (estimate) | `make grt`, runs/route-06.rst |
-| Port registers off their mean | within 47 ps | 23 ps (estimate) | `make grt`, runs/route-06.rst |
-| Hold buffers | under 10% of cell area | 6.0% | `make grt`, runs/route-06.rst |
-| SLVT share | at most 28% of cells | 18% | `make grt`, runs/route-06.rst |
-| Setup on global routes at SS | at least 0 | -17 ps (TNS -19.5 ps) | `make grt`, runs/route-06.rst |
-| Detailed routing | no violation | stops with 1,677 violations | `make route`, runs/route-06.rst |
-| IR drop, DRC, LVS, whole sign-off | per the specification | not run yet (no routed layout) | |
+| Setup at SS, extracted | at least 0 | -22.7 ps on 3 endpoints (TNS -45 ps) | sign-off, route-08 |
+| Hold at FF, extracted | at least 0 | -6.6 ps on 3 endpoints | sign-off, route-08 |
+| Utilization | 48% on the final layout | 45.4% (route-08 outline); frozen outline sized for 48% | `make layout-check`, route-08 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, route-08 |
+| No unknown control output after reset | none | none | `make four-state`, route-08 |
+| Clock insertion at SS | at most 350 ps | 368.7 ps (extracted) | `scripts/clock_insertion.tcl`, route-08 |
+| Clock skew | at most 80 ps | 90.9 ps (extracted) | `scripts/clock_insertion.tcl`, route-08 |
+| Port registers off their mean | within 47 ps | 18.0 ps | `scripts/clock_insertion.tcl`, route-08 |
+| Hold buffers | under 10% of cell area | 4.8% | `make layout-check`, route-08 |
+| SLVT share | at most 28% of cells | 17.9% | `make layout-check`, route-08 |
+| Detailed routing | no violation | 401 left | runs/route-08.rst |
+| IR drop | 2% per rail | 7.5% (VDD), 3.9% (VSS) | sign-off, route-08 |
+| Clock slew at TT | at most 60 ps | 113.5 ps on 44 of 18,459 clock pins | sign-off, route-08 |
+| DRC | none | 448 markers, 441 of them M6 over 0.64 um under the macro grid's M8 straps | sign-off, route-08 |
+| LVS | clean | 96 shorts | sign-off, route-08 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 pass; clocks fail; routing, ir, drc, lvs, slack, electrical open) | runs/signoff-01.rst, runs/signoff.csv |
+
+The design is flat, so there is no hierarchy for flat timing across levels
+to judge.
 
 ## Open items
 
+- Detailed routing does not close. On the frozen outline it stops with
+  1,345 to 1,709 violations and, in route-09 and route-10, unrouted nets;
+  the worst places are the mouths of the central data channels and the pin
+  edges of the register-file macros, whose own abstract puts supply stripes
+  0.048 um behind the signal pins (runs/route-09.rst to route-11.rst).
+- The whole sign-off run fails; every failing check is in
+  `signoff/pending` with its figure (runs/signoff-01.rst).
+- Clock insertion and skew miss their limits, and the planned trunks for the
+  port registers and the data macros are not built.
+- IR drop is 7.5% on VDD at the state macros against 2%, and the data
+  macros' grid makes M6 pads taller than the DRC deck allows (441 markers).
+- Shift-mode hold fails on the pclk-to-clk register request (-111 ps),
+  because the flow repairs the mission mode only, and scan-enable pins miss
+  the slew limit.
 - The cell count is 97,168 against the planned 50,000 (runs/sizing.rst). A
   change that saves about 4,760 cells with the same behaviour was reverted
   because the equivalence check could not decide it (runs/area-slots.rst).
@@ -62,21 +91,15 @@ read-ahead slots that were reverted since.
   refused read (a test needs a full half bank, a new cell every beat and
   reads refused for several cycles at once), and an allocator search bit that
   only changes which free cell is chosen.
-- The clock tree and routing stages run (`make cts`, `grt`, `route`, `gds`),
-  but detailed routing stops with about 1,700 violations beside the east link
-  macros and along the top of the data macro row, insertion is 395 ps against
-  350, and the planned trunks for the port registers and the data macros are
-  not built yet (runs/route-01.rst to route-06.rst). No GDS, whole sign-off
-  run or insertion-delay report exists yet.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
 ## Use
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's
-lock, design, testbench, coverage and mutant checks, synthesis, the flow through placement, the
-equivalence check of the placed netlist, the early sign-off on the placed DEF
-and the floorplan check (with its expected failure on a bad floorplan). It
-takes about 25 minutes on 8 cores.
+lock, design, testbench, coverage and mutant checks, synthesis, the flow
+through placement, the equivalence check of the placed netlist, the early
+sign-off on the placed DEF and the floorplan check (with its expected failure
+on a bad floorplan).
 
 | Target | What it does |
 |---|---|
@@ -87,13 +110,16 @@ takes about 25 minutes on 8 cores.
 | `make early` | `signoff run --early` on the placed DEF |
 | `make floorplan-check` | outline, macros, pins, taps, chains and layers |
 | `make picture` | `doc/placement.png` |
-| `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS (not closed yet) |
+| `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS |
+| `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` |
+| `make own-checks` | layout, clock, scan shift and four-state checks of the final layout and netlist |
+| `make own-checks-bad` | the same checks on bad inputs, each of which must fail |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Verilator and the team's synthesis, layout, simulation
-and equivalence tools, which `tools/README.rst` lists with their versions and
+platform, OpenROAD, KLayout and the team's synthesis, layout, simulation and
+equivalence tools, which `tools/README.rst` lists with their versions and
 the steps they run. `build/` holds every result and is never committed.
 
 ## Layout of the repository
@@ -101,13 +127,13 @@ the steps they run. `build/` holds every result and is never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | testbench, reference model, macro models |
+| `tb/` | testbench, reference model, macro models, netlist scan and reset benches |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | flow settings and the floorplan, pin, grid, tap and scan scripts |
+| `flow/` | flow settings and the floorplan, pin, grid, tap, scan, clock and routing scripts |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | the floorplan check |
+| `scripts/` | floorplan, layout and clock checks, chain tracer |
 | `model/` | Murphi models |
 | `signoff/` | locked limits, configuration, pending items |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and sign-off figures |
 | `doc/` | specification, interface, review, integration notes |
 | `tests/cases/` | inputs of the project's own checks |
