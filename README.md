@@ -34,9 +34,11 @@ Figures come from these sources:
 - Layout and sign-off: run route-08, built from commit d992a1f with the
   outline of that commit (435.29 by 217.64 um, before the freeze). The whole
   sign-off run on it is runs/signoff-01.rst.
-- Later layouts on the frozen outline (route-09 to route-11, at HEAD's flow
-  apart from route-11's channels) reach global routing with +2.8 ps of slack
-  but stop in detailed routing, so they have no GDS yet.
+- Later layouts on the frozen outline (route-09 to route-11) stop in
+  detailed routing and have no GDS. route-10 is the flow at HEAD: its global
+  routes meet setup (+2.8 ps), but detailed routing leaves 1,387 violations
+  and unrouted nets, so `make signoff` on a clean checkout of HEAD stops
+  there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
