@@ -20,8 +20,10 @@ under the 2,201 north pins.
 ## Status
 
 The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
-`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um, sized
-for 48% utilization from the routed areas of route-08. The slice has been
+`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
+(89,668 um2), sized for 48% utilization from the routed areas of route-08:
+17,452 um2 of standard cells, 474 um2 of taps and 23,800 um2 of macros need
+a core of 86,928 um2. The slice has been
 carried through the clock tree, routing and GDS once, and one whole sign-off
 run has finished on that layout with SIGNOFF FAIL: 21 checks pass, and
 routing, DRC, LVS (shorts), IR drop, slack, slew and clock slew do not, as
