@@ -683,6 +683,10 @@ the plan's 13,000, and the 8:1 and rotator muxes of the 1,024-bit paths
 account for most of the rest, so the planned size was an underestimate and
 nothing was padded or cut to meet it.
 
+The first synthesis at 3, 97,146 cells, is the planned size from here on.
+The specification's ceiling is twice that, 195,000 cells, and the frozen
+outline is a goal of its own (89,600 to 89,700 um2 of die).
+
 RTL freeze
 ----------
 

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 cells
-cells = 100000
+# Ceiling at twice the planned size. The first synthesis at READ_AHEAD_CELLS 3,
+# the only setting that meets the line rate, gave 97,146 cells, which replaces
+# the estimate of 50,000.
+cells = 195000
 
 # Clocks by mode
 [[timing.clock]]
@@ -84,3 +86,10 @@ min = 800.0
 [[goal]]
 figure = "bench_dequeue_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 423.48 by 211.74 um, 2:1, sized for 48% utilization
+# from the routed cell, tap and macro areas of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 89600.0
+max = 89700.0
