@@ -122,9 +122,20 @@ $(FLOW_RESULTS)/grt.def: $(FLOW_RESULTS)/cts.def flow/route_layers.tcl flow/glob
 $(FLOW_RESULTS)/route.def: $(FLOW_RESULTS)/grt.def flow/detail_route_done.tcl
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final report writes the final database, DEF and netlist before it
+# extracts, and extraction refuses a layout with shorts. The GDS is then
+# still made, so that sign-off can report the faults, and the refusal is
+# kept in final_report.failed, which fails make signoff.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/route.def flow/final_report.tcl flow/final_summary.tcl
-	$(ORFS_ROUTE) do-finish do-gds
-	cat $(FLOW_REPORTS)/final_summary.txt
+	rm -f $(FLOW_RESULTS)/final_report.failed
+	$(ORFS_ROUTE) do-finish || { echo "final report stopped" > $(FLOW_RESULTS)/final_report.failed; \
+	  grep -h -E '^(\[ERROR|Error)' $(FLOW_WORK)/logs/asap7/packet_buffer/base/6_report.log \
+	  >> $(FLOW_RESULTS)/final_report.failed; true; }
+	test -s $(FLOW_RESULTS)/6_final.def
+	$(ORFS_ROUTE) do-gds
+	if [ -f $(FLOW_RESULTS)/final_report.failed ]; then \
+	  echo "final report failed:"; cat $(FLOW_RESULTS)/final_report.failed; \
+	else cat $(FLOW_REPORTS)/final_summary.txt; fi
 
 cts: $(FLOW_RESULTS)/cts.def
 grt: $(FLOW_RESULTS)/grt.def
@@ -151,6 +162,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	  > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(BUILD_DIR)/signoff.log; \
 	$(MAKE) -k own-checks || status=1; \
+	if [ -f $(FLOW_RESULTS)/final_report.failed ]; then \
+	  echo "FAIL final report: $$(tail -1 $(FLOW_RESULTS)/final_report.failed)"; status=1; fi; \
 	exit $$status
 
 own-checks: layout-check clock-check scan-shift four-state
