@@ -88,13 +88,38 @@ set centre [expr {($::core_left + $core_right) / 2.0}]
 # the pin bands.
 set pair_offset 50.0
 
+# The register files' pins are 0.024 um squares along one edge, with M4
+# supply stripes 0.048 um behind them. Where the pin column lies on an M5
+# track, the router reaches the pins by vias from M5, whose M4 enclosure
+# meets the stripes: link macro 0 stood so in route-10 and carried 293
+# violations at its pins, against 0 to 13 at the others. Each macro of a
+# pair moves outwards by up to seven sites to put its pins between two M5
+# tracks.
+proc off_track {x pin_offset steps} {
+  set best $x
+  set best_distance -1.0
+  foreach step $steps {
+    set candidate [expr {$x + 0.054 * $step}]
+    set from_track [expr {fmod($candidate + $pin_offset - 0.012 + 1000 * 0.048, 0.048)}]
+    set distance [expr {min($from_track, 0.048 - $from_track)}]
+    if {$distance > $best_distance + 0.002} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc put_pair {west east centre_x middle_y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set west_width [expr {[[$west getMaster] getWidth] / double($dbu)}]
+  set east_width [expr {[[$east getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$west getMaster] getHeight] / double($dbu)}]
   set y [on_row [expr {$middle_y - $height / 2.0}]]
-  put_macro $west [on_site [expr {$centre_x - $west_width}]] $y R0
-  put_macro $east [on_site $centre_x] $y MY
+  set west_x [off_track [on_site [expr {$centre_x - $west_width}]] 0.012 {0 -1 -2 -3 -4 -5 -6 -7}]
+  set east_x [off_track [on_site $centre_x] [expr {$east_width - 0.012}] {0 1 2 3 4 5 6 7}]
+  put_macro $west $west_x $y R0
+  put_macro $east $east_x $y MY
 }
 
 put_pair [lindex $link 0] [lindex $link 2] [expr {$centre - $pair_offset}] $middle
