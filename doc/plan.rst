@@ -429,6 +429,50 @@ and two state macros sits at the center under the scheduler pins and the clock
 root, with the macros' pin edges facing the logic. The APB bridge sits at the
 west edge.
 
+Routing demand
+~~~~~~~~~~~~~~
+
+The datapath band between the macro row and the port band is about 119 um
+high (from 87.2 um, one halo above the macro tops, to the 3.2 um port band
+under the north edge). Across it, each um of height gives 22.2 M2 tracks (six
+of the seven in each 0.27 um row), 20.8 on M4 and 15.6 on M6. The grid's
+via stacks from the M2 rails to the M9 straps take one M4 and one M6 track
+in each row at every strap, and the cells' own pins take about half of M2,
+which leaves about 1,320 M2, 2,030 M4 and 1,410 M6 tracks, some 4,760 in
+all. Over the data macros only M6 is free, about 1,110 tracks in 84 um once
+the macro grid's stacks are taken out.
+
+The worst vertical cut runs between columns 3 and 4. With each rotator and
+aligner mux at its output column, the packer's stage-2 data crosses it once
+(four chunks each way, 1,024 wires) and the aligner's two rows of level data
+cross it once (2,048 wires). With about 300 control and address wires that is
+about 3,400 wires against 5,870 tracks, 58%. A barrel rotator built as three
+levels of 2:1 muxes needs 14 chunk widths at the cut instead of 8, which
+only fits when its last level sits at the output column, so the registers
+that feed and take each column's data are placed above that column (see
+"Placement by column").
+
+A column channel takes the column's two write parts (256 wires), its read
+data (128) and about 40 address, enable and grant wires, some 424 nets,
+through its top edge. A channel of width w um has 27.8 M3, 20.8 M5 and
+15.6 M7 tracks for each um, less 18% under the M9 straps' stacks, about
+52 w in all. At 10 um that is 523 tracks and the mouth is 81% full before
+any wire of the cells inside it, which is where route-10 left 423 of its
+1,265 violations. At 14 um it is 730 tracks and 58%. Wires can also come
+down over the macros on M5 and M7 and enter the channel from the side on
+M6, which the count leaves out.
+
+Placement by column
+~~~~~~~~~~~~~~~~~~~
+
+Each column's read-ahead buffer stands in a strip just above its macros, as
+wide as the column's two macros and their channel, and the stage-2 and skid
+data of chunk c stand in a strip under the port band above column c. The
+strips are regions of the placer, each as deep as its registers need at 60%
+fill (flow/columns.tcl). The bank logic of each column stays in its channel,
+as before. The rotator and aligner muxes, the queue manager and the head
+loop are placed freely between them.
+
 The 2,201 north pins are placed on M5 and M7 in the neighbour's
 chunk-interleaved order. From the west corner come eight chunk groups, each
 with that chunk's ingress fields (data, valid, start, end, bytes) and then

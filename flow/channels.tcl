@@ -114,3 +114,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 927 "pin bands: $cut rows stop $pin_band um short of the link and state macro pins"
+
+# Datapath slices above the columns
+source $::env(HOOK_DIR)/columns.tcl
