@@ -413,9 +413,10 @@ M5 track for ``clk``. The first estimate, 10,000 um2 of routed cells and a
 
 The 16 data macros stand in one row along the south edge, flush with the core
 edge, in column order from west to east so that column c lies under chunk
-group c. The two macros of a column face each other across a channel of about
-10 um, bank 0 mirrored with its pins east and bank 1 unmirrored with its pins
-west. The row is 16 x 16.72 + 8 x 10 = 347.5 um wide in the 419 um core. The
+group c. The two macros of a column face each other across a channel of
+14 um (see Routing demand), bank 0 mirrored with its pins east and bank 1
+unmirrored with its pins west. The row is 16 x 16.72 + 8 x 14 = 379.5 um
+wide in the 419 um core, which leaves about 5 um behind each pair. The
 channel holds the column's bank mux, read registers and write drivers, and
 neighbouring pairs stand back to back. The floorplan script places a tap in
 every channel row, because rows this short get none from the stock tap step
@@ -460,7 +461,9 @@ through its top edge. A channel of width w um has 27.8 M3, 20.8 M5 and
 any wire of the cells inside it, which is where route-10 left 423 of its
 1,265 violations. At 14 um it is 730 tracks and 58%. Wires can also come
 down over the macros on M5 and M7 and enter the channel from the side on
-M6, which the count leaves out.
+M6, which the count leaves out. We chose 14 um: the wider channels also
+leave the gaps behind the pairs too narrow for cells that only M6 over the
+macros could reach.
 
 Placement by column
 ~~~~~~~~~~~~~~~~~~~
