@@ -15,9 +15,14 @@ export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers, since LVT ones gave 402 ps of insertion against the 350 ps
-# limit. The skew bound leaves 30 ps of the 80 ps for routing.
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 -apply_ndr none -repair_clock_nets
+# limit, and the x8 to x24 sizes, which took 30 ps off the global routes'
+# insertion against x4 to x12. Clusters of at most 20 registers within 25 um
+# keep the clock pins under 60 ps at TT behind the clock gates, where the
+# default clusters reached 110 ps. The skew bound leaves 30 ps of the 80 ps
+# for routing.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -max_skew 50 -apply_ndr none -repair_clock_nets
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
