@@ -47,8 +47,8 @@ proc clock_sink_groups {} {
 }
 
 # Late clock arrival of each pin at one corner
-proc clock_arrivals {pins corner} {
-  set head "(clk ^) r "
+proc clock_arrivals {pins corner {clock clk}} {
+  set head "($clock ^) r "
   set found {}
   foreach pin $pins {
     with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
@@ -58,4 +58,38 @@ proc clock_arrivals {pins corner} {
     }
   }
   return $found
+}
+
+# Mean late arrival of a clock's rising-edge registers at one corner
+proc mean_register_arrival {clock corner} {
+  mean_arrival [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] $corner $clock
+}
+
+proc mean_arrival {pins corner clock} {
+  set arrivals [dict values [clock_arrivals $pins $corner $clock]]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+# Buffers ahead of a branch of the tree, one at a time, until the mean late
+# arrival of its sinks comes within half a buffer of the target. The loads
+# are the pins that the first buffer drives, and each later one goes ahead
+# of the one before. Returns the buffers and the arrival reached.
+proc pad_clock_branch {loads sinks clock corner target cell location name} {
+  set arrival [mean_arrival $sinks $corner $clock]
+  set step 0.0
+  set chain {}
+  while {[llength $chain] < 60 && $target - $arrival > max(0.5 * $step, 2.0)} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name $name -net_name $name]
+    lappend chain $buffer
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+    estimate_parasitics -placement
+    set later [mean_arrival $sinks $corner $clock]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+  }
+  if {[llength $chain]} {
+    set_dont_touch $chain
+  }
+  list $chain $arrival
 }

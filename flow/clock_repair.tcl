@@ -1,4 +1,4 @@
-# Trunk rules, port budgets on the built tree, and timing repair at both corners
+# Trunk rules, APB clock delay, both modes, scan enable tree and timing repair
 
 source $::env(HOOK_DIR)/layout_report.tcl
 
@@ -9,13 +9,20 @@ foreach net $trunks {
 }
 utl::info FLW 980 "clock trunks: [llength $trunks] nets with double width and spacing"
 
-# Port budgets now count from the mean arrival of the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# APB clock delay
+source $::env(HOOK_DIR)/apb_clock.tcl
+
+# Port budgets now count from the mean arrival of the built tree, in both
+# modes
+source $::env(HOOK_DIR)/modes.tcl
 estimate_parasitics -placement
 
-# Setup at SS, hold at SS and FF
+# Scan enable tree
+source $::env(HOOK_DIR)/scan_enable.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# Setup in the mission mode at SS, hold in both modes at SS and FF
 repair_timing_helper
 detailed_placement
 check_placement -verbose

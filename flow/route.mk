@@ -14,6 +14,7 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/wire_rc.tcl
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # SLVT buffers, since LVT ones gave 402 ps of insertion against the 350 ps
 # limit, and the x8 to x24 sizes, which took 30 ps off the global routes'
 # insertion against x4 to x12. Clusters of at most 20 registers within 25 um
@@ -27,6 +28,9 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASA
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+# The scan enable tree is repaired with this share of its slew limit in hand,
+# since its nets cross the whole die.
+export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # Global and detailed routing
 # The last overflow of global routing is left to detailed routing, which
