@@ -5,6 +5,37 @@ source $::env(HOOK_DIR)/clock_nets.tcl
 # Repair names its hold buffers hold<N>
 set ::hold_buffer_pattern {^hold[0-9]+$}
 
+# Worst slew of the pins over every scene, and how many are over a limit at
+# each scene. Only pins over the limit somewhere are looked at one by one.
+proc pin_slews {pins limit} {
+  set worst 0.0
+  set at -
+  set over {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set at [get_full_name $pin]
+    }
+    if {$slew > $limit} {
+      lappend over $pin
+    }
+  }
+  set counts {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set count 0
+    foreach pin $over {
+      with_output_to_variable text {report_slews -scenes $corner $pin}
+      if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall] && max($rise, $fall) > $limit} {
+        incr count
+      }
+    }
+    lappend counts $corner $count
+  }
+  list $worst $at $counts
+}
+
 proc report_layout {stage} {
   set reports $::env(REPORTS_DIR)
   set block [ord::get_db_block]
@@ -40,6 +71,24 @@ proc report_layout {stage} {
       set high [tcl::mathfunc::max {*}$every]
       puts $summary [format "clock_insertion_ps_%s %.1f" $corner $high]
       puts $summary [format "clock_skew_ps_%s %.1f" $corner [expr {$high - $low}]]
+    }
+  }
+
+  # APB clock against clk, which shift mode drives from one tester clock
+  foreach corner $corners {
+    if {[catch {mean_register_arrival pclk $corner} apb]} continue
+    puts $summary [format "clock_pclk_mean_ps_%s %.1f against clk %.1f" $corner $apb [mean_register_arrival clk $corner]]
+  }
+
+  # Slew at clock pins (60 ps at TT, which lies between the corners here) and
+  # at scan enable pins (320 ps)
+  set clock_pins [all_registers -clock_pins]
+  set enable_pins [get_pins -hierarchical */SE]
+  foreach {name pins limit} [list clock $clock_pins 60.0 scan_enable $enable_pins 320.0] {
+    lassign [pin_slews $pins $limit] worst at counts
+    puts $summary [format "%s_slew_ps %.1f at %s" $name $worst $at]
+    dict for {corner count} $counts {
+      puts $summary [format "%s_slew_over_%.0f_%s %d" $name $limit $corner $count]
     }
   }
 
