@@ -48,3 +48,5 @@ route-11,cts,-10.5,-54.5,6.3,-,-,16571
 route-11,grt,-24.8,-188.5,5.2,2,-,17219
 route-11,route,-,-,-,-,1709,-
 route-08,signoff,-22.7,-45.1,-111.0,-,401,17452
+clock-01,cts,5.5,0.0,6.9,-,-,16676
+clock-01,grt,-7.5,-18.4,8.2,0,-,17224
