@@ -111,7 +111,8 @@ ROUTE_COMMON = flow/route.mk flow/wire_rc.tcl flow/clock_nets.tcl flow/layout_re
   flow/modes.tcl flow/scan_enable.tcl $(SHIFT_SDC)
 
 # The tree starts from the placement after its timing repair
-$(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(ROUTE_COMMON) flow/clock_tree.tcl flow/clock_repair.tcl flow/apb_clock.tcl
+$(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(ROUTE_COMMON) flow/clock_tree.tcl flow/clock_repair.tcl flow/apb_clock.tcl \
+  flow/clock_trunks.tcl flow/trunk_balance.tcl
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(ORFS_ROUTE) do-cts
 	cat $(FLOW_REPORTS)/cts_summary.txt

@@ -9,6 +9,11 @@ foreach net $trunks {
 }
 utl::info FLW 980 "clock trunks: [llength $trunks] nets with double width and spacing"
 
+# Trunk balance
+if {[llength [get_cells -quiet trunk_root*]]} {
+  source $::env(HOOK_DIR)/trunk_balance.tcl
+}
+
 # APB clock delay
 source $::env(HOOK_DIR)/apb_clock.tcl
 

@@ -16,3 +16,8 @@ utl::info FLW 982 "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
 
 # Trunk rule, given to the trunk nets once the tree stands
 create_ndr -name clock_trunk -width *2 -spacing *2
+
+# Trunks of the port band, the data macro row and the centre
+if {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS)} {
+  source $::env(HOOK_DIR)/clock_trunks.tcl
+}

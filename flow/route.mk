@@ -15,6 +15,11 @@ export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+# Own trunks for the port band, the data macro row and the centre
+# (flow/clock_trunks.tcl). They gave 573 ps of insertion and 325 ps of skew
+# on the global routes, against 375 and 85 for the builder's own tree on the
+# same placement (runs/clock-02.rst), so the builder's tree stays.
+export CLOCK_TRUNKS = 0
 # SLVT buffers, since LVT ones gave 402 ps of insertion against the 350 ps
 # limit, and the x8 to x24 sizes, which took 30 ps off the global routes'
 # insertion against x4 to x12. Clusters of at most 20 registers within 25 um
