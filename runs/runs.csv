@@ -50,3 +50,5 @@ route-11,route,-,-,-,-,1709,-
 route-08,signoff,-22.7,-45.1,-111.0,-,401,17452
 clock-01,cts,5.5,0.0,6.9,-,-,16676
 clock-01,grt,-7.5,-18.4,8.2,0,-,17224
+clock-02,cts,-154.6,-,-231.7,-,-,-
+clock-02,grt,-336.9,-,-281.1,-,-,-
