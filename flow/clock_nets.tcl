@@ -4,22 +4,26 @@ proc is_tree_cell {inst} {
   regexp {^(BUF|INV|CKBUF|CKINV)} [[$inst getMaster] getName]
 }
 
-# Nets of the tree that drive only tree cells: the root and the trunks
+# Nets of the tree that drive only tree cells, and the nets of the trunk
+# buffers, which also reach the data macros
 proc clock_trunk_nets {} {
   set trunks {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
     set loads 0
     set leaf 0
+    set trunk 0
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match trunk_* [[$iterm getInst] getName]]} {
+        set trunk 1
+      }
       if {![$iterm isInputSignal]} continue
       incr loads
       if {![is_tree_cell [$iterm getInst]]} {
         set leaf 1
-        break
       }
     }
-    if {$loads > 0 && !$leaf} {
+    if {$loads > 0 && (!$leaf || $trunk)} {
       lappend trunks $net
     }
   }
@@ -47,8 +51,8 @@ proc clock_sink_groups {} {
 }
 
 # Late clock arrival of each pin at one corner
-proc clock_arrivals {pins corner} {
-  set head "(clk ^) r "
+proc clock_arrivals {pins corner {clock clk}} {
+  set head "($clock ^) r "
   set found {}
   foreach pin $pins {
     with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
@@ -58,4 +62,65 @@ proc clock_arrivals {pins corner} {
     }
   }
   return $found
+}
+
+# Mean late arrival of a clock's rising-edge registers at one corner
+proc mean_register_arrival {clock corner} {
+  mean_arrival [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] $corner $clock
+}
+
+proc mean_arrival {pins corner clock} {
+  set arrivals [dict values [clock_arrivals $pins $corner $clock]]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+# Buffers ahead of a branch of the tree, one at a time, until the mean late
+# arrival of its sinks comes within half a buffer of the target. The loads
+# are the pins that the first buffer drives, and each later one goes ahead
+# of the one before. Returns the buffers and the arrival reached.
+proc pad_clock_branch {loads sinks clock corner target cell location name} {
+  set arrival [mean_arrival $sinks $corner $clock]
+  set step 0.0
+  set chain {}
+  while {[llength $chain] < 60 && $target - $arrival > max(0.5 * $step, 2.0)} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name $name -net_name $name]
+    lappend chain $buffer
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+    estimate_parasitics -placement
+    set later [mean_arrival $sinks $corner $clock]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+  }
+  if {[llength $chain]} {
+    set_dont_touch $chain
+  }
+  list $chain $arrival
+}
+
+# Trunk branch that a clock pin hangs from (port, macro or centre), found by
+# walking up the tree to the first trunk buffer; empty off the trunks
+proc trunk_branch {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  while {$iterm ne "NULL"} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^trunk_(port|macro|centre)} [$driver getName] -> branch]} {
+      return $branch
+    }
+    set iterm NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+  }
+  return ""
 }

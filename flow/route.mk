@@ -14,14 +14,28 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/wire_rc.tcl
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+# Own trunks for the port band, the data macro row and the centre
+# (flow/clock_trunks.tcl). They gave 573 ps of insertion and 325 ps of skew
+# on the global routes, against 375 and 85 for the builder's own tree on the
+# same placement (runs/clock-02.rst), so the builder's tree stays.
+export CLOCK_TRUNKS = 0
 # SLVT buffers, since LVT ones gave 402 ps of insertion against the 350 ps
-# limit. The skew bound leaves 30 ps of the 80 ps for routing.
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 -apply_ndr none -repair_clock_nets
+# limit, and the x8 to x24 sizes, which took 30 ps off the global routes'
+# insertion against x4 to x12. Clusters of at most 20 registers within 25 um
+# keep the clock pins under 60 ps at TT behind the clock gates, where the
+# default clusters reached 110 ps. The skew bound leaves 30 ps of the 80 ps
+# for routing.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -max_skew 50 -apply_ndr none -repair_clock_nets
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+# The scan enable tree is repaired with this share of its slew limit in hand,
+# since its nets cross the whole die.
+export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # Global and detailed routing
 # The last overflow of global routing is left to detailed routing, which
