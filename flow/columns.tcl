@@ -4,14 +4,20 @@
 # group c, which stand above that column. Left alone, the placer drew the
 # stage-2 data and the read-ahead buffers of every column into one mass at
 # the centre, so every column's write and read data ran across the width and
-# down into its channel through one crowded mouth. Each column's registers
-# now keep to a slice above it: the read-ahead buffer low, next to the
-# column's channel, and the stage-2 and skid data high, under the port band.
-# The rotator and aligner muxes between them are free, so only the rotation
-# wires cross the width. The regions are inclusive, which OpenROAD reads as
-# meant to let other cells in, but the placer keeps them out, so each region
-# is only as deep as its registers need at the fill below: regions of 30 um
-# stayed three quarters empty and pushed the rest of the logic together.
+# down into its channel through one crowded mouth. Each column's data
+# registers now keep to a strip above it: the read-ahead levels low, next to
+# the column's channel, and the stage-2 and skid data high, under the port
+# band. The rotator and aligner muxes between them are free, so only the
+# rotation wires cross the width.
+#
+# The read-ahead counts and requests stay free. They close a loop through
+# the aligner's plan in one cycle, and in the strip of the west column that
+# loop missed by 70 ps at placement (trial r13a).
+#
+# The regions are inclusive, which is meant to let other cells in, but the
+# placer keeps them out. Each strip is therefore only as deep as its
+# registers need at the fill below: strips of 30 um stayed three quarters
+# empty and pushed the rest of the logic together.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -39,7 +45,7 @@ if {[dict size $slices] != 8} {
 }
 
 # Members of each slice, by register name
-set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.}
+set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.u_column\.g_level\[}
 set stage_pattern {^u_packer\.(stage_data|u_port\.skid_data)\[(\d+)\]}
 set read_members {}
 set stage_members {}
