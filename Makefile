@@ -142,8 +142,13 @@ gds: $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 3
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 OPENROAD_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
+
+# Extracted parasitics of the sign-off run, one SPEF per corner. The flow's
+# own extraction writes none for a layout with shorts, so the clock check
+# reads these.
+SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+CLOCK_SPEF ?= $(SIGNOFF_PARASITICS)/SS.spef
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
@@ -162,9 +167,10 @@ layout-check: $(FINAL_DEF)
 	  | tee $(BUILD_DIR)/layout-check.log | grep -E '^(die|standard|tap|macros|core|utilization|hold|slvt|north|layout|LAYOUT)'
 
 # Clock insertion, skew and port registers at SS on the extracted wires, and
-# the insertion-delay report of the hand-off
+# the insertion-delay report of the hand-off with every clock pin beside it
 clock-check: $(FINAL_DEF)
-	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_ss.rpt \
+	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_ss.rpt \
+	  CLOCK_PINS=$(BUILD_DIR)/clock_insertion_ss_pins.rpt THREADS=$(CHECK_THREADS) \
 	  $(OPENROAD_CHECK) scripts/clock_insertion.tcl > $(BUILD_DIR)/clock-check.log 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/clock_insertion_ss.rpt; grep 'CHECK FAILED' $(BUILD_DIR)/clock-check.log; \
 	  exit $$status
@@ -177,7 +183,7 @@ layout-check-bad:
 	grep 'LAYOUT CHECK FAILED' $(BUILD_DIR)/layout-check-bad.log
 
 clock-check-bad: $(FINAL_DEF)
-	! LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC="$(FUNC_SDC) tests/cases/clock_latency.sdc" \
-	  CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_bad.rpt \
+	! LAYOUT_DEF=$(FINAL_DEF) SPEF=$(CLOCK_SPEF) SDC="$(FUNC_SDC) tests/cases/clock_latency.sdc" \
+	  CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_bad.rpt THREADS=$(CHECK_THREADS) \
 	  $(OPENROAD_CHECK) scripts/clock_insertion.tcl > $(BUILD_DIR)/clock-check-bad.log 2>&1
 	grep 'CLOCK CHECK FAILED' $(BUILD_DIR)/clock-check-bad.log

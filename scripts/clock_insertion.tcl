@@ -15,7 +15,11 @@ set band_depth 20.0
 
 set layout $::env(LAYOUT_DEF)
 set report_path $::env(CLOCK_REPORT)
-set_thread_count 4
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
 
 # Slow corner libraries: all three flavours and the macros
 set platform $::env(PLATFORM_DIR)
@@ -96,11 +100,14 @@ if {$spef ne ""} {
   puts "drivers without parasitics: $unannotated, of them in the clock network: $clock_drivers"
 }
 
-# Latest arrival at each clock pin of clk, by group: the port registers fixed
-# in the band of rows along the north edge, the macros and the other flops
+# Late and early arrival at each clock pin of clk, by group: the port
+# registers fixed in the band of rows along the north edge, the macros and
+# the other flops
 set block [ord::get_db_block]
 set band_bottom [expr {[[$block getCoreArea] yMax] - $band_depth * [$block getDefUnits]}]
 set arrivals {port {} macro {} other {}}
+set early_arrivals {port {} macro {} other {}}
+set listing {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock]} {
@@ -111,11 +118,39 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
     set group other
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival <= 0.0 || $arrival > 1e6} {
-    fail "clock pin [get_full_name $pin] has no rising clock arrival ($arrival)"
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $arrival] || $arrival <= 0.0 || $arrival > 1e6
+      || ![string is double -strict $early] || $early <= 0.0 || $early > 1e6} {
+    fail "clock pin [get_full_name $pin] has no rising clock arrival ($arrival, $early)"
     continue
   }
   dict lappend arrivals $group $arrival
+  dict lappend early_arrivals $group $early
+  lappend listing [list $group [get_full_name $pin] $early $arrival]
+}
+
+# pclk flops, reported for the APB budgets and held to no limit
+set apb_arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks pclk] -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {[string is double -strict $arrival] && [string is double -strict $early]} {
+    dict lappend apb_arrivals late $arrival
+    dict lappend apb_arrivals early $early
+    lappend listing [list apb [get_full_name $pin] $early $arrival]
+  }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc group_line {group values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [mean $values]
+  set spread [expr {max($high - $mean, $mean - $low)}]
+  format "%-8s %6d %8.1f %8.1f %8.1f %10.1f" $group [llength $values] $low $mean $high $spread
 }
 
 # Report
@@ -135,14 +170,38 @@ dict for {group values} $arrivals {
     continue
   }
   lappend every {*}$values
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  set spread [expr {max($high - $mean, $mean - $low)}]
+  set mean [mean $values]
   dict set means $group $mean
-  dict set spreads $group $spread
-  puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %10.1f" $group [llength $values] $low $mean $high $spread]
+  dict set spreads $group [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+  puts $report [group_line $group $values]
 }
+
+puts $report ""
+puts $report "# earliest arrival at each clock pin with derates, ps"
+puts $report [format "%-8s %6s %8s %8s %8s %10s" group count min mean max from_mean]
+dict for {group values} $early_arrivals {
+  if {[llength $values]} {
+    puts $report [group_line $group $values]
+  }
+}
+
+# Between groups: each pair's difference of late means, and the widest gap
+# between a pin of one group and a pin of the other
+puts $report ""
+puts $report "# between groups, late arrival, ps"
+puts $report [format "%-14s %10s %10s" groups mean_gap widest_gap]
+set group_names [dict keys $means]
+foreach first $group_names {
+  foreach second [lrange $group_names [expr {[lsearch $group_names $first] + 1}] end] {
+    set one [dict get $arrivals $first]
+    set two [dict get $arrivals $second]
+    set widest [expr {max([tcl::mathfunc::max {*}$two] - [tcl::mathfunc::min {*}$one],
+                          [tcl::mathfunc::max {*}$one] - [tcl::mathfunc::min {*}$two])}]
+    puts $report [format "%-14s %+10.1f %10.1f" "$first-$second" \
+      [expr {[dict get $means $second] - [dict get $means $first]}] $widest]
+  }
+}
+
 if {[llength $every]} {
   set insertion [tcl::mathfunc::max {*}$every]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$every]}]
@@ -157,10 +216,31 @@ if {[llength $every]} {
     puts $report [format "port registers from their mean %.1f (limit %.0f)" [dict get $spreads port] $port_spread_most]
   }
 }
+
+if {[dict exists $apb_arrivals late]} {
+  puts $report ""
+  puts $report "# pclk flops, late and early arrival, ps"
+  puts $report [format "%-8s %6s %8s %8s %8s %10s" group count min mean max from_mean]
+  puts $report [group_line apb_late [dict get $apb_arrivals late]]
+  puts $report [group_line apb_early [dict get $apb_arrivals early]]
+} else {
+  fail "no pclk clock pins found"
+}
 close $report
 set report [open $report_path r]
 puts -nonewline [read $report]
 close $report
+
+# Every clock pin, for the hand-off
+if {[info exists ::env(CLOCK_PINS)] && $::env(CLOCK_PINS) ne ""} {
+  set pins_file [open $::env(CLOCK_PINS) w]
+  puts $pins_file "# group pin early late (ps, SS, derated)"
+  foreach item [lsort -index 0 [lsort -index 1 $listing]] {
+    lassign $item group name early late
+    puts $pins_file [format "%-6s %s %.1f %.1f" $group $name $early $late]
+  }
+  close $pins_file
+}
 
 # Limits
 if {[llength $every]} {
