@@ -23,14 +23,16 @@ RTL_SOURCES = \
   $(filter-out rtl/pb_pkg.sv rtl/packet_buffer.sv,$(sort $(wildcard rtl/*.sv))) \
   rtl/packet_buffer.sv
 
-# Slow corner libraries of the cells the netlist may hold, and the macros
+# Libraries of the cells the netlist may hold at one corner (SS, TT or FF),
+# and the macros
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-CELL_LIBS_SLOW = $(foreach vt,R L SL,\
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+cell_libs = $(foreach vt,R L SL,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz)
+CELL_LIBS_SLOW = $(call cell_libs,SS)
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46,$(LIB_DIR)/$(macro).lib)
 
 .PHONY: all ci function model synth place picture equivalence early floorplan-check floorplan-check-bad clean-flow
@@ -133,10 +135,10 @@ gds: $(FLOW_RESULTS)/6_final.gds
 
 # Whole sign-off
 # The layout from the netlist to GDS, every check of the sign-off command in
-# both modes at both corners, and the project's own checks of what the
-# command does not measure. Each step runs even when one before it fails,
-# and the target fails when any of them did. SIGNOFF OPEN (every failure on
-# signoff/pending) counts as a pass of the command.
+# both modes at both corners, the project's own checks of what the command
+# does not measure, and the hand-off views. Each step runs even when one
+# before it fails, and the target fails when any of them did. SIGNOFF OPEN
+# (every failure on signoff/pending) counts as a pass of the command.
 .PHONY: signoff own-checks own-checks-bad layout-check clock-check layout-check-bad clock-check-bad
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
@@ -146,7 +148,7 @@ OPENROAD_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
 
 # Extracted parasitics of the sign-off run, one SPEF per corner. The flow's
 # own extraction writes none for a layout with shorts, so the clock check
-# reads these.
+# and the hand-off views take these.
 SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 CLOCK_SPEF ?= $(SIGNOFF_PARASITICS)/SS.spef
 
@@ -156,6 +158,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	  > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(BUILD_DIR)/signoff.log; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 own-checks: layout-check clock-check scan-shift four-state
@@ -187,3 +190,92 @@ clock-check-bad: $(FINAL_DEF)
 	  CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_bad.rpt THREADS=$(CHECK_THREADS) \
 	  $(OPENROAD_CHECK) scripts/clock_insertion.tcl > $(BUILD_DIR)/clock-check-bad.log 2>&1
 	grep 'CLOCK CHECK FAILED' $(BUILD_DIR)/clock-check-bad.log
+
+# Hand-off views
+# GDS, netlist, abstract, timing models at SS and FF, parasitics at every
+# sign-off corner and one stand-alone SDC per mode, all from the final
+# layout into build/views. FLOW_WORK and SIGNOFF_PARASITICS can name an
+# earlier run, which is only read.
+.PHONY: views views-check-bad
+
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_THREADS ?= 2
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SPEF_CORNERS = SS TT FF
+MODEL_CORNERS = SS FF
+MODES = func shift
+
+VIEWS = $(addprefix $(VIEWS_DIR)/packet_buffer,.gds .v .lef $(MODEL_CORNERS:%=_%.lib) \
+  $(SPEF_CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
+
+include tools/views.mk
+
+# Abstract against the netlist and the outline, models against each other,
+# and each SDC loaded with the netlist alone
+VIEWS_CHECK = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/packet_buffer.v --def $(FINAL_DEF) \
+  --lef $(VIEWS_DIR)/packet_buffer.lef \
+  --liberty $(foreach corner,$(MODEL_CORNERS),$(corner)=$(VIEWS_DIR)/packet_buffer_$(corner).lib) \
+  --sdc $(MODES:%=$(VIEWS_DIR)/packet_buffer_%.sdc) --model-sdc $(VIEWS_DIR)/model_func.sdc
+
+views: $(VIEWS)
+	$(VIEWS_CHECK)
+	$(foreach mode,$(MODES),$(call sdc_load,$(VIEWS_DIR)/packet_buffer_$(mode).sdc,$(VIEWS_DIR)/sdc_load_$(mode).log) &&) true
+	ls -l $(VIEWS)
+
+# The GDS has a rule of its own, which would rebuild the layout, so its copy
+# follows the final database instead
+$(VIEWS_DIR)/packet_buffer.gds: $(FINAL_ODB) | $(VIEWS_DIR)/
+	test -s $(FLOW_RESULTS)/6_final.gds || { echo "no GDS beside $(FINAL_ODB)"; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(VIEWS_DIR)/packet_buffer.v: $(FINAL_NETLIST) | $(VIEWS_DIR)/
+	cp $< $@
+
+$(VIEWS_DIR)/packet_buffer_%.spef: $(SIGNOFF_PARASITICS)/%.spef | $(VIEWS_DIR)/
+	cp $< $@
+
+# One mode's SDC with the sign-off helper's port budgets turned into
+# reference pins at SS. OpenROAD resolves them as the sign-off command does,
+# which the layout tool did not: it chose another reference register for clk.
+$(VIEWS_DIR)/packet_buffer_%.sdc: constraints/%.sdc $(FINAL_NETLIST) $(SIGNOFF_PARASITICS)/SS.spef \
+  scripts/write_sdc.tcl | $(VIEWS_DIR)/
+	MODE_SDC=$< FINAL_NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	  LIBERTY="$(CELL_LIBS_SLOW) $(MACRO_LIBS)" STANDALONE_SDC=$@ THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD_CHECK) scripts/write_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+	grep 'worst' $(VIEWS_DIR)/sdc_$*.log
+
+# The timing models come from mode func without input drivers
+$(VIEWS_DIR)/model_func.sdc: $(VIEWS_DIR)/packet_buffer_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+# Load one stand-alone SDC with the netlist alone
+# $(call sdc_load,SDC,LOG)
+sdc_load = { LIBERTY="$(CELL_LIBS_SLOW) $(MACRO_LIBS)" NETLIST=$(VIEWS_DIR)/packet_buffer.v SDC=$(1) \
+  sta -no_splash -exit scripts/check_sdc.tcl > $(2) 2>&1; status=$$?; tail -3 $(2); test $$status = 0; }
+
+# The views check must fail on views broken in each way it guards against
+VIEWS_BAD = $(VIEWS_DIR)/bad
+views-check-bad: $(VIEWS)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	sed '/^  PIN VDD/,/^  END VDD/s/LAYER M9/LAYER M8/' $(VIEWS_DIR)/packet_buffer.lef > $(VIEWS_BAD)/supply_m8.lef
+	sed '/^  PIN ingress_data\[5\]$$/,/^  END ingress_data\[5\]$$/d' $(VIEWS_DIR)/packet_buffer.lef > $(VIEWS_BAD)/pin_missing.lef
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS_DIR)/packet_buffer_func.sdc; } > $(VIEWS_BAD)/sourcing.sdc
+	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $(VIEWS_DIR)/packet_buffer_func.sdc > $(VIEWS_BAD)/missing_pin.sdc
+	$(call views_bad,supply_m8,--lef $(VIEWS_BAD)/supply_m8.lef,VDD is)
+	$(call views_bad,pin_missing,--lef $(VIEWS_BAD)/pin_missing.lef,ports have no pin)
+	$(call views_bad,slow_fast,--liberty SS=$(VIEWS_DIR)/packet_buffer_SS.lib FF=$(VIEWS_DIR)/packet_buffer_SS.lib,not faster)
+	$(call views_bad,sourcing,--sdc $(VIEWS_BAD)/sourcing.sdc,sources)
+	$(call views_bad,driving_cell,--model-sdc $(VIEWS_DIR)/packet_buffer_func.sdc,set_driving_cell)
+	! $(call sdc_load,$(VIEWS_BAD)/missing_pin.sdc,$(VIEWS_BAD)/missing_pin.log)
+	grep -q 'SDC CHECK FAILED' $(VIEWS_BAD)/missing_pin.log
+	@echo "views check failed on every bad view, as it must"
+
+# The views check with one view swapped for a broken one
+# $(call views_bad,NAME,OPTION AND FILE,MESSAGE)
+define views_bad
+! $(VIEWS_CHECK) $(2) > $(VIEWS_BAD)/$(1).log 2>&1
+grep 'VIEWS CHECK FAILED: .*$(3)' $(VIEWS_BAD)/$(1).log
+endef
