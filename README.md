@@ -55,9 +55,9 @@ Figures come from these sources:
 | Utilization | 48% on the final layout | 45.4% (route-08 outline); frozen outline sized for 48% | `make layout-check`, route-08 |
 | Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, route-08 |
 | No unknown control output after reset | none | none | `make four-state`, route-08 |
-| Clock insertion at SS | at most 350 ps | 368.7 ps (extracted) | `scripts/clock_insertion.tcl`, route-08 |
-| Clock skew | at most 80 ps | 90.9 ps (extracted) | `scripts/clock_insertion.tcl`, route-08 |
-| Port registers off their mean | within 47 ps | 18.0 ps | `scripts/clock_insertion.tcl`, route-08 |
+| Clock insertion at SS | at most 350 ps | 368.7 ps (extracted) | `make clock-check`, route-08, runs/clock-insertion-route-08.rst |
+| Clock skew | at most 80 ps | 90.9 ps (extracted) | `make clock-check`, route-08 |
+| Port registers off their mean | within 47 ps | 18.0 ps | `make clock-check`, route-08 |
 | Hold buffers | under 10% of cell area | 4.8% | `make layout-check`, route-08 |
 | SLVT share | at most 28% of cells | 17.9% | `make layout-check`, route-08 |
 | Detailed routing | no violation | 401 left | runs/route-08.rst |
@@ -65,6 +65,7 @@ Figures come from these sources:
 | Clock slew at TT | at most 60 ps | 113.5 ps on 44 of 18,459 clock pins | sign-off, route-08 |
 | DRC | none | 448 markers, 441 of them M6 over 0.64 um under the macro grid's M8 straps | sign-off, route-08 |
 | LVS | clean | 96 shorts | sign-off, route-08 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that predates the frozen outline | `make views`, route-08 and signoff-01, doc/integration.rst |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 pass; clocks fail; routing, ir, drc, lvs, slack, electrical open) | runs/signoff-01.rst, runs/signoff.csv |
 
 The design is flat, so there is no hierarchy for flat timing across levels
@@ -97,6 +98,8 @@ to judge.
   reads refused for several cycles at once), and an allocator search bit that
   only changes which free cell is chosen.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
+- The hand-off views come from route-08 and signoff-01, before the frozen
+  outline, and are not fit for the chip (doc/integration.rst).
 
 ## Use
 
@@ -116,9 +119,11 @@ on a bad floorplan).
 | `make floorplan-check` | outline, macros, pins, taps, chains and layers |
 | `make picture` | `doc/placement.png` |
 | `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS |
-| `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` |
+| `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` and `make views` |
 | `make own-checks` | layout, clock, scan shift and four-state checks of the final layout and netlist |
 | `make own-checks-bad` | the same checks on bad inputs, each of which must fail |
+| `make views` | GDS, abstract, SS and FF timing models, netlist, SPEF of every corner and one stand-alone SDC per mode into `build/views`, with their check |
+| `make views-check-bad` | the views check on broken views, each of which must fail |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 The project needs the sign-off command `signoff` (the project's sign-off:
@@ -136,7 +141,7 @@ the steps they run. `build/` holds every result and is never committed.
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | flow settings and the floorplan, pin, grid, tap, scan, clock and routing scripts |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | floorplan, layout and clock checks, chain tracer |
+| `scripts/` | floorplan, layout and clock checks, chain tracer, writers and checks of the hand-off views |
 | `model/` | Murphi models |
 | `signoff/` | locked limits, configuration, pending items |
 | `runs/` | run table, run records and sign-off figures |
