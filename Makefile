@@ -218,8 +218,12 @@ VIEWS_CHECK = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/packet_buffe
   --liberty $(foreach corner,$(MODEL_CORNERS),$(corner)=$(VIEWS_DIR)/packet_buffer_$(corner).lib) \
   --sdc $(MODES:%=$(VIEWS_DIR)/packet_buffer_%.sdc) --model-sdc $(VIEWS_DIR)/model_func.sdc
 
+# A line that sources a file, which no stand-alone SDC may hold
+SOURCE_LINE = '^[[:space:]]*source[[:space:]]'
+
 views: $(VIEWS)
 	$(VIEWS_CHECK)
+	! grep -n $(SOURCE_LINE) $(MODES:%=$(VIEWS_DIR)/packet_buffer_%.sdc)
 	$(foreach mode,$(MODES),$(call sdc_load,$(VIEWS_DIR)/packet_buffer_$(mode).sdc,$(VIEWS_DIR)/sdc_load_$(mode).log) &&) true
 	ls -l $(VIEWS)
 
@@ -268,6 +272,7 @@ views-check-bad: $(VIEWS)
 	$(call views_bad,pin_missing,--lef $(VIEWS_BAD)/pin_missing.lef,ports have no pin)
 	$(call views_bad,slow_fast,--liberty SS=$(VIEWS_DIR)/packet_buffer_SS.lib FF=$(VIEWS_DIR)/packet_buffer_SS.lib,not faster)
 	$(call views_bad,sourcing,--sdc $(VIEWS_BAD)/sourcing.sdc,sources)
+	grep -n $(SOURCE_LINE) $(VIEWS_BAD)/sourcing.sdc
 	$(call views_bad,driving_cell,--model-sdc $(VIEWS_DIR)/packet_buffer_func.sdc,set_driving_cell)
 	! $(call sdc_load,$(VIEWS_BAD)/missing_pin.sdc,$(VIEWS_BAD)/missing_pin.log)
 	grep -q 'SDC CHECK FAILED' $(VIEWS_BAD)/missing_pin.log
