@@ -52,3 +52,9 @@ clock-01,cts,5.5,0.0,6.9,-,-,16676
 clock-01,grt,-7.5,-18.4,8.2,0,-,17224
 clock-02,cts,-154.6,-,-231.7,-,-,-
 clock-02,grt,-336.9,-,-281.1,-,-,-
+route-12a,place,-42.4,-559.8,7.6,-,-,17402
+route-12a,grt,-108.6,-13259.6,4.8,1,-,17602
+route-12a,route,-,-,-,-,1287,-
+route-12b,place,-70.3,-2622.3,1.1,-,-,-
+route-12b,grt,-77.3,-5334.3,2.4,0,-,17766
+route-12b,route,-,-,-,-,1539,-
