@@ -77,7 +77,8 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=refused_reads"
     ],
     "timescale": "1ps/1ps"
   },

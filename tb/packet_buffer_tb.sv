@@ -1221,6 +1221,79 @@ module packet_buffer_tb;
     $display("CHECKED stalls: offers held and changed while not ready, no beat lost or repeated, reports once each in order");
   endtask
 
+  // One whole cell of each queue not skipped, a beat each. With every such queue at one
+  // offset of a cell of one bank, the beats write the same columns of the same banks in
+  // every cycle, which keeps those macros' deferred writes full and refuses their reads
+  // for the whole burst, once the first two reads have been granted.
+  function automatic pb_stream cell_burst(bit [31:0] skip);
+    pb_stream stream;
+    stream = new();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (skip[q]) continue;
+      stream.whole_packet(make_packet(q, 128));
+      stream.close();
+    end
+    return stream;
+  endfunction
+
+  // Requests on consecutive beats of a stream, from its fifth beat on
+  function automatic void request_in_stream(pb_stream stream, int queues [$]);
+    foreach (queues[i]) begin
+      stream.beats[4 + i].has_request = 1;
+      stream.beats[4 + i].request_queue = queues[i];
+    end
+  endfunction
+
+  // A cell whose column 2 read is refused while its head moves on. Its free must wait
+  // for that read, because the burst takes the lowest free cell of bank 0 in every beat
+  // and would write the cell again at once. The head queue's packet starts at offset 2
+  // of cell 0 and ends at offset 2 of a bank 1 cell, so only column 2 holds the free.
+  // Two leading requests for whole cells of bank 0 come first, because the first two
+  // reads into a column with writes in every cycle are still granted.
+  task automatic early_free_case();
+    int head_queue;
+    int leaders [2];
+    pb_packet leading [2];
+    pb_packet opener;
+    pb_packet crossing;
+    pb_stream stream;
+    head_queue = 0;
+    leaders = '{2, 4};
+    scheduler.hold = '1;
+
+    // Head at offset 2 of its first cell, leaders with a whole cell each
+    opener = send(head_queue, 32);
+    foreach (leaders[i]) leading[i] = send(leaders[i], 128);
+    settle("early free: first packets");
+    scheduler.add(head_queue);
+    settle("early free: head at offset 2");
+    pb_log::check(opener.state == PACKET_SENT, $sformatf("%s not sent", opener.describe()));
+
+    for (int q = 0; q < QUEUES; q++) if (q != head_queue) place_tail(q, 1, 3);
+    crossing = send(head_queue, 16 * 9);
+    settle("early free: tails at offset 3 of bank 1");
+    pb_log::check(crossing.state == PACKET_STORED, $sformatf("%s not stored", crossing.describe()));
+
+    // Each beat closes a cell of bank 1 and writes columns 0 to 2 of a new cell of bank 0
+    stream = cell_burst(32'h1 << head_queue);
+    request_in_stream(stream, '{leaders[0], leaders[1], head_queue});
+    push_stream(stream);
+    settle("early free: burst with refused reads");
+    foreach (leading[i]) pb_log::check(leading[i].state == PACKET_SENT, $sformatf("%s not sent", leading[i].describe()));
+    pb_log::check(crossing.state == PACKET_SENT, $sformatf("%s not sent", crossing.describe()));
+    $display("REFUSED_READS packet crossing out of cell 0 requested at edge %0d under a bank 0 burst, sent at edge %0d",
+             crossing.request_edge, crossing.egress_edge);
+    scheduler.hold = '0;
+    settle("early free: drain");
+  endtask
+
+  // Test: reads refused by writes of the same data memory
+  task automatic test_refused_reads();
+    early_free_case();
+    end_checks();
+    $display("CHECKED refused_reads: frees wait for refused reads");
+  endtask
+
   // Probe one packet of a held queue with admission predicted from the registers
   task automatic probe_admission(int queue_id, int length, output bit admitted);
     int occupancy;
@@ -1941,6 +2014,7 @@ module packet_buffer_tb;
       "back_to_back": test_back_to_back();
       "reuse": test_reuse();
       "stalls": test_stalls();
+      "refused_reads": test_refused_reads();
       "limits": test_limits();
       "malformed": test_malformed();
       "core_reset": test_core_reset();
