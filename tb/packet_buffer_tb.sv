@@ -1287,11 +1287,60 @@ module packet_buffer_tb;
     settle("early free: drain");
   endtask
 
+  // Reads piled up in the column request FIFOs up to the seventh entry, written from the
+  // second cell of a step. Every tail sits at offset 0 of a cell of bank 0, so the burst
+  // writes all eight columns of bank 0 in every cycle. Once the two leading whole cells
+  // are read, every read of bank 0 is refused, and the next four requests push two, two,
+  // one and two reads into every column, the pairs from a head cell and the cell after it.
+  // A fifth request then waits in the link stage with other cells on the FIFO inputs.
+  task automatic full_request_fifo_case();
+    int leaders [2];
+    int steps [5];
+    int lengths [5];
+    int order [$];
+    bit [31:0] skip;
+    pb_packet packets [$];
+    pb_stream stream;
+    leaders = '{6, 8};
+    steps = '{10, 12, 14, 16, 18};
+    lengths = '{256, 256, 128, 256, 256};
+
+    // Every tail at offset 0 of bank 0, with nothing left stored
+    scheduler.hold = '0;
+    for (int q = 0; q < QUEUES; q++) place_tail(q, 0, 0);
+    settle("request FIFO: tails at offset 0 of bank 0");
+
+    scheduler.hold = '1;
+    skip = '0;
+    foreach (leaders[i]) begin
+      packets.push_back(send(leaders[i], 128));
+      order.push_back(leaders[i]);
+      skip[leaders[i]] = 1;
+    end
+    foreach (steps[i]) begin
+      packets.push_back(send(steps[i], lengths[i]));
+      order.push_back(steps[i]);
+      skip[steps[i]] = 1;
+    end
+    settle("request FIFO: packets stored");
+
+    stream = cell_burst(skip);
+    request_in_stream(stream, order);
+    push_stream(stream);
+    settle("request FIFO: burst with refused reads");
+    foreach (packets[i]) pb_log::check(packets[i].state == PACKET_SENT, $sformatf("%s not sent", packets[i].describe()));
+    $display("REFUSED_READS requests for queues %0d to %0d taken from edge %0d under a bank 0 burst, last packet sent at edge %0d",
+             order[0], order[$], packets[0].request_edge, packets[$].egress_edge);
+    scheduler.hold = '0;
+    settle("request FIFO: drain");
+  endtask
+
   // Test: reads refused by writes of the same data memory
   task automatic test_refused_reads();
     early_free_case();
+    full_request_fifo_case();
     end_checks();
-    $display("CHECKED refused_reads: frees wait for refused reads");
+    $display("CHECKED refused_reads: frees wait for refused reads, request FIFOs full from a second cell");
   endtask
 
   // Probe one packet of a held queue with admission predicted from the registers
