@@ -119,6 +119,11 @@ module packet_buffer_tb;
   int current_phase = 0;
   bit finished = 0;
 
+  // Egress beats of one case, kept while egress_record is set
+  bit egress_record = 0;
+  longint egress_beat_edges [$];
+  logic [7:0] egress_beat_valid [$];
+
   // Core reset and ready bookkeeping
   int reset_request = 0;
   int reset_low_left = 0;
@@ -279,6 +284,10 @@ module packet_buffer_tb;
     end
     if (egress_valid && (reset_edge < 0 || dequeue_back_edge >= 0)) begin
       scoreboard.beat(model, now, egress_queue, egress_data, egress_chunk_valid, egress_start, egress_end, egress_bytes);
+      if (egress_record) begin
+        egress_beat_edges.push_back(now);
+        egress_beat_valid.push_back(egress_chunk_valid);
+      end
     end
   endfunction
 
@@ -1335,12 +1344,94 @@ module packet_buffer_tb;
     settle("request FIFO: drain");
   endtask
 
+  function automatic string edge_list(longint edges [$]);
+    string text;
+    if (edges.size() == 0) return "none";
+    text = $sformatf("%0d", edges[0]);
+    for (int i = 1; i < edges.size(); i++) text = {text, $sformatf(", %0d", edges[i])};
+    return text;
+  endfunction
+
+  // Reads of one data memory in every cycle while a beat writes it from both parts. Both
+  // writes are deferred, the reads go on for three cycles, and the writes land in the
+  // fourth and fifth cycle, when the younger entry is two and then three cycles old. The
+  // packets read are whole cells of bank 0, one a cycle, and the beat ends a packet at
+  // offset 6 of a cell of bank 0 and starts and ends another at offset 6 of another cell
+  // of bank 0. Egress sends the chunks it has, so the first refused read of column 6
+  // cuts a beat short after chunk 5, and the second one, in the next cycle, leaves the
+  // cycle after that without a beat.
+  task automatic two_write_deadline_case();
+    int ender;
+    int single;
+    int readers [$];
+    pb_packet sent [$];
+    pb_packet first;
+    pb_packet second;
+    pb_stream stream;
+    longint start;
+    longint short_edges [$];
+    longint idle_edges [$];
+    ender = 20;
+    single = 21;
+    for (int q = 0; q < QUEUES; q++) if (q != ender && q != single) readers.push_back(q);
+
+    // Tails for the beat and for the whole cells of bank 0
+    scheduler.hold = '0;
+    place_tail(ender, 0, 5);
+    place_tail(single, 0, 6);
+    foreach (readers[i]) place_tail(readers[i], 0, 0);
+    settle("two writes: tails placed");
+
+    scheduler.hold = '1;
+    foreach (readers[i]) sent.push_back(send(readers[i], 128));
+    settle("two writes: whole cells stored");
+
+    // The ender's first chunk lands long before the reads begin
+    first = make_packet(ender, 32);
+    second = make_packet(single, 16);
+    stream = new();
+    stream.on_start(first);
+    stream.packet_chunk(first, 0, 1, 0);
+    stream.close();
+    stream.packet_chunk(first, 1, 0, 1);
+    stream.on_end(first);
+    stream.whole_packet(second);
+    stream.close();
+    start = edge_count + 10;
+    stream.beats[1].idle_before = 16;
+    foreach (readers[i]) scheduler.add(readers[i], start);
+    egress_beat_edges.delete();
+    egress_beat_valid.delete();
+    egress_record = 1;
+    push_stream(stream);
+    settle("two writes under back-to-back reads");
+    egress_record = 0;
+    foreach (sent[i]) pb_log::check(sent[i].state == PACKET_SENT, $sformatf("%s not sent", sent[i].describe()));
+    pb_log::check(first.state == PACKET_STORED && second.state == PACKET_STORED, "packets of the two-write beat not stored");
+
+    // Short beats before the last one, and cycles without a beat
+    foreach (egress_beat_edges[i]) begin
+      if (i > 0) begin
+        for (longint e = egress_beat_edges[i - 1] + 1; e < egress_beat_edges[i]; e++) idle_edges.push_back(e);
+      end
+      if (i + 1 < egress_beat_edges.size() && egress_beat_valid[i] != 8'hff) short_edges.push_back(egress_beat_edges[i]);
+    end
+    pb_log::check(short_edges.size() == 1 && idle_edges.size() == 1 && idle_edges[0] == short_edges[0] + 1,
+                  $sformatf("egress of %0d whole cells has short beats at edges %s and no beat at edges %s, meant one short beat and no beat in the cycle after it",
+                            sent.size(), edge_list(short_edges), edge_list(idle_edges)));
+    $display("REFUSED_READS two writes of one beat into column 6 of bank 0: %0d whole cells sent in %0d beats from edge %0d, short beat at edge %s, no beat at edge %s",
+             sent.size(), egress_beat_edges.size(), egress_beat_edges[0], edge_list(short_edges), edge_list(idle_edges));
+    scheduler.hold = '0;
+    settle("two writes: drain");
+  endtask
+
   // Test: reads refused by writes of the same data memory
   task automatic test_refused_reads();
     early_free_case();
     full_request_fifo_case();
+    two_write_deadline_case();
     end_checks();
-    $display("CHECKED refused_reads: frees wait for refused reads, request FIFOs full from a second cell");
+    $display("CHECKED refused_reads: frees wait for refused reads, request FIFOs full from a second cell, two writes of a beat land back to back");
   endtask
 
   // Probe one packet of a held queue with admission predicted from the registers
