@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=refused_reads"
+      "+test=refused_reads",
+      "+test=allocation"
     ],
     "timescale": "1ps/1ps"
   },

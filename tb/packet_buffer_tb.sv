@@ -1434,6 +1434,61 @@ module packet_buffer_tb;
     $display("CHECKED refused_reads: frees wait for refused reads, request FIFOs full from a second cell, two writes of a beat land back to back");
   endtask
 
+  // Test: the allocator's search for the highest free cell of the other half
+  // From reset with every queue held, bank 1 hands out rows 16 to 127 of its lower half,
+  // then the upper half from row 127 down once the lower half is used up. The filler
+  // queue closes 142 cells of bank 0, each of which takes the next cell of bank 1, so
+  // the owner's packet gets row 97 of the upper half and the neighbour row 96. Freeing
+  // the owner's packet leaves row 97 free between taken rows, and the next three cells of
+  // bank 1 must be rows 95, 97 and 94, three different cells for three queues.
+  task automatic test_allocation();
+    int filler;
+    int owner;
+    int neighbour;
+    int takers [3];
+    int cells;
+    int bank0;
+    int bank1;
+    pb_packet owned;
+    pb_packet filled [$];
+    filler = 0;
+    owner = 2;
+    neighbour = 4;
+    takers = '{6, 8, 10};
+    scheduler.hold = '1;
+
+    // Lower half of bank 1 full, upper half taken from row 127 down to row 98
+    cells = 2 * 142 - 1;
+    while (cells > 0) begin
+      int count;
+      count = (cells < 72) ? cells : 72;
+      filled.push_back(send(filler, 128 * count));
+      cells -= count;
+    end
+    settle("allocation: filler stored");
+    foreach (filled[i]) pb_log::check(filled[i].state == PACKET_STORED, $sformatf("%s not stored", filled[i].describe()));
+    read_free(bank0, bank1);
+    pb_log::check(bank0 == BANK_CELLS - QUEUES / 2 - 141 && bank1 == BANK_CELLS - QUEUES / 2 - 142,
+                  $sformatf("FREE reads %0d/%0d after the filler", bank0, bank1));
+
+    // Row 97 to the owner, row 96 to the neighbour, then row 97 freed again
+    owned = send(owner, 256);
+    void'(send(neighbour, 128));
+    settle("allocation: rows 97 and 96 taken");
+    scheduler.add(owner);
+    settle("allocation: row 97 freed");
+    pb_log::check(owned.state == PACKET_SENT, $sformatf("%s not sent", owned.describe()));
+
+    // Three new cells of bank 1, each then written whole by its queue
+    foreach (takers[i]) void'(send(takers[i], 128));
+    foreach (takers[i]) void'(send(takers[i], 128));
+    settle("allocation: three cells taken and written");
+    read_free(bank0, bank1);
+    $display("ALLOCATION FREE %0d/%0d with the lower half of bank 1 full and its upper half taken from the top", bank0, bank1);
+    end_checks();
+    $display("CHECKED allocation: cells of the other half taken from the top, a cell freed between taken ones taken again once");
+  endtask
+
   // Probe one packet of a held queue with admission predicted from the registers
   task automatic probe_admission(int queue_id, int length, output bit admitted);
     int occupancy;
@@ -2155,6 +2210,7 @@ module packet_buffer_tb;
       "reuse": test_reuse();
       "stalls": test_stalls();
       "refused_reads": test_refused_reads();
+      "allocation": test_allocation();
       "limits": test_limits();
       "malformed": test_malformed();
       "core_reset": test_core_reset();
