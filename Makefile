@@ -93,7 +93,21 @@ floorplan-check-bad:
 	! PLACED_DEF=tests/cases/bad_floorplan.def $(CHECK) > $(BUILD_DIR)/check_bad.log 2>&1
 	grep -c 'FLOORPLAN CHECK FAILED' $(BUILD_DIR)/check_bad.log
 
-ci: function synth place equivalence early floorplan-check floorplan-check-bad
+# Proof that the drop mode set for a refused start has its low bit clear, and its
+# failure on a placement that cuts a packet within its first beat
+.PHONY: placement-proof placement-proof-bad
+FORMAL_DIR = $(BUILD_DIR)/formal
+
+placement-proof: | $(FORMAL_DIR)/
+	sby -f -d $(FORMAL_DIR)/placement_drop tests/formal/placement_drop.sby proof | grep -E 'summary|DONE'
+
+placement-proof-bad: | $(FORMAL_DIR)/
+	sed "s/length == 10'(MAX_PACKET_CHUNKS)/length == 10'd4/" rtl/pb_placement.sv > $(FORMAL_DIR)/pb_placement_bad.sv
+	! cmp -s rtl/pb_placement.sv $(FORMAL_DIR)/pb_placement_bad.sv
+	! sby -f -d $(FORMAL_DIR)/placement_drop_bad tests/formal/placement_drop.sby bad > $(FORMAL_DIR)/placement_drop_bad.log 2>&1
+	grep -m 1 'Assert failed' $(FORMAL_DIR)/placement_drop_bad.log
+
+ci: function placement-proof placement-proof-bad synth place equivalence early floorplan-check floorplan-check-bad
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

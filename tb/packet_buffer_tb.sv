@@ -1790,6 +1790,8 @@ module packet_buffer_tb;
   endtask
 
   // Test: malformed ingress
+  // A refused start never leaves the drop mode's low bit set, so no input can tell a
+  // stuck low bit in the refusal's mode apart. tests/formal/placement_drop.sby proves it.
   task automatic test_malformed();
     pb_stream stream;
     pb_packet packet;
