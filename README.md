@@ -46,8 +46,8 @@ Figures come from these sources:
 |---|---|---|---|
 | Sustained rate, both ways at once | at least 800 Gb/s | 803.4 Gb/s (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7); 805.5 in the sign-off run | bench `test=workload`, runs/workload-rate.rst |
 | Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
-| Testbench runs | all pass | 10 of 10 | `make function` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `make function` |
+| Testbench runs | all pass | 12 of 12 | `make function` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make function` |
 | Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
 | Cells | planned 97,146, at most 195,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
 | Setup at SS, extracted | at least 0 | -22.7 ps on 3 endpoints (TNS -45 ps) | sign-off, route-08 |
@@ -91,11 +91,9 @@ to judge.
   change that saves about 4,760 cells with the same behaviour was reverted
   because the equivalence check could not decide it (runs/area-slots.rst).
 - The 75-byte workload phase clears the line rate by only 3.4 Gb/s.
-- Three drawn mutants survive within the bar: a drop-mode bit that we
-  believe cannot change behaviour (not proved), an early free behind a
-  refused read (a test needs a full half bank, a new cell every beat and
-  reads refused for several cycles at once), and an allocator search bit that
-  only changes which free cell is chosen.
+- One drawn mutant survives within the bar: a stuck low bit of the drop
+  mode set for a refused start. The sign-off command's own proof of it does
+  not finish, and `make placement-proof` proves that it changes nothing.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 
 ## Use
@@ -103,12 +101,15 @@ to judge.
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's
 lock, design, testbench, coverage and mutant checks, synthesis, the flow
 through placement, the equivalence check of the placed netlist, the early
-sign-off on the placed DEF and the floorplan check (with its expected failure
-on a bad floorplan).
+sign-off on the placed DEF, the floorplan check (with its expected failure
+on a bad floorplan) and the drop-mode proof (with its expected failure on a
+bad placement).
 
 | Target | What it does |
 |---|---|
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
+| `make placement-proof` | proof that the drop mode set for a refused start has its low bit clear |
+| `make placement-proof-bad` | the same proof on a placement that cuts a packet in its first beat, which must fail |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, grid, scan, placement and repair into `build/flow` |
 | `make equivalence` | placed, scan-stitched netlist against the RTL |
@@ -142,3 +143,4 @@ the steps they run. `build/` holds every result and is never committed.
 | `runs/` | run table, run records and sign-off figures |
 | `doc/` | specification, interface, review, integration notes |
 | `tests/cases/` | inputs of the project's own checks |
+| `tests/formal/` | the drop-mode proof of the placement |
