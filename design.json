@@ -77,7 +77,9 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=refused_reads",
+      "+test=allocation"
     ],
     "timescale": "1ps/1ps"
   },

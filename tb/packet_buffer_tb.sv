@@ -119,6 +119,11 @@ module packet_buffer_tb;
   int current_phase = 0;
   bit finished = 0;
 
+  // Egress beats of one case, kept while egress_record is set
+  bit egress_record = 0;
+  longint egress_beat_edges [$];
+  logic [7:0] egress_beat_valid [$];
+
   // Core reset and ready bookkeeping
   int reset_request = 0;
   int reset_low_left = 0;
@@ -279,6 +284,10 @@ module packet_buffer_tb;
     end
     if (egress_valid && (reset_edge < 0 || dequeue_back_edge >= 0)) begin
       scoreboard.beat(model, now, egress_queue, egress_data, egress_chunk_valid, egress_start, egress_end, egress_bytes);
+      if (egress_record) begin
+        egress_beat_edges.push_back(now);
+        egress_beat_valid.push_back(egress_chunk_valid);
+      end
     end
   endfunction
 
@@ -1221,6 +1230,265 @@ module packet_buffer_tb;
     $display("CHECKED stalls: offers held and changed while not ready, no beat lost or repeated, reports once each in order");
   endtask
 
+  // One whole cell of each queue not skipped, a beat each. With every such queue at one
+  // offset of a cell of one bank, the beats write the same columns of the same banks in
+  // every cycle, which keeps those macros' deferred writes full and refuses their reads
+  // for the whole burst, once the first two reads have been granted.
+  function automatic pb_stream cell_burst(bit [31:0] skip);
+    pb_stream stream;
+    stream = new();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (skip[q]) continue;
+      stream.whole_packet(make_packet(q, 128));
+      stream.close();
+    end
+    return stream;
+  endfunction
+
+  // Requests on consecutive beats of a stream, from its fifth beat on
+  function automatic void request_in_stream(pb_stream stream, int queues [$]);
+    foreach (queues[i]) begin
+      stream.beats[4 + i].has_request = 1;
+      stream.beats[4 + i].request_queue = queues[i];
+    end
+  endfunction
+
+  // A cell whose column 2 read is refused while its head moves on. Its free must wait
+  // for that read, because the burst takes the lowest free cell of bank 0 in every beat
+  // and would write the cell again at once. The head queue's packet starts at offset 2
+  // of cell 0 and ends at offset 2 of a bank 1 cell, so only column 2 holds the free.
+  // Two leading requests for whole cells of bank 0 come first, because the first two
+  // reads into a column with writes in every cycle are still granted.
+  task automatic early_free_case();
+    int head_queue;
+    int leaders [2];
+    pb_packet leading [2];
+    pb_packet opener;
+    pb_packet crossing;
+    pb_stream stream;
+    head_queue = 0;
+    leaders = '{2, 4};
+    scheduler.hold = '1;
+
+    // Head at offset 2 of its first cell, leaders with a whole cell each
+    opener = send(head_queue, 32);
+    foreach (leaders[i]) leading[i] = send(leaders[i], 128);
+    settle("early free: first packets");
+    scheduler.add(head_queue);
+    settle("early free: head at offset 2");
+    pb_log::check(opener.state == PACKET_SENT, $sformatf("%s not sent", opener.describe()));
+
+    for (int q = 0; q < QUEUES; q++) if (q != head_queue) place_tail(q, 1, 3);
+    crossing = send(head_queue, 16 * 9);
+    settle("early free: tails at offset 3 of bank 1");
+    pb_log::check(crossing.state == PACKET_STORED, $sformatf("%s not stored", crossing.describe()));
+
+    // Each beat closes a cell of bank 1 and writes columns 0 to 2 of a new cell of bank 0
+    stream = cell_burst(32'h1 << head_queue);
+    request_in_stream(stream, '{leaders[0], leaders[1], head_queue});
+    push_stream(stream);
+    settle("early free: burst with refused reads");
+    foreach (leading[i]) pb_log::check(leading[i].state == PACKET_SENT, $sformatf("%s not sent", leading[i].describe()));
+    pb_log::check(crossing.state == PACKET_SENT, $sformatf("%s not sent", crossing.describe()));
+    $display("REFUSED_READS packet crossing out of cell 0 requested at edge %0d under a bank 0 burst, sent at edge %0d",
+             crossing.request_edge, crossing.egress_edge);
+    scheduler.hold = '0;
+    settle("early free: drain");
+  endtask
+
+  // Reads piled up in the column request FIFOs up to the seventh entry, written from the
+  // second cell of a step. Every tail sits at offset 0 of a cell of bank 0, so the burst
+  // writes all eight columns of bank 0 in every cycle. Once the two leading whole cells
+  // are read, every read of bank 0 is refused, and the next four requests push two, two,
+  // one and two reads into every column, the pairs from a head cell and the cell after it.
+  // A fifth request then waits in the link stage with other cells on the FIFO inputs.
+  task automatic full_request_fifo_case();
+    int leaders [2];
+    int steps [5];
+    int lengths [5];
+    int order [$];
+    bit [31:0] skip;
+    pb_packet packets [$];
+    pb_stream stream;
+    leaders = '{6, 8};
+    steps = '{10, 12, 14, 16, 18};
+    lengths = '{256, 256, 128, 256, 256};
+
+    // Every tail at offset 0 of bank 0, with nothing left stored
+    scheduler.hold = '0;
+    for (int q = 0; q < QUEUES; q++) place_tail(q, 0, 0);
+    settle("request FIFO: tails at offset 0 of bank 0");
+
+    scheduler.hold = '1;
+    skip = '0;
+    foreach (leaders[i]) begin
+      packets.push_back(send(leaders[i], 128));
+      order.push_back(leaders[i]);
+      skip[leaders[i]] = 1;
+    end
+    foreach (steps[i]) begin
+      packets.push_back(send(steps[i], lengths[i]));
+      order.push_back(steps[i]);
+      skip[steps[i]] = 1;
+    end
+    settle("request FIFO: packets stored");
+
+    stream = cell_burst(skip);
+    request_in_stream(stream, order);
+    push_stream(stream);
+    settle("request FIFO: burst with refused reads");
+    foreach (packets[i]) pb_log::check(packets[i].state == PACKET_SENT, $sformatf("%s not sent", packets[i].describe()));
+    $display("REFUSED_READS requests for queues %0d to %0d taken from edge %0d under a bank 0 burst, last packet sent at edge %0d",
+             order[0], order[$], packets[0].request_edge, packets[$].egress_edge);
+    scheduler.hold = '0;
+    settle("request FIFO: drain");
+  endtask
+
+  function automatic string edge_list(longint edges [$]);
+    string text;
+    if (edges.size() == 0) return "none";
+    text = $sformatf("%0d", edges[0]);
+    for (int i = 1; i < edges.size(); i++) text = {text, $sformatf(", %0d", edges[i])};
+    return text;
+  endfunction
+
+  // Reads of one data memory in every cycle while a beat writes it from both parts. Both
+  // writes are deferred, the reads go on for three cycles, and the writes land in the
+  // fourth and fifth cycle, when the younger entry is two and then three cycles old. The
+  // packets read are whole cells of bank 0, one a cycle, and the beat ends a packet at
+  // offset 6 of a cell of bank 0 and starts and ends another at offset 6 of another cell
+  // of bank 0. Egress sends the chunks it has, so the first refused read of column 6
+  // cuts a beat short after chunk 5, and the second one, in the next cycle, leaves the
+  // cycle after that without a beat.
+  task automatic two_write_deadline_case();
+    int ender;
+    int single;
+    int readers [$];
+    pb_packet sent [$];
+    pb_packet first;
+    pb_packet second;
+    pb_stream stream;
+    longint start;
+    longint short_edges [$];
+    longint idle_edges [$];
+    ender = 20;
+    single = 21;
+    for (int q = 0; q < QUEUES; q++) if (q != ender && q != single) readers.push_back(q);
+
+    // Tails for the beat and for the whole cells of bank 0
+    scheduler.hold = '0;
+    place_tail(ender, 0, 5);
+    place_tail(single, 0, 6);
+    foreach (readers[i]) place_tail(readers[i], 0, 0);
+    settle("two writes: tails placed");
+
+    scheduler.hold = '1;
+    foreach (readers[i]) sent.push_back(send(readers[i], 128));
+    settle("two writes: whole cells stored");
+
+    // The ender's first chunk lands long before the reads begin
+    first = make_packet(ender, 32);
+    second = make_packet(single, 16);
+    stream = new();
+    stream.on_start(first);
+    stream.packet_chunk(first, 0, 1, 0);
+    stream.close();
+    stream.packet_chunk(first, 1, 0, 1);
+    stream.on_end(first);
+    stream.whole_packet(second);
+    stream.close();
+    start = edge_count + 10;
+    stream.beats[1].idle_before = 16;
+    foreach (readers[i]) scheduler.add(readers[i], start);
+    egress_beat_edges.delete();
+    egress_beat_valid.delete();
+    egress_record = 1;
+    push_stream(stream);
+    settle("two writes under back-to-back reads");
+    egress_record = 0;
+    foreach (sent[i]) pb_log::check(sent[i].state == PACKET_SENT, $sformatf("%s not sent", sent[i].describe()));
+    pb_log::check(first.state == PACKET_STORED && second.state == PACKET_STORED, "packets of the two-write beat not stored");
+
+    // Short beats before the last one, and cycles without a beat
+    foreach (egress_beat_edges[i]) begin
+      if (i > 0) begin
+        for (longint e = egress_beat_edges[i - 1] + 1; e < egress_beat_edges[i]; e++) idle_edges.push_back(e);
+      end
+      if (i + 1 < egress_beat_edges.size() && egress_beat_valid[i] != 8'hff) short_edges.push_back(egress_beat_edges[i]);
+    end
+    pb_log::check(short_edges.size() == 1 && idle_edges.size() == 1 && idle_edges[0] == short_edges[0] + 1,
+                  $sformatf("egress of %0d whole cells has short beats at edges %s and no beat at edges %s, meant one short beat and no beat in the cycle after it",
+                            sent.size(), edge_list(short_edges), edge_list(idle_edges)));
+    $display("REFUSED_READS two writes of one beat into column 6 of bank 0: %0d whole cells sent in %0d beats from edge %0d, short beat at edge %s, no beat at edge %s",
+             sent.size(), egress_beat_edges.size(), egress_beat_edges[0], edge_list(short_edges), edge_list(idle_edges));
+    scheduler.hold = '0;
+    settle("two writes: drain");
+  endtask
+
+  // Test: reads refused by writes of the same data memory
+  task automatic test_refused_reads();
+    early_free_case();
+    full_request_fifo_case();
+    two_write_deadline_case();
+    end_checks();
+    $display("CHECKED refused_reads: frees wait for refused reads, request FIFOs full from a second cell, two writes of a beat land back to back");
+  endtask
+
+  // Test: the allocator's search for the highest free cell of the other half
+  // From reset with every queue held, bank 1 hands out rows 16 to 127 of its lower half,
+  // then the upper half from row 127 down once the lower half is used up. The filler
+  // queue closes 142 cells of bank 0, each of which takes the next cell of bank 1, so
+  // the owner's packet gets row 97 of the upper half and the neighbour row 96. Freeing
+  // the owner's packet leaves row 97 free between taken rows, and the next three cells of
+  // bank 1 must be rows 95, 97 and 94, three different cells for three queues.
+  task automatic test_allocation();
+    int filler;
+    int owner;
+    int neighbour;
+    int takers [3];
+    int cells;
+    int bank0;
+    int bank1;
+    pb_packet owned;
+    pb_packet filled [$];
+    filler = 0;
+    owner = 2;
+    neighbour = 4;
+    takers = '{6, 8, 10};
+    scheduler.hold = '1;
+
+    // Lower half of bank 1 full, upper half taken from row 127 down to row 98
+    cells = 2 * 142 - 1;
+    while (cells > 0) begin
+      int count;
+      count = (cells < 72) ? cells : 72;
+      filled.push_back(send(filler, 128 * count));
+      cells -= count;
+    end
+    settle("allocation: filler stored");
+    foreach (filled[i]) pb_log::check(filled[i].state == PACKET_STORED, $sformatf("%s not stored", filled[i].describe()));
+    read_free(bank0, bank1);
+    pb_log::check(bank0 == BANK_CELLS - QUEUES / 2 - 141 && bank1 == BANK_CELLS - QUEUES / 2 - 142,
+                  $sformatf("FREE reads %0d/%0d after the filler", bank0, bank1));
+
+    // Row 97 to the owner, row 96 to the neighbour, then row 97 freed again
+    owned = send(owner, 256);
+    void'(send(neighbour, 128));
+    settle("allocation: rows 97 and 96 taken");
+    scheduler.add(owner);
+    settle("allocation: row 97 freed");
+    pb_log::check(owned.state == PACKET_SENT, $sformatf("%s not sent", owned.describe()));
+
+    // Three new cells of bank 1, each then written whole by its queue
+    foreach (takers[i]) void'(send(takers[i], 128));
+    foreach (takers[i]) void'(send(takers[i], 128));
+    settle("allocation: three cells taken and written");
+    read_free(bank0, bank1);
+    $display("ALLOCATION FREE %0d/%0d with the lower half of bank 1 full and its upper half taken from the top", bank0, bank1);
+    end_checks();
+    $display("CHECKED allocation: cells of the other half taken from the top, a cell freed between taken ones taken again once");
+  endtask
+
   // Probe one packet of a held queue with admission predicted from the registers
   task automatic probe_admission(int queue_id, int length, output bit admitted);
     int occupancy;
@@ -1522,6 +1790,8 @@ module packet_buffer_tb;
   endtask
 
   // Test: malformed ingress
+  // A refused start never leaves the drop mode's low bit set, so no input can tell a
+  // stuck low bit in the refusal's mode apart. tests/formal/placement_drop.sby proves it.
   task automatic test_malformed();
     pb_stream stream;
     pb_packet packet;
@@ -1941,6 +2211,8 @@ module packet_buffer_tb;
       "back_to_back": test_back_to_back();
       "reuse": test_reuse();
       "stalls": test_stalls();
+      "refused_reads": test_refused_reads();
+      "allocation": test_allocation();
       "limits": test_limits();
       "malformed": test_malformed();
       "core_reset": test_core_reset();
