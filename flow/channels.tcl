@@ -70,8 +70,9 @@ foreach channel $channels {
 # Room at the pins of the link and state macros
 # Each of these macros has about 200 pins on one 17 to 34 um edge, all on
 # M4. With cells up to the halo the router found no way in to many of them,
-# so the rows stop short of the pin edge by the halo and a free band.
-set pin_band 5.0
+# so the rows stop short of the pin edge by the halo and a free band. A band
+# of 5 um still left the crowded centre short of room (trial r13a).
+set pin_band 10.0
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set band [expr {round($pin_band * $dbu)}]
 set cut 0

@@ -83,10 +83,13 @@ if {$tail ne "" && $tail ne [[lindex $state 0] getName]} {
 set data_top [expr {$::core_bottom + [[[lindex $data 0] getMaster] getHeight] / double($dbu)}]
 set middle [expr {($data_top + $core_top) / 2.0}]
 set centre [expr {($::core_left + $core_right) / 2.0}]
-# The link pairs stand 50 um either side of the centre, which leaves about
-# 36 um between each of them and the state pair for the head loop logic and
-# the pin bands.
-set pair_offset 50.0
+# The link pairs stand 60 um either side of the centre, which leaves about
+# 46 um between each of them and the state pair for the head loop logic and
+# the pin bands. At 50 um, with bands of 5 um, global routing found 16,570
+# tracks over 115% around the centre and detailed routing left unrouted
+# nets. At 60 um with bands of 10 um it found 8,539, and every net routed
+# (trials r13a and r13b).
+set pair_offset 60.0
 
 # The register files' pins are 0.024 um squares along one edge, with M4
 # supply stripes 0.048 um behind them. Where the pin column lies on an M5
