@@ -58,3 +58,12 @@ route-12a,route,-,-,-,-,1287,-
 route-12b,place,-70.3,-2622.3,1.1,-,-,-
 route-12b,grt,-77.3,-5334.3,2.4,0,-,17766
 route-12b,route,-,-,-,-,1539,-
+route-13a,place,-70.3,-2622.3,1.1,-,-,-
+route-13a,grt,-90.3,-6075.8,6.7,0,-,-
+route-13b,place,-97.9,-7245.0,8.0,-,-,-
+route-13b,grt,-134.5,-15440.4,4.8,0,-,-
+route-13b,route,-,-,-,-,950,-
+route-13c,place,-53.9,-1934.3,-,-,-,-
+route-13c,grt,-53.2,-2035.7,-,0,-,-
+route-13d,place,-74.2,-4872.1,-,-,-,-
+route-13d,grt,-125.9,-,-,0,-,-
