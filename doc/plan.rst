@@ -427,8 +427,12 @@ The port registers form a band along the north edge. Between that band and
 the macro row, the crossbar, the read-ahead buffer and the aligner are placed
 by column, slot c above column c. The queue manager with the four link macros
 and two state macros sits at the center under the scheduler pins and the clock
-root, with the macros' pin edges facing the logic. The APB bridge sits at the
-west edge.
+root, with the macros' pin edges facing the logic. The link macros stand in
+two back-to-back pairs 60 um either side of the centre and the state macros
+in one pair at the centre, each with 10 um of rows cut away in front of its
+pin edge, and each register file is moved by up to seven sites so that its
+pin column lies between two M5 tracks (runs/route-12.rst, route-13.rst). The
+APB bridge sits at the west edge.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -510,6 +514,17 @@ files), 57 mW and about 90 mA in all. The standard-cell load comes from the
 workload run's activity. The macro loads are estimates and the drop is
 estimated from them. The slice is flat, so the 2% is all its own, and at chip
 level the drops of the levels add (see "Integration notes").
+
+The M8 straps of the macro grids are 0.544 um wide, since the M6 pads of
+their via stacks take the strap's width and the rules allow at most 0.64 um.
+The sign-off run of route-08 gave each state macro about 7 mW, not 1.5, and
+on the link macros' grid the tail state macro dropped 52.7 mV. The state
+macros therefore have a grid of their own, with M5 straps every 1.2 um and
+M8 straps every 2.24 um. An estimate on the floorplan (macro loads as in
+that sign-off run, its sheet resistances, the M9 straps as sources) gives
+8 mV at the state macros, 11 mV at the link macros and 5 mV at the data
+macros. It leaves the cells' own current out, which that sign-off run put
+at 5 mV or less.
 
 Model checking
 --------------
