@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it. The first review raised R1 to R12, the second S1 to S4, the model
-checks raised F1, and the bench runs on the RTL raised F2 to F4. Every row
-below has been fixed in the plan and the RTL, except F4, which cannot be fixed
-in the handshake and is stated in the interface instead. Where a later change
-replaced a fix, the row gives the fix as it stands. Bench runs are named by
-their ``+test=`` argument.
+checks raised F1, and the bench runs on the RTL raised F2 to F4. A third
+review (G rows) covered the floorplan change of route-12 and route-13. Every R,
+S and F row has been fixed in the plan and the RTL, except F4, which cannot be
+fixed in the handshake and is stated in the interface instead. The G rows are
+still open. Where a later change replaced a fix, the row gives the fix as it
+stands. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,80 @@ their ``+test=`` argument.
        its synchronizer. The bridge starts in the access phase, which keeps
        the window to these two cycles, and the interface states the case.
      - ``+test=core_reset``
+   * - G1
+     - The committed flow has never been laid out as a whole. It keeps the
+       10 um pin bands and the link pairs at 60 um of r13b, but the column
+       strips of r13c, which hold only the read-ahead data levels. route-13
+       measured the two changes apart: r13c had 17,806 tracks over 115%
+       against 8,539 for r13b, and 385.6 ps of insertion with 85.1 ps of
+       skew. The note in ``flow/macros.tcl`` that every net routed at 60 um
+       rests on r13b, whose strips also held the read-ahead counts.
+     - serious
+     - Open.
+     - none yet
+   * - G2
+     - The head loop (S3) takes one link read into the next in one cycle,
+       and it now runs between the two link pairs. Link macro k is
+       {bank, row[7]} of the cell, so the west pair holds macros 0 and 2
+       (row[7] = 0 of both banks), not bank 0 as ``flow/macros.tcl`` says,
+       and the head and next cell of a request can sit in either pair. In
+       r13b, ``rdata_out[26]`` of link macro 3 (pins at x = 280.4 um) to
+       ``ren_in`` of link macro 2 (pins at x = 160.3 um) misses by 89.9 ps
+       on the global routes. Link macro 0 back to itself misses by 97.9 ps
+       at placement, because its pins face west at x = 143.2 um while the
+       gates of the loop stand at x = 214 to 339 um. With the pairs at 50 um
+       (r13c) the loop missed by 51.6 ps.
+     - serious
+     - Open.
+     - route-13 (timing of r13b and r13c on the global routes)
+   * - G3
+     - The worst cut in "Routing demand" counts 1,024 wires for the stage-2
+       data, as for one 8:1 mux per output column. ``pb_rotator`` is three
+       levels of 2:1 muxes, and the packer has one for each part, which
+       share only their inputs (each ``stage_data`` bit that we traced in
+       r13b drives four first-level muxes). Between columns 3 and 4 that is
+       2 shared chunks and 12 per rotator, 26 chunk widths or 3,328 wires,
+       and about 5,680 wires in all. The count also leaves out the state
+       pair, which stands on that cut (x = 205.4 to 217.9 um) and takes M2
+       and M4 over 16.8 um and about half of M6 under its grid, some 570
+       tracks, and the M2-to-M9 stacks in the gap between columns 3 and 4,
+       which take at least one M6 track a row over the macro row (310).
+       About 5,680 wires against 5,000 tracks is 114%, not 58%.
+     - serious
+     - Open.
+     - route-13 (two of the five worst squares of r13b, at (200, 120) and
+       (200, 180) um, lie under and over the state pair)
+   * - G4
+     - "Routing demand" chose 14 um channels partly because the gaps behind
+       the pairs would then be too narrow for cells, and
+       ``flow/channels.tcl`` says that the gaps keep the macro placer's
+       blockages. The macros are placed by script, so there are none
+       ("channels: 8 found, 0 blockages removed"). In r13b each of the seven
+       gaps of 4.93 um holds 770 to 949 cells on rows 2.93 um wide, and the
+       strips of 2.48 um at the two core ends, which "about 5 um behind each
+       pair" leaves out, hold 234 and 221.
+     - minor
+     - Open. r13b left only 3 violations in the channels, the gaps and over
+       the data macros, so the cells do no harm so far, but the reason in
+       the plan and the comment are wrong.
+     - route-13 (placement of r13b)
+   * - G5
+     - ``flow/floorplan.tcl`` still checks the die width against channels of
+       10 um, 8 x (2 x 16.72 + 10) + 2 x 2.16 = 351.8 um. With 14 um the row
+       needs 383.8 um, so a die between the two passes the guard and
+       ``flow/macros.tcl`` then overlaps neighbouring pairs. The frozen die
+       of 423.48 um is not affected.
+     - minor
+     - Open.
+     - none yet (the placement checks would report the overlap)
+   * - G6
+     - The column strips are not on the row grid. ``read_c`` starts 1.5 um
+       above the macro tops at 87.66 um and ``stage_c`` ends 3.5 um under
+       the core top at 206.02 um, while rows start at 2.16 + 0.27k um, so
+       each strip loses a row. In r13c ``read_0`` is drawn 19 rows deep but
+       holds 18 whole rows (87.75 to 92.61 um), and ``stage_0`` is drawn 13
+       rows deep but holds 12, so the registers fill them up to 63% and
+       65%, not 60%.
+     - minor
+     - Open.
+     - route-13 (placement of r13c)
