@@ -448,14 +448,21 @@ all. Over the data macros only M6 is free, about 1,110 tracks in 84 um once
 the macro grid's stacks are taken out.
 
 The worst vertical cut runs between columns 3 and 4. With each rotator and
-aligner mux at its output column, the packer's stage-2 data crosses it once
-(four chunks each way, 1,024 wires) and the aligner's two rows of level data
-cross it once (2,048 wires). With about 300 control and address wires that is
-about 3,400 wires against 5,870 tracks, 58%. A barrel rotator built as three
-levels of 2:1 muxes needs 14 chunk widths at the cut instead of 8, which
-only fits when its last level sits at the output column, so the registers
-that feed and take each column's data are placed above that column (see
-"Placement by column").
+aligner select at its output column, the packer's stage-2 data crosses it
+once (four chunks each way, 1,024 wires, shared by both parts) and the
+aligner's two rows of level data cross it once (2,048 wires). With about 300
+control and address wires that is about 3,400 wires. The first RTL built
+each packer rotator as three levels of 2:1 muxes, one per part, and every
+level mixes columns: traced in route-13 (r13b), each stage-2 bit drives four
+first-level muxes, and the two rotators need about 26 chunk widths (3,328
+wires) at the cut, about 5,680 wires in all. The supply at the cut is also
+smaller than the band's average, because the state pair stands on it
+(x = 205.4 to 217.9 um) and takes M2 and M4 over 16.8 um and about half of
+M6 under its grid, some 570 tracks, and the rail stacks between the pairs
+take some 310 more, which leaves about 5,000. The first RTL therefore asked
+for about 114% of the cut, which matches the crowding that route-12 and
+route-13 found just under and over the state pair (design review G3).
+Flat selects ask for about 68%.
 
 A column channel takes the column's two write parts (256 wires), its read
 data (128) and about 40 address, enable and grant wires, some 424 nets,
@@ -465,9 +472,10 @@ through its top edge. A channel of width w um has 27.8 M3, 20.8 M5 and
 any wire of the cells inside it, which is where route-10 left 423 of its
 1,265 violations. At 14 um it is 730 tracks and 58%. Wires can also come
 down over the macros on M5 and M7 and enter the channel from the side on
-M6, which the count leaves out. We chose 14 um: the wider channels also
-leave the gaps behind the pairs too narrow for cells that only M6 over the
-macros could reach.
+M6, which the count leaves out. We chose 14 um. In route-12 the wider
+channels also took the violations over the data macros and in the channels
+and gaps from 501 to 19, although the 5 um gaps behind the pairs still
+hold 770 to 949 cells each (design review G4).
 
 Placement by column
 ~~~~~~~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 # Open the data column channels again after the macro placer
-# The macro placer soft-blocks every narrow passage between macros. The
-# channel between the two banks of a column holds the bank mux, the read
-# registers and the write drivers, so its blockages go; the gaps behind the
-# macros keep theirs.
+# The macro placer soft-blocks narrow passages between macros. The channel
+# between the two banks of a column holds the bank mux, the read registers
+# and the write drivers, so any blockage there goes. With the macros placed
+# by script there are none, and the gaps behind the pairs hold cells too.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
