@@ -21,3 +21,6 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 if {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS)} {
   source $::env(HOOK_DIR)/clock_trunks.tcl
 }
+
+# Fixed cells keep no padding
+source $::env(HOOK_DIR)/padding.tcl

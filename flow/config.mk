@@ -27,6 +27,8 @@ export CORE_UTILIZATION = 40
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16
 export FOOTPRINT_TCL = $(HOOK_DIR)/floorplan.tcl
+# Channel between the two macros of a data column, in um
+export COLUMN_CHANNEL = 14.0
 export IO_CONSTRAINTS = $(HOOK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
@@ -47,6 +49,12 @@ export MAX_ROUTING_LAYER = M7
 # ended with 5,544 gcell edges short of tracks there, against 1,162 at 0.56,
 # 9 at 0.50 and 3 at 0.45.
 export PLACE_DENSITY = 0.45
+# A site of room on each side of every cell, for pin access in the crowded
+# centre
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PRE_DETAIL_PLACE_TCL = $(HOOK_DIR)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HOOK_DIR)/padding.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(HOOK_DIR)/port_registers.tcl

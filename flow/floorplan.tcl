@@ -17,7 +17,7 @@ set m $core_margin
 set die_width [expr {3.0 * $m + sqrt($m * $m + 2.0 * $core_area)}]
 
 # The data macro row needs eight columns of two macros and a channel
-set macro_row_width [expr {8 * (2 * 16.72 + 10.0) + 2 * $m}]
+set macro_row_width [expr {8 * (2 * 16.72 + $::env(COLUMN_CHANNEL)) + 2 * $m}]
 if {$die_width < $macro_row_width} {
   set die_width $macro_row_width
 }

@@ -8,7 +8,7 @@ set state_master fakeregfile_32x46
 set tail_state_pattern {tail}
 
 # Data column channel between the facing macros of one column
-set channel 14.0
+set channel $::env(COLUMN_CHANNEL)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

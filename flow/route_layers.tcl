@@ -16,3 +16,6 @@ set trunks [clock_trunk_nets]
 if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
   source $::env(TRUNK_LAYERS_TCL)
 }
+
+# Fixed cells keep no padding
+source $::env(HOOK_DIR)/padding.tcl
