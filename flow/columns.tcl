@@ -45,7 +45,7 @@ if {[dict size $slices] != 8} {
 }
 
 # Members of each slice, by register name
-set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.u_column\.g_level\[}
+set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.}
 set stage_pattern {^u_packer\.(stage_data|u_port\.skid_data)\[(\d+)\]}
 set read_members {}
 set stage_members {}
@@ -82,15 +82,26 @@ proc slice_region {name box members} {
   return [llength $members]
 }
 
+# Strips start and end on row edges, so that every row of a strip is whole
 set halo [expr {round(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]
 set core_top [$core yMax]
+set core_bottom [$core yMin]
+set row [expr {round($::row_height * $dbu)}]
+proc row_above {y} {
+  expr {$::strip_base + $::strip_row * int(ceil(($y - $::strip_base) / double($::strip_row)))}
+}
+proc row_below {y} {
+  expr {$::strip_base + $::strip_row * int(floor(($y - $::strip_base) / double($::strip_row)))}
+}
+set ::strip_base $core_bottom
+set ::strip_row $row
 dict for {column span} $slices {
   lassign $span left right macro_top
   set members {}
   if {[dict exists $read_members $column]} {
     set members [dict get $read_members $column]
   }
-  set bottom [expr {$macro_top + $halo}]
+  set bottom [row_above [expr {$macro_top + $halo}]]
   set top [expr {$bottom + [slice_depth $members [expr {$right - $left}]]}]
   set count [slice_region "read_$column" [list $left $bottom $right $top] $members]
 
@@ -98,7 +109,7 @@ dict for {column span} $slices {
   if {[dict exists $stage_members $column]} {
     set members [dict get $stage_members $column]
   }
-  set top [expr {$core_top - round($port_band * $dbu)}]
+  set top [row_below [expr {$core_top - round($port_band * $dbu)}]]
   set bottom [expr {$top - [slice_depth $members [expr {$right - $left}]]}]
   set stage_count [slice_region "stage_$column" [list $left $bottom $right $top] $members]
   utl::info FLW 931 "column $column: $count read-ahead and $stage_count stage registers in its slice"
