@@ -37,7 +37,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_thread_count 8
+# The netlist is the same at any thread count
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 set sources {}
 set list_channel [open $source_list r]

@@ -9,12 +9,13 @@ POPPY ?= poppy
 # of the RTL, so that an edit during a run cannot split the two
 # The RTL instantiates only the clock gate and the macros
 REFERENCE_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
+SYNTH_THREADS ?= 8
 
 $(SYNTH_DIR)/packet_buffer.v: $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl | $(SYNTH_DIR)/
 	rm -rf $(SYNTH_DIR)/rtl $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
 	printf '%s\n' $(abspath $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES)))) > $(SYNTH_DIR)/sources.f
-	PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl \
 	  $(SYNTH_DIR) $(FUNC_SDC) $(SYNTH_DIR)/sources.f > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	$(GATESYN) ref --top packet_buffer $(addprefix --lib ,$(REFERENCE_LIBS)) \
@@ -36,6 +37,7 @@ ORFS_ROUTE_TOOLS = $(ORFS_TOOLS) TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.t
 # the real folder with its inputs one level down.
 EQCHECK_DIR = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck
 EQCHECK_LIBS = $(CELL_LIBS_SLOW) $(MACRO_LIBS)
+EQCHECK_THREADS ?= 8
 
 equivalence: $(FLOW_RESULTS)/placed.v $(SYNTH_DIR)/packet_buffer.v
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
@@ -43,7 +45,7 @@ equivalence: $(FLOW_RESULTS)/placed.v $(SYNTH_DIR)/packet_buffer.v
 	cp $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/ref.v.boxes
 	tclsh tools/drop_port.tcl scan_out $(FLOW_RESULTS)/placed.v $(EQCHECK_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	sed -e 's|@LIBS@|$(EQCHECK_LIBS:%=\x27%\x27,)|; s|,\]|]|' tools/eqcheck.yaml \
+	sed -e 's|@LIBS@|$(EQCHECK_LIBS:%=\x27%\x27,)|; s|,\]|]|; s|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck.yaml \
 	  > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -3 eqcheck.log; exit $$status
