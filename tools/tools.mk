@@ -49,3 +49,43 @@ equivalence: $(FLOW_RESULTS)/placed.v $(SYNTH_DIR)/packet_buffer.v
 	  > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -3 eqcheck.log; exit $$status
+
+# Equivalence of the synthesized netlist with the RTL of another commit
+# (REFERENCE_COMMIT), to prove that an RTL change keeps the function. The
+# reference is written from that commit's rtl/, in the order of RTL_SOURCES.
+# The bad target reads the aligner's first row from level 1 in the reference,
+# and passes only when the checker finds the difference.
+REFERENCE_COMMIT ?= HEAD
+RTL_EQCHECK_DIR = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck-rtl
+RTL_EQCHECK_BAD_DIR = $(RTL_EQCHECK_DIR)-bad
+REFERENCE_BREAK = s/row_first\[c\] = level_data\[c\]\[0\]/row_first[c] = level_data[c][1]/
+
+define rtl_equivalence_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(1)
+	$(2)
+	{ echo $(1)/rtl/pb_pkg.sv; \
+	  ls $(1)/rtl/*.sv | grep -v -e '/pb_pkg\.sv$$' -e '/packet_buffer\.sv$$' | LC_ALL=C sort; \
+	  echo $(1)/rtl/packet_buffer.sv; } > $(1)/sources.f
+	$(GATESYN) ref --top packet_buffer $(addprefix --lib ,$(REFERENCE_LIBS)) \
+	  -o $(1)/in/ref.v -f $(1)/sources.f \
+	  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+	cp $(SYNTH_DIR)/packet_buffer.v $(1)/in/synth.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	sed -e 's|@LIBS@|$(EQCHECK_LIBS:%=\x27%\x27,)|; s|,\]|]|; s|@THREADS@|$(EQCHECK_THREADS)|' \
+	  -e 's|in/placed\.v|in/synth.v|' tools/eqcheck.yaml > $(1)/job.yaml
+endef
+
+.PHONY: equivalence-rtl equivalence-rtl-bad
+
+equivalence-rtl: $(SYNTH_DIR)/packet_buffer.v
+	$(call rtl_equivalence_job,$(RTL_EQCHECK_DIR),)
+	cd $(RTL_EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -1 eqcheck.log; exit $$status
+
+equivalence-rtl-bad: $(SYNTH_DIR)/packet_buffer.v
+	$(call rtl_equivalence_job,$(RTL_EQCHECK_BAD_DIR),\
+	  sed -i '$(REFERENCE_BREAK)' $(RTL_EQCHECK_BAD_DIR)/rtl/pb_aligner.sv && \
+	  grep -q 'row_first\[c\] = level_data\[c\]\[1\]' $(RTL_EQCHECK_BAD_DIR)/rtl/pb_aligner.sv)
+	cd $(RTL_EQCHECK_BAD_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -1 eqcheck.log; test $$status -eq 1
