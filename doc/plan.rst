@@ -760,7 +760,16 @@ outline is a goal of its own (89,600 to 89,700 um2 of die).
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 7bb0565, the last commit that changed
-``rtl/``. The outline in Floorplan comes from a routed layout of this RTL.
-A later RTL change needs a reason from a report, a review or a failing test,
-and is recorded with it.
+The RTL is frozen as of commit 7bb0565. The outline in Floorplan comes from
+a routed layout of this RTL. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded with it.
+
+The packer's rotators and the aligner's rotation into the beat have since
+been rebuilt as flat selects per output column (commits d69c64f and
+3e53a9d), in place of three levels of 2:1 muxes and of indexed reads that
+synthesis built as log shifters. The reason is row G3 of "Design review" and
+the routing of route-12 and route-13, where the demand at the cut between
+columns 3 and 4 exceeds the tracks. Registers and ports are unchanged, and
+the synthesized netlist of the new RTL was proved equivalent to the RTL of
+commit 7bb0565 (runs/rotator-equivalence.rst). No layout of the new RTL has
+been made yet.
