@@ -67,3 +67,15 @@ route-13c,place,-53.9,-1934.3,-,-,-,-
 route-13c,grt,-53.2,-2035.7,-,0,-,-
 route-13d,place,-74.2,-4872.1,-,-,-,-
 route-13d,grt,-125.9,-,-,0,-,-
+route-14a,place,-,-,-,-,-,-
+route-14c,place,-74.6,-2980.3,1.3,-,-,16781
+route-14c,cts,-37.2,-586.9,3.6,-,-,16977
+route-14c,grt,-87.8,-2662.8,5.4,0,-,18041
+route-14c,route,-,-,-,-,1170,-
+route-15a,place,-67.7,-3292.5,7.2,-,-,16647
+route-15a,cts,-37.8,-820.2,5.1,-,-,16861
+route-15a,grt,-72.2,-3144.9,6.6,0,-,18068
+route-16a,place,-83.9,-7423.5,8.0,-,-,17006
+route-16a,cts,-84.8,-5851.9,2.6,-,-,17223
+route-16a,grt,-104.2,-16810.3,4.9,0,-,17726
+route-16a,route,-,-,-,-,1083,-
