@@ -462,7 +462,12 @@ M6 under its grid, some 570 tracks, and the rail stacks between the pairs
 take some 310 more, which leaves about 5,000. The first RTL therefore asked
 for about 114% of the cut, which matches the crowding that route-12 and
 route-13 found just under and over the state pair (design review G3).
-Flat selects ask for about 68%.
+Flat selects ask for about 68% by this count, but laid out they did far
+worse (route-17): every output column of a flat select takes all eight input
+chunks, the placer spread the two parts' selects apart, and global routing
+asked for 48,364 tracks over 115% against 11,013 with the rotators as
+built. The count holds only where each select sits at its own column, which
+the placer did not do, so the rotators keep their three levels.
 
 A column channel takes the column's two write parts (256 wires), its read
 data (128) and about 40 address, enable and grant wires, some 424 nets,
@@ -764,12 +769,11 @@ The RTL is frozen as of commit 7bb0565. The outline in Floorplan comes from
 a routed layout of this RTL. A later RTL change needs a reason from a report,
 a review or a failing test, and is recorded with it.
 
-The packer's rotators and the aligner's rotation into the beat have since
-been rebuilt as flat selects per output column (commits d69c64f and
-3e53a9d), in place of three levels of 2:1 muxes and of indexed reads that
-synthesis built as log shifters. The reason is row G3 of "Design review" and
-the routing of route-12 and route-13, where the demand at the cut between
-columns 3 and 4 exceeds the tracks. Registers and ports are unchanged, and
-the synthesized netlist of the new RTL was proved equivalent to the RTL of
-commit 7bb0565 (runs/rotator-equivalence.rst). No layout of the new RTL has
-been made yet.
+The packer's rotators and the aligner's rotation into the beat were rebuilt
+once as flat selects per output column, in place of three levels of 2:1
+muxes and of indexed reads that synthesis built as log shifters, for row G3
+of "Design review". The new RTL was proved equivalent to that of commit
+7bb0565 (runs/rotator-equivalence.rst), but its layouts asked for four times
+the tracks over 115% and missed setup by 262 ps on the global routes
+(runs/route-17.rst), so the change was taken back and the RTL of 7bb0565
+stands.

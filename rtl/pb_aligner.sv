@@ -90,8 +90,6 @@ module pb_aligner #(
 
   logic [7:0][127:0] row_first;
   logic [7:0][127:0] row_second;
-  logic [7:0] first_pick;
-  logic [7:0] second_pick;
   logic [7:0][127:0] beat_data;
 
   // Length of a taken prefix, read from its edge rather than counted
@@ -255,23 +253,14 @@ module pb_aligner #(
   end
 
   // Rotation into the beat
-  // Chunk j takes row slot rotate + j by a flat select of its own, as in
-  // pb_rotator, so that each chunk's select can be placed above its column.
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
       row_first[c] = level_data[c][0];
       row_second[c] = level_data[c][plan_level[c]];
     end
-    for (int r = 0; r < CHUNKS; r++) begin
-      first_pick[r] = plan_rotate_first == 3'(r);
-      second_pick[r] = plan_rotate_second == 3'(r);
-    end
     for (int j = 0; j < CHUNKS; j++) begin
-      beat_data[j] = '0;
-      for (int k = 0; k < CHUNKS; k++) begin
-        beat_data[j] |= ({128{~plan_second[j] & first_pick[(k - j + CHUNKS) % CHUNKS]}} & row_first[k])
-                      | ({128{plan_second[j] & second_pick[(k - j + CHUNKS) % CHUNKS]}} & row_second[k]);
-      end
+      beat_data[j] = plan_second[j] ? row_second[3'(plan_rotate_second + 3'(j))]
+                                    : row_first[3'(plan_rotate_first + 3'(j))];
     end
   end
 

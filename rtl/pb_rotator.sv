@@ -1,8 +1,4 @@
-// Rotator of eight chunk slots: output slot c takes input slot c - amount, modulo 8.
-// Each output slot is a flat select of its own over all eight inputs, so that it can be
-// placed above its column and the inputs cross the datapath once. Three levels of 2:1
-// muxes mix the columns at every level and overfill the centre cut (Design review,
-// row G3).
+// Barrel rotator of eight chunk slots: output slot c takes input slot c - amount, modulo 8
 module pb_rotator #(
   parameter int WIDTH = 128
 ) (
@@ -11,22 +7,19 @@ module pb_rotator #(
   output logic [7:0][WIDTH-1:0] slot_out
 );
 
-  logic [7:0] pick;
+  logic [7:0][WIDTH-1:0] by_one;
+  logic [7:0][WIDTH-1:0] by_two;
 
-  // One-hot amount
-  always_comb begin
-    for (int a = 0; a < 8; a++) begin
-      pick[a] = amount == 3'(a);
-    end
-  end
-
-  // Select per output slot
+  // Three levels of 2:1 muxes
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      slot_out[c] = '0;
-      for (int k = 0; k < 8; k++) begin
-        slot_out[c] |= {WIDTH{pick[(c - k + 8) % 8]}} & slot_in[k];
-      end
+      by_one[c] = amount[0] ? slot_in[(c + 7) % 8] : slot_in[c];
+    end
+    for (int c = 0; c < 8; c++) begin
+      by_two[c] = amount[1] ? by_one[(c + 6) % 8] : by_one[c];
+    end
+    for (int c = 0; c < 8; c++) begin
+      slot_out[c] = amount[2] ? by_two[(c + 4) % 8] : by_two[c];
     end
   end
 

@@ -79,3 +79,8 @@ route-16a,place,-83.9,-7423.5,8.0,-,-,17006
 route-16a,cts,-84.8,-5851.9,2.6,-,-,17223
 route-16a,grt,-104.2,-16810.3,4.9,0,-,17726
 route-16a,route,-,-,-,-,1083,-
+route-17a,place,-127.4,-13100.4,-,-,-,-
+route-17a,cts,-119.4,-9130.1,-,-,-,-
+route-17a,grt,-262.1,-196635.4,-,0,-,-
+route-17b,place,-212.9,-49012.3,-,-,-,-
+route-17b,cts,-134.8,-23741.6,-,-,-,-

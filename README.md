@@ -19,10 +19,10 @@ under the 2,201 north pins.
 
 ## Status
 
-The RTL is frozen (the RTL of commit 7bb0565, with the flat rotators of
-3e53a9d, see "RTL freeze" in `doc/plan.rst`), and the outline is frozen at
-423.48 by 211.74 um (89,668 um2), sized for 48% utilization from the routed
-areas of route-08: 17,452 um2 of standard cells, 474 um2 of taps and 23,800 um2 of macros need
+The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
+`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
+(89,668 um2), sized for 48% utilization from the routed areas of route-08:
+17,452 um2 of standard cells, 474 um2 of taps and 23,800 um2 of macros need
 a core of 86,928 um2. The slice has been
 carried through the clock tree, routing and GDS once, and one whole sign-off
 run has finished on that layout with SIGNOFF FAIL: 21 checks pass, and
@@ -31,9 +31,8 @@ listed below and in `signoff/pending`. It is not signed off.
 
 Figures come from these sources:
 
-- RTL, testbench, coverage and mutants: the RTL of 3e53a9d, which differs
-  from 7bb0565 only in the rotators and is proved equivalent to it
-  (runs/rotator-equivalence.rst), `make function`.
+- RTL, testbench, coverage and mutants: the RTL of 7bb0565 (unchanged since),
+  `make function`.
 - Layout and sign-off: run route-08, built from commit d992a1f with the
   outline of that commit (435.29 by 217.64 um, before the freeze). The whole
   sign-off run on it is runs/signoff-01.rst.
@@ -48,9 +47,9 @@ Figures come from these sources:
 | Sustained rate, both ways at once | at least 800 Gb/s | 803.4 Gb/s (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7); 805.5 in the sign-off run | bench `test=workload`, runs/workload-rate.rst |
 | Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
 | Testbench runs | all pass | 12 of 12 | `make function` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | `make function` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make function` |
 | Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
-| Cells | planned 97,146, at most 195,000 | 101,139 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst, runs/rotator-equivalence.rst |
+| Cells | planned 97,146, at most 195,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
 | Setup at SS, extracted | at least 0 | -22.7 ps on 3 endpoints (TNS -45 ps) | sign-off, route-08 |
 | Hold at FF, extracted | at least 0 | -6.6 ps on 3 endpoints | sign-off, route-08 |
 | Utilization | 48% on the final layout | 45.4% (route-08 outline); frozen outline sized for 48% | `make layout-check`, route-08 |
@@ -88,15 +87,14 @@ to judge.
 - Shift-mode hold fails on the pclk-to-clk register request (-111 ps),
   because the flow repairs the mission mode only, and scan-enable pins miss
   the slew limit.
-- The cell count is 101,139, first planned at 50,000 and now planned at
-  97,146 with a ceiling of 195,000 (runs/sizing.rst). The flat rotators
-  added 3,971 (runs/rotator-equivalence.rst). A
+- The cell count is 97,168, first planned at 50,000 and now planned at
+  97,146 with a ceiling of 195,000 (runs/sizing.rst). A
   change that saves about 4,760 cells with the same behaviour was reverted
   because the equivalence check could not decide it (runs/area-slots.rst).
 - The 75-byte workload phase clears the line rate by only 3.4 Gb/s.
-- Every drawn mutant is caught. The draw on 7bb0565 left one survivor
-  within the bar, a stuck low bit of the drop mode set for a refused start,
-  which `make placement-proof` proves changes nothing.
+- One drawn mutant survives within the bar: a stuck low bit of the drop
+  mode set for a refused start. The sign-off command's own proof of it does
+  not finish, and `make placement-proof` proves that it changes nothing.
 - The crossbar, read-ahead buffer and aligner are not yet placed by column.
 - The hand-off views come from route-08 and signoff-01, before the frozen
   outline, and are not fit for the chip (doc/integration.rst).
