@@ -20,14 +20,15 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # on the global routes, against 375 and 85 for the builder's own tree on the
 # same placement (runs/clock-02.rst), so the builder's tree stays.
 export CLOCK_TRUNKS = 0
-# SLVT buffers, since LVT ones gave 402 ps of insertion against the 350 ps
-# limit, and the x8 to x24 sizes, which took 30 ps off the global routes'
-# insertion against x4 to x12. Clusters of at most 20 registers within 25 um
-# keep the clock pins under 60 ps at TT behind the clock gates, where the
-# default clusters reached 110 ps. The skew bound leaves 30 ps of the 80 ps
-# for routing.
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+# SLVT cells, since LVT ones gave 402 ps of insertion against the 350 ps
+# limit. BUFx8 leaves in clusters of 20 gave 406 ps of insertion and 101 ps of
+# skew on the global routes. Leaves of BUFx12f and up in clusters of 24 within
+# 25 um took that to 350 and 72 ps, with the clock pins under 50 ps at SS
+# (runs/clock-03.rst). The builder took none of the inverters. The skew bound
+# leaves 30 ps of the 80 ps for routing.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL \
+    CKINVDCx16_ASAP7_75t_SL CKINVDCx20_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 24 -sink_clustering_max_diameter 25 \
   -max_skew 50 -apply_ndr none -repair_clock_nets
 
 # Timing repair

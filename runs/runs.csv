@@ -67,3 +67,5 @@ route-13c,place,-53.9,-1934.3,-,-,-,-
 route-13c,grt,-53.2,-2035.7,-,0,-,-
 route-13d,place,-74.2,-4872.1,-,-,-,-
 route-13d,grt,-125.9,-,-,0,-,-
+clock-03,cts,-61.3,-1497.3,1.4,-,-,16915
+clock-03,grt,-61.5,-2472.1,3.3,0,-,17765
