@@ -1,5 +1,5 @@
 clock-03: larger leaf buffers and clusters of 24
-===============================================
+================================================
 
 The layout starts from the placement of main's current flow and reruns the
 tree and global routing. "Before" is main's flow on the same placement. On
@@ -33,7 +33,7 @@ Each trial below ran in a session of its own on the same placement, with the
 clock gates made ICGx4 as in the flow, the tree, the trunk rule and layers,
 and global routing, but no timing repair. The first row is main's setting.
 Against the flow, which repairs timing before it reports, these sessions
-read 8 ps less insertion for main's setting and 8 ps more for the last row.
+read 8 ps less insertion for main's setting and 8 ps more for the eighth row.
 
 ===================================== ====== ============= ============= ====== ======
 Trial (SLVT cells, cluster size and   Levels Tree estimate Global routes Port   Clock
@@ -42,26 +42,33 @@ diameter)                                    ins. / skew   ins. / skew   spread 
 BUFx8 to x24, 20 in 25 um (main)      10     342.4 / 56.5  397.9 / 99.6  54.8   49.1
 same, trunks on M6 and M7             10     342.4 / 56.5  395.9 / 103.8 56.9   50.2
 same, buffers 60 um apart at most     13     387.5 / 54.1  415.1 / 70.7  23.5   46.0
-BUFx8 to x24 and CKINVDCx12 to x20    11     336.0 / 43.1  382.5 / 80.6  28.8   48.8
+BUFx8 to x24, inverters, 20 in 25 um  11     336.0 / 43.1  382.5 / 80.6  28.8   48.8
 BUFx12f to x24, 28 in 30 um           10     369.9 / 114.6 363.9 / 95.0  13.6   64.8
 same, tree repair on the routes       10                   362.6 / 91.1  9.7    64.9
-BUFx12f to x24 and CKINVDCx16, x20,   9      333.5 / 69.3  376.1 / 89.3  24.3   55.6
-28 in 30 um
-BUFx12f to x24 and CKINVDCx16, x20,   10     333.9 / 76.4  357.8 / 76.0  16.7   44.9
-24 in 25 um
+x12 to x24, inverters, 28 in 30 um    9      333.5 / 69.3  376.1 / 89.3  24.3   55.6
+x12 to x24, inverters, 24 in 25 um    10     333.9 / 76.4  357.8 / 76.0  16.7   44.9
+same, clock gates ICGx5               9      364.8 / 89.5  382.9 / 86.3  24.0   61.4
+same, clock gates ICGx8DC             8      332.2 / 94.0  378.1 / 124.8 34.4   60.0
+same, ICGx8DC but the store entries   10     343.4 / 75.5  383.4 / 92.3  17.7   50.4
 ===================================== ====== ============= ============= ====== ======
 
-All figures are in ps at SS. The port spread is the largest distance of a
-port register from their mean, and the clock slew is the worst at a register
-clock pin. Two other trials changed nothing in the tree: a clock wire
-estimate at the platform's 51 ohm/um, and ``-clone_clock_gates``. The
-builder prices clock wires by its own layer choice, and it found no gate
-worth copying.
+All figures are in ps at SS. The inverters are CKINVDCx12 to x20 beside
+BUFx8 leaves, and CKINVDCx16 and x20 beside BUFx12f ones. The port spread is
+the largest distance of a port register from their mean, and the clock slew
+is the worst at a register clock pin. Two other trials changed nothing in
+the tree: a clock wire estimate at the platform's 51 ohm/um, and
+``-clone_clock_gates``. The estimate prices trunks by the layers they will
+be routed on (EST-0326), and the builder copied no gate.
 
-The last trial went into the flow. Its tree has 1,156 buffers in place of
-1,310, with most leaf buffers driving 21 to 24 registers. The builder used
-none of the clock inverters on the list, so the gain comes from the BUFx12f
-leaves and the larger clusters.
+ICGx8DC gates shorten the tree to eight levels, and the mean arrival on the
+routes falls by 10 to 25 ps. The builder then lets the store entry gates
+drive longer nets in the channels, and on the routes the skew rose to 125 ps,
+with clock pins at up to 60 ps of slew. ICGx5 gates gave a later tree.
+
+The setting of the eighth row went into the flow. Its tree has 1,156 buffers
+in place of 1,310, with most leaf buffers driving 21 to 24 registers. The
+builder used none of the clock inverters on the list, so the gain comes from
+the BUFx12f leaves and the larger clusters.
 
 Report lines
 ------------
@@ -85,21 +92,21 @@ Before and after
 ----------------
 
 =================================== =============== ===============
-Global routes                        before          clock-03
+Global routes                       before          clock-03
 =================================== =============== ===============
-setup WNS / TNS, func SS (ps)        -72.2 / -3144.9 -61.5 / -2472.1
-setup WNS, func FF (ps)              178.0           161.8
-hold WNS, func SS / FF (ps)          20.2 / 6.6      16.8 / 3.3
-hold WNS, shift SS / FF (ps)         20.2 / 6.6      16.8 / 3.3
-clock insertion / skew at SS (ps)    406.2 / 100.6   350.1 / 71.5
-clock insertion / skew at FF (ps)    269.8 / 76.1    239.1 / 52.2
-port registers from their mean (ps)  60.2            15.6
-pclk mean against clk, SS (ps)       292.0 / 344.3   291.8 / 317.6
-clock pin slew, worst (ps)           47.0            47.6
-clock pins over 60 ps                0               0
-clock buffers                        1326            1173
-hold buffers (area)                  4.99%           3.94%
-SLVT cells                           30.44%          24.01%
+setup WNS / TNS, func SS (ps)       -72.2 / -3144.9 -61.5 / -2472.1
+setup WNS, func FF (ps)             178.0           161.8
+hold WNS, func SS / FF (ps)         20.2 / 6.6      16.8 / 3.3
+hold WNS, shift SS / FF (ps)        20.2 / 6.6      16.8 / 3.3
+clock insertion / skew at SS (ps)   406.2 / 100.6   350.1 / 71.5
+clock insertion / skew at FF (ps)   269.8 / 76.1    239.1 / 52.2
+port registers from their mean (ps) 60.2            15.6
+pclk mean against clk, SS (ps)      292.0 / 344.3   291.8 / 317.6
+clock pin slew, worst (ps)          47.0            47.6
+clock pins over 60 ps               0               0
+clock buffers                       1326            1173
+hold buffers (area)                 4.99%           3.94%
+SLVT cells                          30.44%          24.01%
 =================================== =============== ===============
 
 What failed or went unchecked
@@ -108,7 +115,10 @@ What failed or went unchecked
 Insertion is 350.1 ps on the global routes, so it misses the 350 ps limit by
 0.1 ps. Setup at SS still misses by 61.5 ps. The tree repair on the global
 routes changed 37 cells and was undone, because hold at FF fell from 3.5 to
-0.7 ps.
+0.7 ps. Judged by skew alone (``-no_timing``), it kept two rounds of 22
+cells each, but the skew stayed at 76.9 ps by its own count and the stage
+summary did not change by 0.1 ps in any figure, so the repair stays as it
+was.
 
 The clock slew is the worst over the SS and FF scenes. The TT figure was not
 measured, and it lies below the SS one. The pclk registers arrive 26 ps
