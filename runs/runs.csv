@@ -84,3 +84,5 @@ route-17a,cts,-119.4,-9130.1,-,-,-,-
 route-17a,grt,-262.1,-196635.4,-,0,-,-
 route-17b,place,-212.9,-49012.3,-,-,-,-
 route-17b,cts,-134.8,-23741.6,-,-,-,-
+clock-03,cts,-61.3,-1497.3,1.4,-,-,16915
+clock-03,grt,-61.5,-2472.1,3.3,0,-,17765
