@@ -18,22 +18,22 @@ gate and the two buffer levels below it add another 90 to 100 ps. These
 entries are the latest groups of the tree.
 
 On the global routes every stage grows. We timed each clock net of the tree
-once with placement estimates and once with the global routes, in one
-session. A trunk stage was 3.2 ps slower in its cell and 2.3 ps in its wire
+once with placement estimates and once with the global routes, on one routed
+layout. A trunk stage was 3.2 ps slower in its cell and 2.3 ps in its wire
 on average, and a leaf stage 1.7 ps in its cell. A few long trunk nets grew
 far more. For example, ``clknet_2_0_0_clk`` (67 um between its pins) was
-routed over 115 um, 18 um of it on M2, and its wire delay rose from 5 to
-29 ps. The tree builder's estimate does not see this, so each level costs
+routed over 115 um, 18 um of it on M2, and its wire delay rose from 5 to 29
+ps. The tree builder's estimate does not see this, so each level costs
 twice, once in the tree and again on the routes.
 
 Trials
 ------
 
-Each trial below ran in a session of its own on the same placement, with the
+Each trial below is a separate script run on the same placement, with the
 clock gates made ICGx4 as in the flow, the tree, the trunk rule and layers,
 and global routing, but no timing repair. The first row is main's setting.
-Against the flow, which repairs timing before it reports, these sessions
-read 8 ps less insertion for main's setting and 8 ps more for the eighth row.
+Against the flow, which repairs timing before it reports, these runs read 8
+ps less insertion for main's setting and 8 ps more for the eighth row.
 
 ===================================== ====== ============= ============= ====== ======
 Trial (SLVT cells, cluster size and   Levels Tree estimate Global routes Port   Clock
@@ -56,14 +56,20 @@ All figures are in ps at SS. The inverters are CKINVDCx12 to x20 beside
 BUFx8 leaves, and CKINVDCx16 and x20 beside BUFx12f ones. The port spread is
 the largest distance of a port register from their mean, and the clock slew
 is the worst at a register clock pin. Two other trials changed nothing in
-the tree: a clock wire estimate at the platform's 51 ohm/um, and
-``-clone_clock_gates``. The estimate prices trunks by the layers they will
-be routed on (EST-0326), and the builder copied no gate.
+the tree: a clock wire estimate at the platform's 51 ohm/um, and letting the
+builder copy clock gates. The tree's estimate prices trunks by the layers
+they will be routed on, and the builder copied no gate.
 
 ICGx8DC gates shorten the tree to eight levels, and the mean arrival on the
 routes falls by 10 to 25 ps. The builder then lets the store entry gates
 drive longer nets in the channels, and on the routes the skew rose to 125 ps,
 with clock pins at up to 60 ps of slew. ICGx5 gates gave a later tree.
+
+Around the eighth row the result is narrow. Clusters of 24 within 22 um gave
+359.2 / 72.6 ps on the routes, and 26 within 25 um gave 398.8 / 133.8 ps,
+although its mean arrival on the tree's estimate was 16 ps earlier. A length
+limit of 1.1 times the pin span plus 10 um on every trunk net, which the
+router serves first, changed no arrival.
 
 The setting of the eighth row went into the flow. Its tree has 1,156 buffers
 in place of 1,310, with most leaf buffers driving 21 to 24 registers. The
@@ -75,8 +81,6 @@ Report lines
 
 Tree step::
 
-  [INFO CTS-0017]     Max level of the clock tree: 10.
-  [INFO CTS-0901]  Latency 245.3 - 317.8 ps, skew 72.5 ps, largest slew at a register 46.3 ps, wire 43429 um
   [INFO FLW-0983] pclk root: 10 delay buffers, registers at 285.3 ps against 281.2 ps for clk (slow)
 
 Global-route summary::
@@ -115,8 +119,8 @@ What failed or went unchecked
 Insertion is 350.1 ps on the global routes, so it misses the 350 ps limit by
 0.1 ps. Setup at SS still misses by 61.5 ps. The tree repair on the global
 routes changed 37 cells and was undone, because hold at FF fell from 3.5 to
-0.7 ps. Judged by skew alone (``-no_timing``), it kept two rounds of 22
-cells each, but the skew stayed at 76.9 ps by its own count and the stage
+0.7 ps. Judged by skew alone, without the data paths, it kept two rounds of
+22 cells each, but the skew stayed at 76.9 ps by its own count and the stage
 summary did not change by 0.1 ps in any figure, so the repair stays as it
 was.
 
