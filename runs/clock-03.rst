@@ -22,8 +22,8 @@ once with placement estimates and once with the global routes, on one routed
 layout. A trunk stage was 3.2 ps slower in its cell and 2.3 ps in its wire
 on average, and a leaf stage 1.7 ps in its cell. A few long trunk nets grew
 far more. For example, ``clknet_2_0_0_clk`` (67 um between its pins) was
-routed over 115 um, 18 um of it on M2, and its wire delay rose from 5 to 29
-ps. The tree builder's estimate does not see this, so each level costs
+routed over 115 um, 18 um of it on M2, and its wire delay rose from 5 to
+29 ps. The tree builder's estimate does not see this, so each level costs
 twice, once in the tree and again on the routes.
 
 Trials
@@ -32,8 +32,8 @@ Trials
 Each trial below is a separate script run on the same placement, with the
 clock gates made ICGx4 as in the flow, the tree, the trunk rule and layers,
 and global routing, but no timing repair. The first row is main's setting.
-Against the flow, which repairs timing before it reports, these runs read 8
-ps less insertion for main's setting and 8 ps more for the eighth row.
+Against the flow, which repairs timing before it reports, these runs read
+8 ps less insertion for main's setting and 8 ps more for the eighth row.
 
 ===================================== ====== ============= ============= ====== ======
 Trial (SLVT cells, cluster size and   Levels Tree estimate Global routes Port   Clock
