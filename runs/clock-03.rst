@@ -13,9 +13,9 @@ The builder's tree from the settings on main has ten levels, and the first
 ones do little. The root buffer at the ``clk`` pin drives a single BUFx12f
 70 um to the south before the first branch, and 31 buffers of the tree drive
 one load each. The 32 store entry gates (136 registers each, in the 14 um
-channels between the data macros) get the clock at 200 to 215 ps, and the
-gate and the two buffer levels below it add another 90 to 100 ps. These
-entries are the latest groups of the tree.
+channels between the data macros) get the clock at 188 to 213 ps, and their
+registers arrive 90 to 116 ps later on average, behind the gate and two
+buffer levels. These entries are the latest groups of the tree.
 
 On the global routes every stage grows. We timed each clock net of the tree
 once with placement estimates and once with the global routes, on one routed
