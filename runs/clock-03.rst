@@ -15,7 +15,8 @@ ones do little. The root buffer at the ``clk`` pin drives a single BUFx12f
 one load each. The 32 store entry gates (136 registers each, in the 14 um
 channels between the data macros) get the clock at 188 to 213 ps, and their
 registers arrive 90 to 116 ps later on average, behind the gate and two
-buffer levels. These entries are the latest groups of the tree.
+buffer levels. In most trials below, these entries held the latest
+registers.
 
 On the global routes every stage grows. We timed each clock net of the tree
 once with placement estimates and once with the global routes, on one routed
