@@ -125,8 +125,9 @@ routes changed 37 cells and was undone, because hold at FF fell from 3.5 to
 summary did not change by 0.1 ps in any figure, so the repair stays as it
 was.
 
-The clock slew is the worst over the SS and FF scenes. The TT figure was not
-measured, and it lies below the SS one. The pclk registers arrive 26 ps
+The clock slew in the summary is the worst over the SS and FF scenes. Timed
+afterwards with the TT libraries on the same global routes, the worst clock
+pin had 43.7 ps, and none was over 60 ps. The pclk registers arrive 26 ps
 before the clk registers at SS on the global routes (7 ps after them on the
 tree's estimate), and shift hold still holds with 3.3 ps at FF. The trials
 ran on one placement with one seed. Detailed routing, extraction and the
