@@ -68,9 +68,11 @@ with clock pins at up to 60 ps of slew. ICGx5 gates gave a later tree.
 
 Around the eighth row the result is narrow. Clusters of 24 within 22 um gave
 359.2 / 72.6 ps on the routes, and 26 within 25 um gave 398.8 / 133.8 ps,
-although its mean arrival on the tree's estimate was 16 ps earlier. A length
-limit of 1.1 times the pin span plus 10 um on every trunk net, which the
-router serves first, changed no arrival.
+although its mean arrival on the tree's estimate was 16 ps earlier. BUFx16f
+and x24 alone gave 363.1 / 83.9 ps with clock pins at 69 ps, and a skew
+bound of 40 ps gave 363.8 / 73.1 ps. A length limit of 1.1 times the pin
+span plus 10 um on every trunk net, which the router serves first, changed
+no arrival.
 
 The setting of the eighth row went into the flow. Its tree has 1,156 buffers
 in place of 1,310, with most leaf buffers driving 21 to 24 registers. The
