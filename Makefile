@@ -12,7 +12,9 @@ FLOW_WORK ?= $(abspath $(BUILD_DIR))/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/packet_buffer/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/packet_buffer/base
 FLOW_CONFIG = $(abspath flow/config.mk)
-FLOW_THREADS ?= 8
+# The layout repeats exactly only at a fixed thread count; the run records
+# were made at four.
+FLOW_THREADS ?= 4
 
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc

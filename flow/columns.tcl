@@ -11,8 +11,10 @@
 # rotation wires cross the width.
 #
 # The read-ahead counts and requests stay free. They close a loop through
-# the aligner's plan in one cycle, and in the strip of the west column that
-# loop missed by 70 ps at placement (trial r13a).
+# the aligner's plan in one cycle, which missed by 104 ps on the global
+# routes with them in the strips of the outer columns (trial r16a), against
+# 99 ps from other paths with them free (trial f2), and free they also left
+# global routing 9,632 tracks over 115% against 12,896 (trial f1).
 #
 # The regions are inclusive, which is meant to let other cells in, but the
 # placer keeps them out. Each strip is therefore only as deep as its
@@ -45,7 +47,7 @@ if {[dict size $slices] != 8} {
 }
 
 # Members of each slice, by register name
-set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.}
+set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.u_column\.g_level\[}
 set stage_pattern {^u_packer\.(stage_data|u_port\.skid_data)\[(\d+)\]}
 set read_members {}
 set stage_members {}
