@@ -189,6 +189,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) -k own-checks || status=1; \
 	if [ -f $(FLOW_RESULTS)/final_report.failed ]; then \
 	  echo "FAIL final report: $$(tail -1 $(FLOW_RESULTS)/final_report.failed)"; status=1; fi; \
+	if [ -f $(FLOW_RESULTS)/route_open.txt ]; then \
+	  echo "FAIL detailed routing: $$(head -1 $(FLOW_RESULTS)/route_open.txt)"; status=1; fi; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

@@ -86,3 +86,12 @@ route-17b,place,-212.9,-49012.3,-,-,-,-
 route-17b,cts,-134.8,-23741.6,-,-,-,-
 clock-03,cts,-61.3,-1497.3,1.4,-,-,16915
 clock-03,grt,-61.5,-2472.1,3.3,0,-,17765
+route-18-f1,place,-122.7,-8302.1,10.1,-,-,16651
+route-18-f1,cts,-117.9,-23736.7,1.6,-,-,16988
+route-18-f1,grt,-152.9,-50943.0,3.3,0,-,17765
+route-18-f2,place,-98.2,-4418.4,7.6,-,-,17041
+route-18-f2,cts,-80.2,-4746.3,1.5,-,-,17323
+route-18-f2,grt,-99.2,-8643.7,6.5,0,-,18083
+route-18-f2,route,-,-,-,-,949,-
+route-18-f3,place,-184.8,-33484.5,0.8,-,-,17182
+route-18-f3,cts,-178.2,-42683.5,1.2,-,-,17474
