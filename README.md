@@ -21,26 +21,29 @@ under the 2,201 north pins.
 
 The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
 `doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
-(89,668 um2), sized for 48% utilization from the routed areas of route-08:
-17,452 um2 of standard cells, 474 um2 of taps and 23,800 um2 of macros need
-a core of 86,928 um2. The slice has been
-carried through the clock tree, routing and GDS once, and one whole sign-off
-run has finished on that layout with SIGNOFF FAIL: 21 checks pass, and
-routing, DRC, LVS (shorts), IR drop, slack, slew and clock slew do not, as
-listed below and in `signoff/pending`. It is not signed off.
+(89,668 um2), sized for 48% utilization from the routed areas of route-08.
+The slice is not signed off: the one whole sign-off run so far
+(runs/signoff-01.rst) ended SIGNOFF FAIL on route-08, a layout from before
+the freeze.
+
+On the frozen outline the flow now places each column's data above its
+column, gives the data columns 14 um channels and the register files 10 um
+of free room at their pins, and pads every cell by a site (route-12 to
+route-18). Detailed routing still leaves about 950 violations and a few
+open nets in the crowded centre around the link and state macros, and setup
+misses by about 100 ps on the global routes. Where nets stay open the flow
+now goes on to GDS and marks the layout, so that `make signoff` on a clean
+checkout reaches sign-off and fails on the mark.
 
 Figures come from these sources:
 
-- RTL, testbench, coverage and mutants: the RTL of 7bb0565 (unchanged since),
-  `make function`.
-- Layout and sign-off: run route-08, built from commit d992a1f with the
-  outline of that commit (435.29 by 217.64 um, before the freeze). The whole
-  sign-off run on it is runs/signoff-01.rst.
-- Later layouts on the frozen outline (route-09 to route-11) stop in
-  detailed routing and have no GDS. route-10 is the flow at HEAD: its global
-  routes meet setup (+2.8 ps), but detailed routing leaves 1,387 violations
-  and unrouted nets, so `make signoff` on a clean checkout of HEAD stops
-  there.
+- RTL, testbench, coverage and mutants: the RTL of 7bb0565, `make function`.
+- Layout on the frozen outline: the trials of runs/route-12.rst to
+  route-18.rst, from the commits named in each record; the flow at HEAD is
+  that of trial f2 (route-18).
+- Sign-off: run route-08, built from commit d992a1f with the outline of that
+  commit (435.29 by 217.64 um, before the freeze), and the sign-off run on it
+  (runs/signoff-01.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,20 +76,25 @@ to judge.
 
 ## Open items
 
-- Detailed routing does not close. On the frozen outline it stops with
-  1,345 to 1,709 violations and, in route-09 and route-10, unrouted nets;
-  the worst places are the mouths of the central data channels and the pin
-  edges of the register-file macros, whose own abstract puts supply stripes
-  0.048 um behind the signal pins (runs/route-09.rst to route-11.rst).
-- The whole sign-off run fails; every failing check is in
-  `signoff/pending` with its figure (runs/signoff-01.rst).
-- Clock insertion and skew miss their limits, and the planned trunks for the
-  port registers and the data macros are not built.
-- IR drop is 7.5% on VDD at the state macros against 2%, and the data
-  macros' grid makes M6 pads taller than the DRC deck allows (441 markers).
-- Shift-mode hold fails on the pclk-to-clk register request (-111 ps),
-  because the flow repairs the mission mode only, and scan-enable pins miss
-  the slew limit.
+- Detailed routing does not close on the frozen outline. The best trial,
+  f2 of route-18, left 949 violations and open nets, most of them in the
+  centre around the east link pair and under the state macros (M2
+  end-of-line and shorts between cells, M6 shorts at the link macros' pin
+  edges). Three attempts at the centre are recorded: more room at the macros
+  (route-13), padding (route-14) and flat rotator selects (route-17, taken
+  back because they made the demand four times worse).
+- Setup misses by about 100 ps on the global routes: the unpacker's loop from
+  one link read to the next (design review G2), the aligner's plan loop and
+  the packer's stage-2 placement (route-13, route-14, route-18).
+- Clock insertion is about 377 ps and skew about 95 ps on the global routes
+  of f2 (350 and 80 allowed); the deferred-write registers behind their slot
+  clock gates are the latest (runs/clock-03.rst, route-18). The planned own
+  trunks were built and lost to the builder's tree (runs/clock-02.rst).
+- IR drop, the macro grid's M6 width fault, clock slew, scan-enable slew and
+  the shift-mode hold misses of route-08 have fixes in the flow
+  (runs/clock-01.rst, flow/grid.tcl) that no sign-off run has judged yet.
+- The design review's G rows on the floorplan change are open
+  (doc/design_review.rst).
 - The cell count is 97,168, first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
   change that saves about 4,760 cells with the same behaviour was reverted
@@ -95,7 +103,6 @@ to judge.
 - One drawn mutant survives within the bar: a stuck low bit of the drop
   mode set for a refused start. The sign-off command's own proof of it does
   not finish, and `make placement-proof` proves that it changes nothing.
-- The crossbar, read-ahead buffer and aligner are not yet placed by column.
 - The hand-off views come from route-08 and signoff-01, before the frozen
   outline, and are not fit for the chip (doc/integration.rst).
 
