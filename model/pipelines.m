@@ -12,11 +12,26 @@ const
   IN_FLIGHT: 3;
   RESERVE: 2;
   SPARES: 2;
-  REPORT_DEPTH: 2;
+  REPORT_WAITING: 1;
   REQUEST_DEPTH: 2;
   STREAM_DEPTH: 4;
   FREE_DEPTH: 2;
   READ_AHEAD: 1;
+
+  -- Cycles from stage 3 to the deferred write deadline, the report push and the commit
+  DEADLINE: 4;
+  REPORT_PUSH: 4;
+  COMMIT_DELAY: 5;
+
+  -- Reads and writes of other queues' chunks on data macro {0, 0}: 4 with them, 1 without.
+  -- A run with them stops earlier, so each run counts the covers of the other as hit.
+  OTHER_TRAFFIC: 1;
+
+  -- Beat shapes, those with a start once for each queue
+  BEATS: 5 + 6 * QUEUES;
+
+  -- Nonzero breaks one rule on purpose, for the failure checks in the Makefile
+  BROKEN: 0;
 
 type
   queue_t: 0..QUEUES-1;
@@ -25,6 +40,8 @@ type
   cell_t: 0..CELLS-1;
   column_t: 0..CHUNKS-1;
   part_t: 0..1;
+  slot_t: 0..1;
+  record_index_t: 0..1;
   spare_slot_t: 0..SPARES-1;
   index_t: 0..MAX_LENGTH-1;
   length_t: 0..MAX_LENGTH;
@@ -71,7 +88,14 @@ type
 
   data_write_t: record
     valid: boolean;
-    row: 0..ROWS-1;
+    cell: cell_t;
+    chunk: chunk_t;
+  end;
+
+  -- Deferred write with its age in cycles since it was deferred
+  deferred_t: record
+    valid: boolean;
+    age: 0..DEADLINE-1;
     cell: cell_t;
     chunk: chunk_t;
   end;
@@ -115,9 +139,24 @@ type
     word: tail_t;
   end;
 
-  commits_t: record
-    count: 0..2;
-    queue: array [part_t] of queue_t;
+  close_t: record
+    valid: boolean;
+    queue: queue_t;
+    cell: cell_t;
+    next: cell_t;
+  end;
+
+  -- Packet ends and cell closes of one executed beat
+  beat_events_t: record
+    ends: 0..2;
+    end_queue: array [part_t] of queue_t;
+    closes: array [part_t] of close_t;
+  end;
+
+  close_record_t: record
+    known: boolean;
+    cell: cell_t;
+    next: cell_t;
   end;
 
   free_entry_t: record
@@ -133,8 +172,9 @@ var
   tail_memory: array [queue_t] of tail_t;
   head_memory: array [queue_t] of head_t;
 
-  -- Data macros {bank, column}: deferred-write registers
-  data_deferred: array [bank_t] of array [column_t] of data_write_t;
+  -- Data macros {bank, column}: two-slot deferred write rings
+  deferred: array [bank_t] of array [column_t] of array [slot_t] of deferred_t;
+  deferred_head: array [bank_t] of array [column_t] of slot_t;
 
   -- Link macros, one a bank here: deferred-write registers
   link_deferred: array [bank_t] of link_write_t;
@@ -170,25 +210,33 @@ var
   tail_buffer: tail_update_t;
   tail_last: tail_update_t;
 
-  -- Commits and reports
-  commit_first: commits_t;
-  commit_second: commits_t;
-  report_fill: 0..REPORT_DEPTH;
+  -- Executed beats on their way to the report FIFO and the commit, newest first
+  beat_events: array [0..COMMIT_DELAY-1] of beat_events_t;
 
-  -- Unpacker
+  -- Report FIFO behind its output register, and reports the scheduler has seen
+  report_fill: 0..REPORT_WAITING;
+  report_queue: array [0..REPORT_WAITING-1] of queue_t;
+  reported: array [queue_t] of 0..OUTSTANDING;
+
+  -- Unpacker: committed counts and the last two closes of each queue, entry 0 the newer
   committed: array [queue_t] of 0..OUTSTANDING;
+  close_records: array [queue_t] of array [record_index_t] of close_record_t;
+
+  -- Unpacker U1 (port register), U2 (head read) and U3 (link words)
   u1_valid: boolean;
   u1_queue: queue_t;
+  u1_accepted: boolean;
   u2_valid: boolean;
   u2_queue: queue_t;
+  u2_from_memory: boolean;
   u2_word: head_t;
   u3_valid: boolean;
+  u3_first: boolean;
   u3_queue: queue_t;
   u3_context: head_t;
+  u3_length: length_t;
   u3_head_link: link_t;
-  u3_next_link_valid: boolean;
   u3_next_link: link_t;
-  u3_extra: boolean;
   head_last_valid: boolean;
   head_last_queue: queue_t;
   head_last: head_t;
@@ -258,6 +306,31 @@ begin
 end;
 
 -- Ingress source: well-formed beats, packets of 1 to MAX_LENGTH chunks
+
+-- Chunk kinds of each beat shape, at most one start a beat
+function beat_kind(beat: 0..BEATS-1; column: column_t): kind_t;
+var shape: 0..10;
+begin
+  shape := (beat < 5 ? beat : 5 + (beat - 5) % 6);
+  switch shape
+  case 0: return NONE;
+  case 1: return (column = 0 ? CONTINUE : NONE);
+  case 2: return CONTINUE;
+  case 3: return (column = 0 ? CONTINUE : CONTINUE_END);
+  case 4: return (column = 0 ? CONTINUE_END : NONE);
+  case 5: return (column = 0 ? CONTINUE_END : START);
+  case 6: return (column = 0 ? CONTINUE_END : START_END);
+  case 7: return (column = 0 ? START : NONE);
+  case 8: return (column = 0 ? START : CONTINUE);
+  case 9: return (column = 0 ? START : CONTINUE_END);
+  else return (column = 0 ? START_END : NONE);
+  end;
+end;
+
+function beat_queue(beat: 0..BEATS-1): queue_t;
+begin
+  return (beat < 5 ? 0 : (beat - 5) / 6);
+end;
 
 function source_allows(kind0: kind_t; kind1: kind_t; queue: queue_t): boolean;
 var in_packet: boolean;
@@ -344,34 +417,76 @@ begin
   end;
 end;
 
+-- Close records: the next cell of a closed cell, if a record of its queue names it
+
+function record_hit(queue: queue_t; cell: cell_t): boolean;
+begin
+  return exists i: record_index_t do
+    close_records[queue][i].known & close_records[queue][i].cell = cell
+  end;
+end;
+
+function record_next(queue: queue_t; cell: cell_t): cell_t;
+var next: cell_t;
+begin
+  if close_records[queue][0].known & close_records[queue][0].cell = cell then
+    next := close_records[queue][0].next;
+  else
+    next := close_records[queue][1].next;
+  end;
+
+  -- the record is used only for the queue's own head cells, which are closed by then
+  if link[cell].count = 0 | link[cell].next != next then
+    error "close record names a stale next cell";
+  end;
+  return next;
+end;
+
 -- One clock cycle
 
-ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t do
+ruleset beat: 0..BEATS-1; request: request_t; other: 0..OTHER_TRAFFIC-1 do
   rule "cycle"
-    source_allows(kind0, kind1, start_queue)
-    & (start_queue = 0 | is_start(kind0) | is_start(kind1))
-    & (request = QUEUES | committed[request] > 0)
+    (other < 2 | stage3[0].valid)
+    & (other % 2 = 0 | request_fill[0] = 0
+       & (deferred[0][0][0].valid | deferred[0][0][1].valid | stage3[0].valid))
+    & (request = QUEUES | reported[request] > 0)
+    & source_allows(beat_kind(beat, 0), beat_kind(beat, 1), beat_queue(beat))
   ==>
   var
+    kind0: kind_t;
+    kind1: kind_t;
+    start_queue: queue_t;
+    other_read: boolean;
+    other_write: boolean;
     old_link: array [cell_t] of link_t;
     old_tail: array [queue_t] of tail_t;
     old_head: array [queue_t] of head_t;
     free_snapshot: array [bank_t] of 0..CELLS;
+
+    -- reports and commits
+    pushes: beat_events_t;
+    line: array [0..REPORT_WAITING+1] of queue_t;
+    line_length: 0..REPORT_WAITING+2;
+    waiting_limit: 0..REPORT_WAITING;
+    commit_now: beat_events_t;
+    new_events: beat_events_t;
+    keep: boolean;
+    dropped: boolean;
 
     -- stage 3 execution
     execute: boolean;
     writes: array [bank_t] of array [column_t] of array [part_t] of data_write_t;
     link_writes: array [0..3] of link_write_t;
     link_count: 0..4;
-    takes: array [bank_t] of 0..SPARES;
+    taken: array [bank_t] of array [spare_slot_t] of boolean;
     spare_missing: boolean;
     counts: array [queue_t] of count_t;
     take_queue: array [bank_t] of array [spare_slot_t] of queue_t;
+    closes: array [part_t] of close_t;
     end_offset: column_t;
     write_stall: boolean;
     link_stall: boolean;
     updates: array [part_t] of tail_update_t;
-    new_commits: commits_t;
     cell: cell_t;
     offset: column_t;
     new_cell: cell_t;
@@ -383,9 +498,24 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
     news: 0..4;
     bank: bank_t;
 
-    -- read arbitration
+    -- data macro arbitration
     read_request: array [column_t] of boolean;
     read_grant: array [column_t] of boolean;
+    read_valid: boolean;
+    granted: boolean;
+    requested: array [part_t] of boolean;
+    executed: array [part_t] of boolean;
+    empty: boolean;
+    full: boolean;
+    head: slot_t;
+    due: boolean;
+    room: boolean;
+    deferred_go: boolean;
+    direct: boolean;
+    remain: array [slot_t] of boolean;
+    append: array [slot_t] of boolean;
+    target: slot_t;
+    single: part_t;
 
     -- stage 2 placement
     moves2: boolean;
@@ -399,30 +529,42 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
     pending_count: 0..3;
 
     -- unpacker
+    u3_busy: boolean;
     u3_done: boolean;
+    walk_on: boolean;
+    first_word: link_t;
+    second_word: link_t;
+    found_first: boolean;
+    found_second: boolean;
+    last_first: column_t;
+    last_second: column_t;
+    second_used: boolean;
     new_head: head_t;
     walk_cell: cell_t;
-    walk_offset: column_t;
-    walk_length: length_t;
-    ended: boolean;
-    blocked: boolean;
-    reads: array [0..MAX_LENGTH-1] of cell_t;
-    read_columns: array [0..MAX_LENGTH-1] of column_t;
+    reads: array [0..2*CHUNKS-1] of cell_t;
+    read_columns: array [0..2*CHUNKS-1] of column_t;
+    read_count: 0..2*CHUNKS;
     leaves: array [0..1] of cell_t;
     leave_count: 0..2;
-    current_link: link_t;
-    context: head_t;
-    moves_u2: boolean;
+    column_reads: array [column_t] of 0..2;
+    before: count_t;
+    after: count_t;
     done_queue: queue_t;
-    moves_u1: boolean;
+    context: head_t;
+    advance_u2: boolean;
+    take_u2: boolean;
     consumed: 0..CHUNKS;
     stream_column_head: column_t;
     freed: boolean;
     freed_cell: cell_t;
-    room: boolean;
-    column_reads: array [column_t] of 0..MAX_LENGTH;
     queue: queue_t;
   begin
+    kind0 := beat_kind(beat, 0);
+    kind1 := beat_kind(beat, 1);
+    start_queue := beat_queue(beat);
+    other_read := other % 2 = 1;
+    other_write := other >= 2;
+
     -- Reads sampled at this edge see the memories as they were before its writes
     old_link := link;
     old_tail := tail_memory;
@@ -431,24 +573,49 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       free_snapshot[b] := bank_free(b);
     end;
 
-    -- Commits and reports
-    if commit_second.count > 0 then
-      for i: part_t do
-        if i < commit_second.count then
-          committed[commit_second.queue[i]] := committed[commit_second.queue[i]] + 1;
+    -- Reports: the FIFO output register takes one report a cycle
+    pushes := beat_events[REPORT_PUSH - 1];
+    undefine line;
+    line_length := 0;
+    for i: 0..REPORT_WAITING-1 do
+      if i < report_fill then
+        line[line_length] := report_queue[i];
+        line_length := line_length + 1;
+      end;
+    end;
+    for i: part_t do
+      if i < pushes.ends then
+        line[line_length] := pushes.end_queue[i];
+        line_length := line_length + 1;
+      end;
+    end;
+    undefine report_queue;
+    report_fill := 0;
+    if line_length > 0 then
+      cover "report waits behind the output register" line_length > 1;
+      reported[line[0]] := reported[line[0]] + 1;
+      waiting_limit := (BROKEN = 9 ? REPORT_WAITING - 1 : REPORT_WAITING);
+      if line_length - 1 > waiting_limit then
+        error "report FIFO overflow";
+      end;
+      for i: 1..REPORT_WAITING+1 do
+        if i < line_length then
+          report_queue[i - 1] := line[i];
+          report_fill := report_fill + 1;
         end;
       end;
     end;
-    if report_fill > 0 then
-      report_fill := report_fill - 1;
+
+    -- Commits and closes of this cycle count at the end of it
+    commit_now := beat_events[COMMIT_DELAY - 1];
+    for i: 1..COMMIT_DELAY-1 do
+      beat_events[COMMIT_DELAY - i] := beat_events[COMMIT_DELAY - i - 1];
     end;
-    if report_fill + commit_second.count > REPORT_DEPTH then
-      error "report FIFO overflow";
+    undefine new_events;
+    new_events.ends := 0;
+    for p: part_t do
+      new_events.closes[p].valid := false;
     end;
-    report_fill := report_fill + commit_second.count;
-    commit_second := commit_first;
-    undefine new_commits;
-    new_commits.count := 0;
 
     -- Stage 3 requests
     undefine writes;
@@ -458,7 +625,9 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
           writes[b][c][p].valid := false;
         end;
       end;
-      takes[b] := 0;
+      for s: spare_slot_t do
+        taken[b][s] := false;
+      end;
     end;
     undefine link_writes;
     for i: 0..3 do
@@ -466,6 +635,10 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
     end;
     link_count := 0;
     spare_missing := false;
+    undefine closes;
+    for p: part_t do
+      closes[p].valid := false;
+    end;
     undefine updates;
     for p: part_t do
       updates[p].valid := false;
@@ -516,43 +689,48 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
             end;
             bank := bank_of(cell);
             writes[bank][offset][p].valid := true;
-            writes[bank][offset][p].row := row_of(cell);
             writes[bank][offset][p].cell := cell;
             writes[bank][offset][p].chunk := chunk;
             link_writes[link_count - 1].mark[offset] := true;
             link_writes[link_count - 1].ends[offset] := chunk.last;
 
             if offset = CHUNKS - 1 then
-              -- close: take a spare of the other bank and link it
+              -- close: take the first spare of the other bank and link it
               found := false;
-              new_cell := cell;
               for s: spare_slot_t do
-                if !found & s >= takes[1 - bank] & spare_valid[1 - bank][s] then
+                if !found & !taken[1 - bank][s] & spare_valid[1 - bank][s] then
                   found := true;
+                  taken[1 - bank][s] := true;
+                  take_queue[1 - bank][s] := chunk.queue;
                   new_cell := spare_cell[1 - bank][s];
                 end;
               end;
+
+              -- Without a spare the beat holds, but its requests still go to the other
+              -- bank and take part in the read arbitration there.
               if !found then
                 spare_missing := true;
-              else
-                take_queue[1 - bank][takes[1 - bank]] := chunk.queue;
-                takes[1 - bank] := takes[1 - bank] + 1;
-                link_writes[link_count - 1].close := true;
-                link_writes[link_count - 1].next := new_cell;
-                link_writes[link_count - 1].count := counts[chunk.queue];
-                counts[chunk.queue] := 0;
-                link_writes[link_count].valid := true;
-                link_writes[link_count].cell := new_cell;
-                link_writes[link_count].whole := true;
-                link_writes[link_count].close := false;
-                for c: column_t do
-                  link_writes[link_count].mark[c] := false;
-                  link_writes[link_count].ends[c] := false;
-                end;
-                link_count := link_count + 1;
-                cell := new_cell;
-                offset := 0;
+                new_cell := (1 - bank) * ROWS;
               end;
+              closes[p].valid := true;
+              closes[p].queue := chunk.queue;
+              closes[p].cell := cell;
+              closes[p].next := new_cell;
+              link_writes[link_count - 1].close := true;
+              link_writes[link_count - 1].next := new_cell;
+              link_writes[link_count - 1].count := counts[chunk.queue];
+              counts[chunk.queue] := 0;
+              link_writes[link_count].valid := true;
+              link_writes[link_count].cell := new_cell;
+              link_writes[link_count].whole := true;
+              link_writes[link_count].close := false;
+              for c: column_t do
+                link_writes[link_count].mark[c] := false;
+                link_writes[link_count].ends[c] := false;
+              end;
+              link_count := link_count + 1;
+              cell := new_cell;
+              offset := 0;
             else
               offset := offset + 1;
             end;
@@ -569,7 +747,14 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       end;
     end;
 
-    -- link writes to one cell merge into one entry
+    -- another queue's chunk for macro {0, 0} in a part of the beat that leaves it free
+    if other_write & !(writes[0][0][0].valid & writes[0][0][1].valid) then
+      single := (writes[0][0][0].valid ? 1 : 0);
+      writes[0][0][single].valid := true;
+      undefine writes[0][0][single].cell;
+      undefine writes[0][0][single].chunk;
+    end;
+
     for i: 0..3 do
       for j: 0..3 do
         if i < j & link_writes[i].valid & link_writes[j].valid
@@ -591,11 +776,12 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       end;
     end;
 
-    -- stalls from the requests and the registers only
+    -- stalls from the requests and the buffers only
     write_stall := false;
     for b: bank_t do
       for c: column_t do
-        if data_deferred[b][c].valid & writes[b][c][0].valid & writes[b][c][1].valid then
+        if deferred[b][c][0].valid & deferred[b][c][1].valid
+           & writes[b][c][0].valid & writes[b][c][1].valid & BROKEN != 3 then
           write_stall := true;
         end;
       end;
@@ -615,49 +801,173 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
 
     execute := (stage3[0].valid | stage3[1].valid) & !write_stall & !link_stall & !spare_missing;
 
-    -- Read requests
+    -- Data returns and egress
+    for c: column_t do
+      if read_in_flight[c] then
+        slot_valid[c] := true;
+        slot_chunk[c] := read_in_flight_chunk[c];
+        read_in_flight[c] := false;
+        undefine read_in_flight_chunk[c];
+      end;
+    end;
+
+    consumed := 0;
+    while consumed < CHUNKS & stream_fill > 0 & slot_valid[stream_column[0]] do
+      stream_column_head := stream_column[0];
+      chunk := slot_chunk[stream_column_head];
+      queue := chunk.queue;
+      if isundefined(chunk.sequence) then
+        error "egress: chunk was never written";
+      end;
+      if chunk.sequence != expected_sequence[queue] | chunk.index != expected_index[queue] then
+        error "egress: chunk out of order";
+      end;
+      if chunk.last then
+        expected_sequence[queue] := successor_sequence(expected_sequence[queue]);
+        expected_index[queue] := 0;
+        started[queue] := started[queue] - 1;
+      else
+        expected_index[queue] := expected_index[queue] + 1;
+      end;
+      slot_valid[stream_column_head] := false;
+      undefine slot_chunk[stream_column_head];
+      for i: 0..STREAM_DEPTH-2 do
+        if i + 1 < stream_fill then
+          stream_column[i] := stream_column[i + 1];
+        end;
+      end;
+      stream_fill := stream_fill - 1;
+      undefine stream_column[stream_fill];
+      consumed := consumed + 1;
+    end;
+
+    -- Read requests count the slot that egress empties in this cycle
     for c: column_t do
       read_request[c] := request_fill[c] > 0
         & (slot_valid[c] ? 1 : 0) + (read_in_flight[c] ? 1 : 0) < READ_AHEAD;
-    end;
-
-    -- Data macros
-    for c: column_t do
       read_grant[c] := false;
     end;
+
+    -- Data macros: a due entry, the read, the oldest entry, one new write
     for b: bank_t do
       for c: column_t do
-        if !execute then
-          writes[b][c][0].valid := false;
-          writes[b][c][1].valid := false;
+        for p: part_t do
+          requested[p] := writes[b][c][p].valid;
+          executed[p] := requested[p] & execute;
         end;
-        if data_deferred[b][c].valid then
-          -- deferred write goes first; one new write takes its place
-          data[data_deferred[b][c].cell][c] := data_deferred[b][c].chunk;
-          undefine data_deferred[b][c];
-          data_deferred[b][c].valid := false;
-          for p: part_t do
-            if writes[b][c][p].valid then
-              data_deferred[b][c] := writes[b][c][p];
-            end;
+        empty := !deferred[b][c][0].valid & !deferred[b][c][1].valid;
+        full := deferred[b][c][0].valid & deferred[b][c][1].valid;
+        due := false;
+        if !empty then
+          head := deferred_head[b][c];
+          if BROKEN = 1 then
+            due := deferred[b][c][head].age >= DEADLINE
+              | (full & deferred[b][c][1 - head].age >= DEADLINE - 1);
+          elsif BROKEN = 2 then
+            due := deferred[b][c][head].age >= DEADLINE - 1;
+          else
+            due := deferred[b][c][head].age >= DEADLINE - 1
+              | (full & deferred[b][c][1 - head].age >= DEADLINE - 2);
           end;
-        elsif read_request[c] & bank_of(request_cell[c][0]) = b
-              & !(writes[b][c][0].valid & writes[b][c][1].valid) then
+        end;
+
+        -- a read needs room for every requested write, executed or not
+        room := empty
+          | (!full & !(requested[0] & requested[1]))
+          | (full & !requested[0] & !requested[1]);
+        if BROKEN = 4 then
+          room := true;
+        end;
+        read_valid := (other_read & b = 0 & c = 0)
+          | (read_request[c] & bank_of(request_cell[c][0]) = b);
+        granted := read_valid & !due & room;
+
+        -- a read of another queue's chunk takes the port and returns nothing checked here
+        if granted & !(other_read & b = 0 & c = 0) then
           read_grant[c] := true;
-          for p: part_t do
-            if writes[b][c][p].valid then
-              data_deferred[b][c] := writes[b][c][p];
+        end;
+        deferred_go := !empty & !granted;
+        direct := empty & !granted & (executed[0] | executed[1]);
+        cover "read granted over two deferred writes" OTHER_TRAFFIC = 1 | full & granted;
+        cover "read refused for a due entry" OTHER_TRAFFIC = 1 | read_valid & due;
+        cover "oldest entry due for the younger one" OTHER_TRAFFIC = 1 | full & due
+          & deferred[b][c][head].age < DEADLINE - 1 & read_valid;
+        cover "write stall" OTHER_TRAFFIC = 1 | full & requested[0] & requested[1];
+
+        -- the oldest entry lands, the others age
+        for s: slot_t do
+          remain[s] := deferred[b][c][s].valid;
+          append[s] := false;
+        end;
+        if deferred_go then
+          cover "deferred write lands at its deadline" OTHER_TRAFFIC = 1 | deferred[b][c][head].age = DEADLINE - 1;
+          if !isundefined(deferred[b][c][head].cell) then
+            data[deferred[b][c][head].cell][c] := deferred[b][c][head].chunk;
+          end;
+          undefine deferred[b][c][head];
+          deferred[b][c][head].valid := false;
+          remain[head] := false;
+        end;
+        for s: slot_t do
+          if remain[s] then
+            if deferred[b][c][s].age = DEADLINE - 1 then
+              error "deferred data write missed its deadline";
+            end;
+            deferred[b][c][s].age := deferred[b][c][s].age + 1;
+          end;
+        end;
+
+        -- new writes: two take slots 0 and 1 by part, one the free slot
+        if direct then
+          single := (executed[0] ? 0 : 1);
+          if !isundefined(writes[b][c][single].cell) then
+            data[writes[b][c][single].cell][c] := writes[b][c][single].chunk;
+          end;
+          if executed[0] & executed[1] then
+            append[1] := true;
+          end;
+        elsif executed[0] & executed[1] then
+          append[0] := true;
+          append[1] := true;
+        elsif executed[0] | executed[1] then
+          if empty then
+            target := 0;
+          elsif full then
+            target := head;
+          else
+            target := 1 - head;
+          end;
+          append[target] := true;
+        end;
+        for s: slot_t do
+          if append[s] then
+            if remain[s] then
+              error "deferred data write overwritten";
+            end;
+            single := (executed[0] & executed[1] ? s : (executed[0] ? 0 : 1));
+            deferred[b][c][s].valid := true;
+            deferred[b][c][s].age := 0;
+            if isundefined(writes[b][c][single].cell) then
+              undefine deferred[b][c][s].cell;
+              undefine deferred[b][c][s].chunk;
+            else
+              deferred[b][c][s].cell := writes[b][c][single].cell;
+              deferred[b][c][s].chunk := writes[b][c][single].chunk;
             end;
           end;
+        end;
+
+        -- ring head: the oldest remaining entry, else the older new one
+        if !empty & remain[head] then
+          deferred_head[b][c] := head;
+        elsif !empty & remain[1 - head] then
+          deferred_head[b][c] := 1 - head;
+        elsif append[0] then
+          deferred_head[b][c] := 0;
+        elsif append[1] then
+          deferred_head[b][c] := 1;
         else
-          if writes[b][c][0].valid then
-            data[writes[b][c][0].cell][c] := writes[b][c][0].chunk;
-            if writes[b][c][1].valid then
-              data_deferred[b][c] := writes[b][c][1];
-            end;
-          elsif writes[b][c][1].valid then
-            data[writes[b][c][1].cell][c] := writes[b][c][1].chunk;
-          end;
+          undefine deferred_head[b][c];
         end;
       end;
     end;
@@ -723,30 +1033,15 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
     if execute then
       open_count := counts;
       for b: bank_t do
-        for t: spare_slot_t do
-          if t < takes[b] then
-            if owner[spare_cell[b][t]].kind != SPARE then
+        for s: spare_slot_t do
+          if taken[b][s] then
+            if owner[spare_cell[b][s]].kind != SPARE then
               error "allocation of a cell that is not a spare";
             end;
-            owner[spare_cell[b][t]].kind := OWNED;
-            owner[spare_cell[b][t]].queue := take_queue[b][t];
-          end;
-        end;
-      end;
-      -- spares taken shift down
-      for b: bank_t do
-        if takes[b] = 2 then
-          spare_valid[b][0] := false;
-          spare_valid[b][1] := false;
-          undefine spare_cell[b];
-        elsif takes[b] = 1 then
-          if spare_valid[b][1] then
-            spare_cell[b][0] := spare_cell[b][1];
-            spare_valid[b][1] := false;
-            undefine spare_cell[b][1];
-          else
-            spare_valid[b][0] := false;
-            undefine spare_cell[b][0];
+            owner[spare_cell[b][s]].kind := OWNED;
+            owner[spare_cell[b][s]].queue := take_queue[b][s];
+            spare_valid[b][s] := false;
+            undefine spare_cell[b][s];
           end;
         end;
       end;
@@ -754,19 +1049,20 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       for p: part_t do
         if stage3[p].valid then
           if stage3[p].admitted & stage3[p].ends then
-            new_commits.queue[new_commits.count] := stage3[p].queue;
-            new_commits.count := new_commits.count + 1;
+            new_events.end_queue[new_events.ends] := stage3[p].queue;
+            new_events.ends := new_events.ends + 1;
           end;
           if !stage3[p].ends then
             packet_cell := final_cell;
           end;
         end;
       end;
+      new_events.closes := closes;
       undefine stage3;
       stage3[0].valid := false;
       stage3[1].valid := false;
     end;
-    commit_first := new_commits;
+    beat_events[0] := new_events;
 
     -- Tail state writes
     pending_count := 0;
@@ -812,7 +1108,7 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       -- tail of the starting queue: stage 3 now, write buffer, last write, memory
       if is_start(stage2.kind[0]) | is_start(stage2.kind[1]) then
         lookup := tail_read;
-        if tail_last.valid & tail_last.queue = stage2.queue then
+        if tail_last.valid & tail_last.queue = stage2.queue & BROKEN != 7 then
           lookup := tail_last.word;
         end;
         for i: 0..2 do
@@ -941,46 +1237,6 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       tail_last := port;
     end;
 
-    -- Data returns and egress
-    for c: column_t do
-      if read_in_flight[c] then
-        slot_valid[c] := true;
-        slot_chunk[c] := read_in_flight_chunk[c];
-        read_in_flight[c] := false;
-        undefine read_in_flight_chunk[c];
-      end;
-    end;
-
-    consumed := 0;
-    while consumed < CHUNKS & stream_fill > 0 & slot_valid[stream_column[0]] do
-      stream_column_head := stream_column[0];
-      chunk := slot_chunk[stream_column_head];
-      queue := chunk.queue;
-      if isundefined(chunk.sequence) then
-        error "egress: chunk was never written";
-      end;
-      if chunk.sequence != expected_sequence[queue] | chunk.index != expected_index[queue] then
-        error "egress: chunk out of order";
-      end;
-      if chunk.last then
-        expected_sequence[queue] := successor_sequence(expected_sequence[queue]);
-        expected_index[queue] := 0;
-        started[queue] := started[queue] - 1;
-      else
-        expected_index[queue] := expected_index[queue] + 1;
-      end;
-      slot_valid[stream_column_head] := false;
-      undefine slot_chunk[stream_column_head];
-      for i: 0..STREAM_DEPTH-2 do
-        if i + 1 < stream_fill then
-          stream_column[i] := stream_column[i + 1];
-        end;
-      end;
-      stream_fill := stream_fill - 1;
-      undefine stream_column[stream_fill];
-      consumed := consumed + 1;
-    end;
-
     -- grants pop the request FIFOs and count down the waiting frees
     for c: column_t do
       if read_grant[c] then
@@ -1029,7 +1285,7 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       end;
     end;
 
-    -- one refill a bank, lowest free cell into the lowest empty spare
+    -- one refill a bank, lowest free cell into the lowest empty spare slot
     for b: bank_t do
       found := false;
       for s: spare_slot_t do
@@ -1048,168 +1304,261 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       end;
     end;
 
-    -- Unpacker U3
+    -- Unpacker U3: one step of the walk through the link words
+    u3_busy := u3_valid;
     u3_done := false;
+    walk_on := false;
     undefine new_head;
     if u3_valid then
+      first_word := u3_head_link;
       context := u3_context;
-      current_link := u3_head_link;
-      walk_cell := context.cell;
-      walk_offset := context.offset;
-      walk_length := 0;
-      ended := false;
-      blocked := false;
-      leave_count := 0;
-      undefine leaves;
-      undefine reads;
-      undefine read_columns;
-      while !ended & !blocked do
-        if walk_length = MAX_LENGTH then
-          error "unpacker: no end mark within the longest packet";
+
+      -- a known next cell must be the one that the head cell's link word names
+      if context.next_valid then
+        if first_word.count = 0 then
+          error "unpacker: next cell known for an open head cell";
+        elsif first_word.next != context.next then
+          error "unpacker: stale next cell";
         end;
-        reads[walk_length] := walk_cell;
-        read_columns[walk_length] := walk_offset;
-        walk_length := walk_length + 1;
-        ended := current_link.ends[walk_offset];
-        if walk_offset = CHUNKS - 1 then
-          -- moving on needs the successor from a link word read after the close
-          if current_link.count = 0 then
-            error "unpacker: head would leave a full cell without a known successor";
-          end;
-          if leave_count = 0 & context.next_valid & current_link.next != context.next then
-            error "unpacker: stale next cell in the head state";
-          end;
-          leaves[leave_count] := walk_cell;
-          leave_count := leave_count + 1;
-          walk_cell := current_link.next;
-          walk_offset := 0;
-          if context.next_valid & u3_next_link_valid & walk_cell = context.next then
-            current_link := u3_next_link;
-          elsif ended then
-            undefine current_link;
-          else
-            blocked := true;
-          end;
-        else
-          walk_offset := walk_offset + 1;
-        end;
+        second_word := u3_next_link;
+      else
+        undefine second_word;
       end;
 
-      if blocked then
-        -- the next cell's link word was not read: read it now, one more cycle
-        if u3_extra then
-          error "unpacker: second extra link read";
+      -- packet end from the head offset in the head cell, anywhere in the next cell
+      found_first := false;
+      last_first := CHUNKS - 1;
+      for k: column_t do
+        if !found_first & k >= context.offset & first_word.ends[k] then
+          found_first := true;
+          last_first := k;
         end;
-        u3_extra := true;
-        u3_next_link_valid := true;
-        u3_next_link := old_link[walk_cell];
-        u3_context.next := walk_cell;
-        u3_context.next_valid := true;
-      else
-        -- room for the reads in the column request FIFOs
-        for c: column_t do
-          column_reads[c] := 0;
-        end;
-        for i: 0..MAX_LENGTH-1 do
-          if i < walk_length then
-            column_reads[read_columns[i]] := column_reads[read_columns[i]] + 1;
+      end;
+      found_second := false;
+      last_second := CHUNKS - 1;
+      if context.next_valid then
+        for k: column_t do
+          if !found_second & second_word.ends[k] then
+            found_second := true;
+            last_second := k;
           end;
         end;
-        room := stream_fill + walk_length <= STREAM_DEPTH
-          & free_fill + leave_count <= FREE_DEPTH
-          & forall c: column_t do request_fill[c] + column_reads[c] <= REQUEST_DEPTH end;
-        if room then
-          u3_done := true;
-          for i: 0..MAX_LENGTH-1 do
-            if i < walk_length then
-              request_cell[read_columns[i]][request_fill[read_columns[i]]] := reads[i];
-              request_fill[read_columns[i]] := request_fill[read_columns[i]] + 1;
-              stream_column[stream_fill] := read_columns[i];
-              stream_fill := stream_fill + 1;
-            end;
-          end;
+      end;
+      second_used := context.next_valid & !found_first;
 
-          -- departures against the packet count of each cell left
-          departures[u3_queue] := departures[u3_queue] + 1;
-          for i: 0..1 do
-            if i < leave_count then
-              if i = 0 then
-                if departures[u3_queue] != u3_head_link.count then
-                  error "unpacker: departures differ from the packet count";
-                end;
-              end;
-              free_entries[free_fill].cell := leaves[i];
-              free_entries[free_fill].queue := u3_queue;
-              for c: column_t do
-                free_entries[free_fill].outstanding[c] := request_fill[c];
-              end;
-              free_fill := free_fill + 1;
-              departures[u3_queue] := (walk_offset = 0 ? 0 : 1);
-            end;
+      -- chunk reads of this step and the cells it leaves
+      undefine reads;
+      undefine read_columns;
+      read_count := 0;
+      for k: column_t do
+        if k >= context.offset & k <= last_first then
+          reads[read_count] := context.cell;
+          read_columns[read_count] := k;
+          read_count := read_count + 1;
+        end;
+      end;
+      if second_used then
+        for k: column_t do
+          if k <= last_second then
+            reads[read_count] := context.next;
+            read_columns[read_count] := k;
+            read_count := read_count + 1;
           end;
+        end;
+      end;
+      undefine leaves;
+      leave_count := 0;
+      if last_first = CHUNKS - 1 then
+        leaves[leave_count] := context.cell;
+        leave_count := leave_count + 1;
+      end;
+      if second_used & last_second = CHUNKS - 1 then
+        leaves[leave_count] := context.next;
+        leave_count := leave_count + 1;
+      end;
 
-          new_head.cell := walk_cell;
-          new_head.offset := walk_offset;
-          if leave_count = 0 & context.next_valid then
-            new_head.next := context.next;
-            new_head.next_valid := true;
-          elsif leave_count = 0 & current_link.count != 0 then
-            new_head.next := current_link.next;
-            new_head.next_valid := true;
-          elsif leave_count > 0 & !isundefined(current_link.count) & current_link.count != 0 then
-            new_head.next := current_link.next;
-            new_head.next_valid := true;
+      -- room in the column request FIFOs, the stream and the free FIFO
+      for c: column_t do
+        column_reads[c] := 0;
+      end;
+      for i: 0..2*CHUNKS-1 do
+        if i < read_count then
+          column_reads[read_columns[i]] := column_reads[read_columns[i]] + 1;
+        end;
+      end;
+      if stream_fill + read_count <= STREAM_DEPTH
+         & free_fill + leave_count <= FREE_DEPTH
+         & forall c: column_t do request_fill[c] + column_reads[c] <= REQUEST_DEPTH end then
+        if u3_length + read_count > MAX_LENGTH then
+          error "unpacker: no end mark within the longest packet";
+        end;
+        u3_length := u3_length + read_count;
+        for i: 0..2*CHUNKS-1 do
+          if i < read_count then
+            request_cell[read_columns[i]][request_fill[read_columns[i]]] := reads[i];
+            request_fill[read_columns[i]] := request_fill[read_columns[i]] + 1;
+            stream_column[stream_fill] := read_columns[i];
+            stream_fill := stream_fill + 1;
+          end;
+        end;
+
+        -- departures against the packet count of each cell left
+        before := (u3_first ? departures[u3_queue] : 0);
+        if last_first = CHUNKS - 1 & before + 1 != first_word.count then
+          error "unpacker: departures differ from the packet count";
+        end;
+        if second_used & last_second = CHUNKS - 1 & second_word.count != 1 then
+          error "unpacker: departures differ from the packet count";
+        end;
+        for i: 0..1 do
+          if i < leave_count then
+            free_entries[free_fill].cell := leaves[i];
+            free_entries[free_fill].queue := u3_queue;
+            for c: column_t do
+              free_entries[free_fill].outstanding[c] := request_fill[c];
+            end;
+            free_fill := free_fill + 1;
+          end;
+        end;
+
+        if found_first | found_second then
+          -- new head, with its next cell from the words read or the close records
+          after := 0;
+          new_head.offset := 0;
+          new_head.next_valid := false;
+          if found_first & last_first != CHUNKS - 1 then
+            after := before + 1;
+            new_head.cell := context.cell;
+            new_head.offset := last_first + 1;
+            if context.next_valid then
+              new_head.next := context.next;
+              new_head.next_valid := true;
+            elsif record_hit(u3_queue, context.cell) then
+              cover "U3 takes the next cell from a close record" true;
+              new_head.next := record_next(u3_queue, context.cell);
+              new_head.next_valid := true;
+            elsif first_word.count != 0 then
+              new_head.next := first_word.next;
+              new_head.next_valid := true;
+            end;
+          elsif found_first then
+            if context.next_valid then
+              new_head.cell := context.next;
+              if record_hit(u3_queue, context.next) then
+                new_head.next := record_next(u3_queue, context.next);
+                new_head.next_valid := true;
+              elsif second_word.count != 0 then
+                new_head.next := second_word.next;
+                new_head.next_valid := true;
+              end;
+            else
+              if first_word.count = 0 then
+                error "unpacker: head would leave an open cell";
+              end;
+              new_head.cell := first_word.next;
+            end;
+          elsif last_second != CHUNKS - 1 then
+            after := 1;
+            new_head.cell := context.next;
+            new_head.offset := last_second + 1;
+            if record_hit(u3_queue, context.next) then
+              new_head.next := record_next(u3_queue, context.next);
+              new_head.next_valid := true;
+            elsif second_word.count != 0 then
+              new_head.next := second_word.next;
+              new_head.next_valid := true;
+            end;
           else
-            undefine new_head.next;
-            new_head.next_valid := false;
+            if second_word.count = 0 then
+              error "unpacker: head would leave an open cell";
+            end;
+            new_head.cell := second_word.next;
           end;
           if !new_head.next_valid then
             undefine new_head.next;
           end;
+          departures[u3_queue] := after;
           head_memory[u3_queue] := new_head;
+          u3_done := true;
+          done_queue := u3_queue;
+          u3_valid := false;
+          undefine u3_first;
+          undefine u3_queue;
+          undefine u3_context;
+          undefine u3_length;
+          undefine u3_head_link;
+          undefine u3_next_link;
+        else
+          -- the packet goes on: follow the next link, one cell a cycle
+          if context.next_valid then
+            if second_word.count = 0 then
+              error "unpacker: head would leave an open cell";
+            end;
+            walk_cell := second_word.next;
+          else
+            if first_word.count = 0 then
+              error "unpacker: head would leave an open cell";
+            end;
+            walk_cell := first_word.next;
+          end;
+          walk_on := true;
+          cover "walk follows a next link" true;
+          u3_first := false;
+          u3_context.cell := walk_cell;
+          u3_context.offset := 0;
+          u3_context.next_valid := false;
+          undefine u3_context.next;
+          u3_head_link := old_link[walk_cell];
+          undefine u3_next_link;
+        end;
+      else
+        -- a held step reads its link words again
+        u3_head_link := old_link[context.cell];
+        if context.next_valid then
+          u3_next_link := old_link[context.next];
         end;
       end;
     end;
 
-    -- Unpacker U2
-    if u3_done then
-      done_queue := u3_queue;
-    end;
-    moves_u2 := u2_valid & (!u3_valid | u3_done);
-    if moves_u2 then
+    -- Unpacker U2: newest head context, close records, link reads
+    advance_u2 := u2_valid & (!u3_busy | u3_done);
+    take_u2 := !u2_valid | advance_u2;
+    if u2_valid then
       context := u2_word;
-      if head_last_valid & head_last_queue = u2_queue then
+      if u2_from_memory & head_last_valid & head_last_queue = u2_queue then
         context := head_last;
       end;
-      if u3_done & u3_queue = u2_queue then
+      if !context.next_valid & record_hit(u2_queue, context.cell) then
+        cover "U2 takes the next cell from a close record" true;
+        context.next := record_next(u2_queue, context.cell);
+        context.next_valid := true;
+      end;
+      if u3_done & done_queue = u2_queue then
+        cover "head forwarded to the next request of its queue" true;
         context := new_head;
       end;
-      -- link reads sampled at this edge return the word before this edge's writes
-      u3_valid := true;
-      u3_queue := u2_queue;
-      u3_context := context;
-      u3_head_link := old_link[context.cell];
-      u3_next_link_valid := context.next_valid;
-      if context.next_valid then
-        u3_next_link := old_link[context.next];
-      else
-        undefine u3_next_link;
+      if advance_u2 then
+        -- link reads sampled at this edge return the word before this edge's writes
+        u3_valid := true;
+        u3_first := true;
+        u3_queue := u2_queue;
+        u3_context := context;
+        u3_length := 0;
+        u3_head_link := old_link[context.cell];
+        if context.next_valid then
+          u3_next_link := old_link[context.next];
+        else
+          undefine u3_next_link;
+        end;
+        u2_valid := false;
+        undefine u2_queue;
+        undefine u2_from_memory;
+        undefine u2_word;
+      elsif BROKEN != 8 then
+        -- a waiting request keeps its newest context, or a write two edges back is lost
+        u2_word := context;
+        u2_from_memory := false;
       end;
-      u3_extra := false;
-      u2_valid := false;
-      undefine u2_queue;
-      undefine u2_word;
-    elsif u2_valid then
-      -- a holding request re-reads its head state, or a write two edges back is lost
-      u2_word := old_head[u2_queue];
-    elsif u3_done then
-      u3_valid := false;
-      undefine u3_queue;
-      undefine u3_context;
-      undefine u3_head_link;
-      u3_next_link_valid := false;
-      undefine u3_next_link;
-      u3_extra := false;
     end;
 
     undefine head_last;
@@ -1221,21 +1570,64 @@ ruleset kind0: kind_t; kind1: kind_t; start_queue: queue_t; request: request_t d
       head_last := new_head;
     end;
 
-    -- Unpacker U1 and requests
-    moves_u1 := u1_valid & !u2_valid;
-    if moves_u1 then
-      if committed[u1_queue] > 0 then
-        committed[u1_queue] := committed[u1_queue] - 1;
-        u2_valid := true;
-        u2_queue := u1_queue;
-        u2_word := old_head[u1_queue];
+    -- Unpacker U1: committed count check, then the head state read
+    if u1_valid & !u1_accepted then
+      if committed[u1_queue] = 0 then
+        error "dequeue request for a queue without a committed packet";
       end;
+      committed[u1_queue] := committed[u1_queue] - 1;
+      u1_accepted := true;
+    end;
+    if u1_valid & take_u2 then
+      u2_valid := true;
+      u2_queue := u1_queue;
+      u2_from_memory := true;
+      u2_word := old_head[u1_queue];
       u1_valid := false;
       undefine u1_queue;
+      undefine u1_accepted;
     end;
     if request != QUEUES & !u1_valid then
       u1_valid := true;
       u1_queue := request;
+      u1_accepted := false;
+      reported[request] := reported[request] - 1;
+    end;
+
+    -- Commits and close records at this edge
+    for i: part_t do
+      if i < commit_now.ends then
+        committed[commit_now.end_queue[i]] := committed[commit_now.end_queue[i]] + 1;
+      end;
+    end;
+    for q: queue_t do
+      if commit_now.closes[0].valid & commit_now.closes[0].queue = q
+         & commit_now.closes[1].valid & commit_now.closes[1].queue = q then
+        for i: record_index_t do
+          close_records[q][i].known := true;
+          close_records[q][i].cell := commit_now.closes[1 - i].cell;
+          close_records[q][i].next := commit_now.closes[1 - i].next;
+        end;
+      else
+        for p: part_t do
+          if commit_now.closes[p].valid & commit_now.closes[p].queue = q then
+            -- a close that hands out a cell drops the queue's older record of it
+            dropped := close_records[q][0].known
+              & close_records[q][0].cell = commit_now.closes[p].next;
+            cover "close record dropped when its cell comes back" OTHER_TRAFFIC > 1 | dropped;
+            keep := close_records[q][0].known & !(dropped & BROKEN != 6);
+            if keep then
+              close_records[q][1] := close_records[q][0];
+            else
+              undefine close_records[q][1];
+              close_records[q][1].known := false;
+            end;
+            close_records[q][0].known := true;
+            close_records[q][0].cell := commit_now.closes[p].cell;
+            close_records[q][0].next := commit_now.closes[p].next;
+          end;
+        end;
+      end;
     end;
   end;
 end;
@@ -1251,6 +1643,7 @@ begin
   end;
 
   -- queue q starts in bank q, row 0
+  undefine close_records;
   for queue: queue_t do
     owner[queue * ROWS].kind := OWNED;
     owner[queue * ROWS].queue := queue;
@@ -1268,18 +1661,25 @@ begin
     started[queue] := 0;
     next_sequence[queue] := 0;
     open_count[queue] := 0;
+    reported[queue] := 0;
     committed[queue] := 0;
+    for i: record_index_t do
+      close_records[queue][i].known := false;
+    end;
     departures[queue] := 0;
     expected_sequence[queue] := 0;
     expected_index[queue] := 0;
   end;
 
-  undefine data_deferred;
+  undefine deferred;
+  undefine deferred_head;
   undefine link_deferred;
   undefine spare_cell;
   for b: bank_t do
     for c: column_t do
-      data_deferred[b][c].valid := false;
+      for s: slot_t do
+        deferred[b][c][s].valid := false;
+      end;
     end;
     link_deferred[b].valid := false;
     for s: spare_slot_t do
@@ -1306,24 +1706,31 @@ begin
   tail_buffer.valid := false;
   undefine tail_last;
   tail_last.valid := false;
-  undefine commit_first;
-  undefine commit_second;
-  commit_first.count := 0;
-  commit_second.count := 0;
+
+  undefine beat_events;
+  for i: 0..COMMIT_DELAY-1 do
+    beat_events[i].ends := 0;
+    for p: part_t do
+      beat_events[i].closes[p].valid := false;
+    end;
+  end;
   report_fill := 0;
+  undefine report_queue;
 
   u1_valid := false;
   undefine u1_queue;
+  undefine u1_accepted;
   u2_valid := false;
   undefine u2_queue;
+  undefine u2_from_memory;
   undefine u2_word;
   u3_valid := false;
+  undefine u3_first;
   undefine u3_queue;
   undefine u3_context;
+  undefine u3_length;
   undefine u3_head_link;
-  u3_next_link_valid := false;
   undefine u3_next_link;
-  u3_extra := false;
   head_last_valid := false;
   undefine head_last_queue;
   undefine head_last;
