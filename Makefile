@@ -33,7 +33,7 @@ CELL_LIBS_SLOW = $(foreach vt,R L SL,\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46,$(LIB_DIR)/$(macro).lib)
 
-.PHONY: all ci function model synth place picture equivalence early floorplan-check floorplan-check-bad clean-flow
+.PHONY: all ci function model model-broken synth place picture equivalence early floorplan-check floorplan-check-bad clean-flow
 
 all: place
 
@@ -42,14 +42,19 @@ all: place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/units.mk
 
 # Lock, design description, testbench, coverage and mutants on the RTL
 function:
 	signoff run signoff/packet_buffer.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff-function
 
-# Murphi models of cell ownership and of the pipelines, outside CI
+# Murphi models of cell ownership and of the pipelines, and the models with
+# broken rules, each of which must fail. Both outside CI.
 model:
 	$(MAKE) -C model model
+
+model-broken:
+	$(MAKE) -C model broken
 
 # Synthesis
 synth: $(SYNTH_DIR)/packet_buffer.v

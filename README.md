@@ -119,7 +119,10 @@ on a bad floorplan).
 | `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` |
 | `make own-checks` | layout, clock, scan shift and four-state checks of the final layout and netlist |
 | `make own-checks-bad` | the same checks on bad inputs, each of which must fail |
-| `make model` | the Murphi models (needs Debian's rumur; outside CI) |
+| `make model` | the Murphi models, installing Debian's rumur if it is missing (outside CI) |
+| `make model-broken` | the pipeline model with each of its rules broken, each of which must fail |
+| `make bank-test` | one data bank against the reference of its arbitration, 200,000 random cycles |
+| `make bank-test-bad` | the same on a bank with a broken due rule, which must fail |
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
