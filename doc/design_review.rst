@@ -167,8 +167,9 @@ their ``+test=`` argument.
        on, the last-written register no longer holds A's context, and C
        starts from the head cell of before A, which A has freed.
      - serious
-     - A request waiting in U2 re-reads its queue's head state every cycle,
-       as the packer's stage 2 does for the tail state.
+     - A request waiting in U2 keeps its newest context in a register of
+       U2, which takes the forward from U3 while it waits, so it no longer
+       depends on the last-written register.
      - pipeline model, ``+test=back_to_back`` (case added from the model)
    * - F2
      - With traffic over 32 queues, egress fell short of the line rate (651

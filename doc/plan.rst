@@ -212,16 +212,18 @@ dropped and sets ``ERROR.EMPTY``.
 
 U2 takes the newest head context for its queue: the context that U3 computes
 in this cycle (combinational), then the last-written context register, then
-the head state word. A request that waits in U2 re-reads the head state every
-cycle (F1 in "Design review"). When the context has no valid next cell, U2
-looks for it in the queue's close records. The head loop keeps the last two
-closes reported by the packer for every queue, and a record whose cell is the
-head cell gives the next cell. A close that hands cell Y to the queue as its
-new cell drops an older record of Y, because Y has been freed and taken again
-since that record was made. A record that matches the head cell therefore
-names its current next cell. U2 issues the link reads of the head cell and,
-if the next cell is valid, of the next cell. They are in different link
-macros, because a queue alternates banks.
+the head state word. A request that waits in U2 keeps its context in a
+register of U2, which takes the forward from U3 and the close records every
+cycle, because the head state word and the last-written register can both be
+overwritten while it waits (F1 in "Design review"). When the context has no
+valid next cell, U2 looks for it in the queue's close records. The head loop
+keeps the last two closes reported by the packer for every queue, and a
+record whose cell is the head cell gives the next cell. A close that hands
+cell Y to the queue as its new cell drops an older record of Y, because Y has
+been freed and taken again since that record was made. A record that matches
+the head cell therefore names its current next cell. U2 issues the link reads
+of the head cell and, if the next cell is valid, of the next cell. They are
+in different link macros, because a queue alternates banks.
 
 The records matter when one packet per queue is in flight. The head then
 usually enters a cell while it is still filling, so the head state is written
