@@ -471,11 +471,12 @@ Model checking
 
 Cell ownership and per-queue order across the two pipelines are the block's
 main job, so two Murphi models check them. ``make model`` in ``model/`` runs
-both with rumur, whose C output is compiled at -O2 -mcx16. It assumes rumur is
-installed and stops with a message if it is not. Idle fields (empty channel
-and FIFO entries, the cells and words of free cells, empty pipeline stages)
-are undefined, and a read of an undefined value is an error, so a read of a
-freed cell or of a slot never written is caught as well.
+both with rumur, whose C output is compiled at -O3 -mcx16. It installs
+Debian's rumur when the command is missing and stops with a message if that
+fails. Idle fields (empty channel and FIFO entries, the cells and words of
+free cells, empty pipeline stages) are undefined, and a read of an undefined
+value is an error, so a read of a freed cell or of a slot never written is
+caught as well.
 
 ``cell_ownership.m`` has the events as messages. The queue manager offers a
 free cell as the packer's spare (allocate), the packer sends appends and
@@ -493,53 +494,77 @@ liveness property requires that the buffer can drain from every state, which
 covers deadlock.
 
 ``pipelines.m`` fires one rule per clock cycle, with the ingress beat and the
-dequeue request as its inputs. It models the store arbitration as first
-planned, before the two-entry write buffer: one deferred register per data
-macro, whose write lands in the next cycle, and a commit two cycles after
-stage 3. It has two queues, six cells of two chunks in two banks, two columns
-(four data macros with a deferred register each), one link macro per bank with
-a deferred register, two spares per bank, beats of two chunks and packets of
+dequeue request as its inputs. It has two queues, six cells of two chunks in
+two banks, two columns (four data macros), one link macro per bank with a
+deferred register, two spares per bank, beats of two chunks and packets of
 one to three chunks. The tail state, head state and link memories are read
-with one cycle of latency and return the old word on a read during write. It
-contains stages 2 and 3 of the packer with the tail bypass and write buffer,
-the two-cycle commit, the report FIFO, U1 to U3 of the unpacker with the head
-forwarding and the extra link read, the column request FIFOs, a data FIFO of
-one chunk per column, the egress check, the free-pending FIFO and the
-allocator. It checks ownership at every allocation and free, data and order at
-egress, the tail write buffer and the report FIFO against their depth, and the
-departures against each cell's packet count. The scheduler only requests
-queues with a committed packet, so a state in which no input changes anything
-is a deadlock, and rumur reports it.
+with one cycle of latency and return the old word on a read during write. The
+model follows the RTL in these parts:
 
-========================= ============ ============ ======== ====================
-Model                     States       Rules fired  Time     Result
-========================= ============ ============ ======== ====================
-cell_ownership            5,019,840    16,257,216   88 s     no error
-pipelines, 24 cycles      2,634,471    8,157,516    164 s    no error
-========================= ============ ============ ======== ====================
+* stages 2 and 3 of the packer with the tail bypass, the tail write buffer
+  and the cell closes of each beat,
+* the data macros with the two-slot ring, its grant order, the due rule and
+  ``write_stall`` of Store arbitration, with ``DEADLINE`` at 4,
+* the commit five cycles after stage 3, and the report pushed one cycle
+  earlier into a report FIFO whose output register feeds the scheduler,
+* U1 to U3 of the unpacker, that is the count check, the head context of U2
+  with the forward from U3, the last-written register and the close records
+  (the last two of each queue, with the drop of a cell's older record when
+  the cell comes back), and the walk of U3 one cell a cycle,
+* the column request FIFOs, a data FIFO of one chunk per column, the egress
+  check, the free-pending FIFO and the allocator.
 
-Times are for four threads on a loaded machine, and varied from 88 to 110 s
-and from 90 to 164 s over our runs. Most of the message model's time goes
-into the liveness check. The pipeline model's count varies between runs (2.2
-to 2.6 million states), because its threads do not explore in strict depth
-order.
+It checks ownership at every allocation and free, data and order at egress,
+the tail write buffer and the report FIFO against their depth, and the
+departures against each cell's packet count. Every deferred data write must
+reach its macro within ``DEADLINE`` cycles of its beat and is never
+overwritten. A next cell that U3 holds must be the one in the head cell's
+link word, and a close record that U2 or U3 uses must name the cell's current
+next cell. The scheduler requests a queue only after its report has left the
+report FIFO, and a request that finds no committed packet is an error, so a
+report that overtakes its commit is caught. A state in which no input changes
+anything is a deadlock, and rumur reports it.
 
-The pipeline model is explored only to 24 cycles after reset. Its full state
-space did not finish in ten minutes on two threads even with two packets in
-flight, and at 32 cycles it passed 35 million states in under seven minutes. At 24 cycles cells are
-freed and reused and up to three packets are in flight, and every
-counterexample below came within 15 cycles.
-The bounded model has no liveness property, because states at the bound have
-no successors, so it finds deadlocks but not livelocks.
+The model's own two queues rarely leave two writes waiting in a data macro
+while reads arrive, so the model runs twice. The second run adds reads and
+writes of other queues' chunks on one data macro (bank 0, column 0), chosen
+freely in every cycle, and the ring must fit them in with the model's own.
+Such a write takes a part of the beat that does not write that macro, and it
+lands nowhere. Cover statements name the events that each run must reach: a
+read granted over two waiting writes, a read refused for a due entry, the
+oldest entry forced out for the younger one, a write stall, a write landing
+at its deadline, a report waiting behind the FIFO's output register, next
+cells taken from close records in U2 and U3, a record dropped when its cell
+comes back, a head forwarded to the next request and a walk along a next
+link. A cover that is not hit fails the run. Each run counts the covers that
+only the other can reach as hit.
 
-The pipeline model therefore checks ownership and order under that earlier
-arbitration, not under the current one. The two-entry buffer with its
-four-cycle deadline, the five-cycle commit that rests on the deadline, and the
-close records of the head loop are not in it. The buffer is covered by the
-bench runs and by a unit test of one data bank against a reference model. Over
-200,000 cycles of random writes, reads and stalls every accepted write reached
-the macro in order per row and within the deadline, every read returned the
-stored data, and the longest wait of a deferred write was exactly four cycles.
+======================================== ========= =========== ===== ========
+Run                                      States    Rules fired Time  Result
+======================================== ========= =========== ===== ========
+cell_ownership                           5,019,840 16,257,216  69 s  no error
+pipelines, 28 cycles                     4,792,962 12,897,227  103 s no error
+pipelines with other traffic, 18 cycles  2,164,195 11,035,971  99 s  no error
+======================================== ========= =========== ===== ========
+
+The times are from one ``make model`` with four threads on the team's
+development machine (15 cores, 47 GB), while other jobs kept its load average
+between 3 and 8. Compiling
+the three verifiers took about 70 s more. The pipeline counts vary between
+runs, because rumur's threads do not explore in strict depth order. For the
+same reason a bounded run can leave a state within its bound unexplored, when
+a thread first reached it at the bound by a longer path.
+
+The pipeline model is explored only to 28 cycles after reset, and to 18 with
+the other traffic, so that both runs fit into five minutes. An earlier and
+smaller version of the model did not finish its full state space in ten
+minutes on two threads even with two packets in flight. At 28 cycles cells are
+freed and taken again by the same queue and up to three packets are in flight,
+and every counterexample below came within 25 cycles. Longer runs on the same
+machine found no error either: 6,558,604 states to 30 cycles alone (168 s) and
+3,744,805 states to 20 cycles with the other traffic (179 s). The bounded
+model has no liveness property, because states at the bound have no
+successors, so it finds deadlocks but not livelocks.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -549,8 +574,9 @@ for more than one cycle holds a head word that is older than the
 last-written register covers. With requests for queues 1, 0 and 1 back to
 back, where the request of queue 0 needs the extra link read, the third
 request started from a cell that the first had already freed, and the model
-stopped on a read of the freed cell's link word. We fixed it in the model and
-in the plan by re-reading the head state every cycle that U2 holds.
+stopped on a read of the freed cell's link word. The RTL fixes it by keeping
+the newest context of the waiting request in a register of U2, and the model
+does the same.
 
 With four cells (two per bank) and a reserve of one cell per bank, the
 pipeline model deadlocked after 15 cycles. A three-chunk packet was admitted
@@ -562,25 +588,84 @@ of 4 in the reserve of 40, and the model now uses two cells per bank in six
 cells. With six cells and a reserve of one, no deadlock turned up within 15
 minutes of search, which leaves that question open at this size.
 
+The two-entry ring with its due rule, the five-cycle commit and the close
+records gave no counterexample in either run, so no bench case came from
+them.
+
+The commit has more margin than its rule suggests. A request that passes the
+count check reads its head state one cycle later, the link words two cycles
+later and its first data four cycles later, and a due entry keeps the read
+off its macro in the cycle in which it lands. With the commit two cycles
+after stage 3 and the report one cycle after it, the run to 28 cycles found
+no error (``make commit-margin`` in ``model/``, 13,562,338 states in
+362 s). A commit one cycle earlier therefore breaks no rule that the
+model checks, and it has no row in the table below. What the five-cycle
+commit must keep is its order with the report, since a report that arrives
+before the count lets the scheduler ask for a packet that is not yet there.
+
 We also checked that each model fails when a rule it relies on is removed.
+``make model-broken`` applies each pipeline row to a copy of the model, runs
+it with the bound of its run and fails unless the run ends in the row's
+error. The cycle counts below are from one such run and can differ between
+runs. The message model's row comes from an earlier edit of that model and is
+not rerun.
 
-================================================ =================================================
-Rule removed                                     Counterexample
-================================================ =================================================
-commit waits for the store's writes              the unpacker crossed out of a cell whose close
-(message model)                                  was not yet written, at 326 states
-last-written word in the tail bypass             two packets of one queue with one idle cycle
-                                                 between them were placed in one slot, found at
-                                                 9 cycles
-U2 re-reads the head state while it holds        F1 again, found at 14 cycles
-report FIFO of two entries, cut to one           overflow at 6 cycles
-================================================ =================================================
+============================================ ==================================================
+Rule removed                                 Counterexample
+============================================ ==================================================
+commit waits for the store's writes          the unpacker crossed out of a cell whose close
+(message model)                              was not yet written, at 326 states
+last-written word in the tail bypass         two packets of one queue with one idle cycle
+                                             between them were placed in one slot, and the
+                                             departures differed from the cell's packet count
+                                             at 11 cycles
+U2 keeps the newest context while it holds   F1 again, a read of the freed head cell's link
+                                             word at 15 cycles
+report FIFO with one waiting entry, cut to   overflow at 8 cycles
+none
+due rule one cycle late (oldest at age 4,    a deferred write missed its deadline at 7 cycles
+younger at age 3)
+oldest entry forced out for the younger one  the younger entry missed its deadline at 7 cycles
+``write_stall``                              a new write took the slot of a waiting one at
+                                             5 cycles
+room for the new writes in the read grant    a new write took the slot of a waiting one at
+                                             4 cycles
+report pushed one cycle earlier, two before  a request found no committed packet at 10 cycles
+the commit
+close record dropped when its cell comes     queue 0 took cell 0 back when cell 4 closed, its
+back                                         head entered cell 0, and the kept record of
+                                             cell 0 gave cell 4 as the next cell, at 25
+                                             cycles
+============================================ ==================================================
 
-The report FIFO never holds more than two reports, so two entries are the
-smallest safe depth. Commits follow execution by a fixed delay (five cycles in
-the design, two in the model) and stage 3 executes at most one beat a cycle,
-so at most two packets commit in a cycle and never in two cycles in a row. The
-design keeps four entries and still counts the FIFO in the ingress ready.
+At most one report waits behind the report FIFO's output register, so one
+waiting entry is the smallest safe depth. Reports follow execution by a fixed
+four cycles and stage 3 executes at most one beat a cycle. A beat ends two
+packets only when the beat before it left a packet open, and the beat after
+a beat with two ends can end only one, so the wait never grows past one. The design keeps
+four entries and still counts the FIFO in the ingress ready.
+
+Data bank unit test
+~~~~~~~~~~~~~~~~~~~
+
+``make bank-test`` runs one ``pb_data_bank`` with the macro and clock gate
+models in the simulator for 200,000 cycles of random beats, reads and stalls
+from the rest of the slice (``tb/pb_data_bank_tb.sv``). A held beat keeps its
+writes and a waiting read keeps its row, as in the slice, and every thousand
+cycles the test draws new loads of writes, reads and stalls. A reference in
+the testbench applies the grant order and the due rule of Store arbitration
+to a list of waiting writes of its own, and every cycle it is compared with
+the read grant, ``write_stall`` and the macro's port. The testbench also
+checks that every write reaches the macro within four cycles of its beat and
+in order, and that every read returns the last data written to its row.
+
+With seed 1 the run took 114,522 writes, of which 98,778 were deferred, and
+56,325 reads, 18,583 of them over two waiting writes. It saw 20,819 write
+stalls and 10,426 reads refused for a due write, and the longest wait of a
+deferred write was four cycles, which the test requires. It runs in under a
+second. ``make bank-test-bad`` runs it on a bank whose due rule for a full
+buffer comes one cycle late, and the test fails at cycle 193 on a read grant
+that the reference refuses.
 
 What we had to decide
 ~~~~~~~~~~~~~~~~~~~~~
@@ -598,9 +683,14 @@ What we had to decide
 * Sequence numbers are modular. The ingress source of the pipeline model keeps
   at most two unfinished packets per queue and three in all, so three numbers
   suffice.
-* In the pipeline model a commit pulse counts in the same cycle as U1's check,
-  one cycle earlier than in the design. This can only make a dequeue race the
-  store harder.
+* In the pipeline model a commit counts from the cycle after its pulse and a
+  request is checked in the cycle after the scheduler makes it, as in the
+  design.
+* A beat that waits for a spare still presents its writes, to a cell of the
+  right bank, so that they take part in the read arbitration.
+* Another queue's read on the macro with other traffic comes only while the
+  column has no read of its own waiting, because the column has one read
+  request a cycle.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,14 +698,18 @@ What the models leave out
 The message model leaves out banks, pipelines, limits and dropped packets
 (a dropped packet changes no state there), and the unpacker takes one packet
 at a time. The pipeline model leaves out the ingress port register and skid
-(a beat enters stage 2 directly), the request FIFO in front of U1, the
-aligner's beat building (chunks leave in stream order, two a cycle), limits
-and occupancy, malformed input, byte counts and requests for empty queues.
-It has one link macro per bank, which makes link collisions more frequent
-than in the design, column request FIFOs of two entries, a data FIFO of one
-chunk per column and a free-pending FIFO of two entries. It also keeps the
-earlier store arbitration and commit timing and has no close records (see
-above). These parts are covered by the bench runs.
+(a beat enters stage 2 directly), the request FIFO in front of U1 (U1 holds a
+request while U2 is busy), the aligner's beat building (chunks leave in
+stream order, two a cycle), limits and occupancy, malformed input, byte
+counts and requests for empty queues. It has one link macro per bank, which
+makes link collisions more frequent than in the design, column request FIFOs
+of two entries, a data FIFO of one chunk per column and a free-pending FIFO
+of two entries. Its allocator has two spare slots per bank, taken in slot
+order and refilled with the lowest free cell, in place of the spares of the
+link macros' halves, and it frees a cell in the cycle in which the cell's last
+read is granted, two cycles earlier than the design. Other queues' traffic
+reaches one data macro, and only in the second run. These parts are covered by
+the bench runs.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
