@@ -53,7 +53,7 @@ function:
 	signoff run signoff/packet_buffer.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff-function
 
 # Murphi models of cell ownership and of the pipelines, and the models with
-# broken rules, each of which must fail. Both outside CI.
+# broken rules, each of which must fail. The models run in CI, the broken rules outside it.
 model:
 	$(MAKE) -C model model
 
@@ -116,7 +116,7 @@ placement-proof-bad: | $(FORMAL_DIR)/
 	! sby -f -d $(FORMAL_DIR)/placement_drop_bad tests/formal/placement_drop.sby bad > $(FORMAL_DIR)/placement_drop_bad.log 2>&1
 	grep -m 1 'Assert failed' $(FORMAL_DIR)/placement_drop_bad.log
 
-ci: function placement-proof placement-proof-bad synth place equivalence early floorplan-check floorplan-check-bad
+ci: function placement-proof placement-proof-bad bank-test bank-test-bad model synth place equivalence early floorplan-check floorplan-check-bad
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -112,8 +112,9 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's
 lock, design, testbench, coverage and mutant checks, synthesis, the flow
 through placement, the equivalence check of the placed netlist, the early
 sign-off on the placed DEF, the floorplan check (with its expected failure
-on a bad floorplan) and the drop-mode proof (with its expected failure on a
-bad placement).
+on a bad floorplan), the drop-mode proof (with its expected failure on a
+bad placement), the data bank unit test (with its expected failure on a
+broken due rule) and the Murphi models.
 
 | Target | What it does |
 |---|---|
@@ -134,7 +135,7 @@ bad placement).
 | `make own-checks-bad` | the same checks on bad inputs, each of which must fail |
 | `make views` | GDS, abstract, SS and FF timing models, netlist, SPEF of every corner and one stand-alone SDC per mode into `build/views`, with their check |
 | `make views-check-bad` | the views check on broken views, each of which must fail |
-| `make model` | the Murphi models, installing Debian's rumur if it is missing (outside CI) |
+| `make model` | the Murphi models, installing Debian's rumur if it is missing |
 | `make model-broken` | the pipeline model with each of its rules broken, each of which must fail |
 | `make bank-test` | one data bank against the reference of its arbitration, 200,000 random cycles |
 | `make bank-test-bad` | the same on a bank with a broken due rule, which must fail |
