@@ -8,10 +8,11 @@ and scan come in from the west. The ports and their behaviour are specified
 in "Packet buffer interface", and the design itself in "Packet buffer plan".
 
 The outline is frozen at 423.48 by 211.74 um, a 2:1 rectangle with its long
-side north. No layout on that outline has routed yet. Every figure below that
-comes from a layout is from run route-08, whose outline was 435.29 by
-217.64 um, and from sign-off run signoff-01 on it. Such figures name their run
-and will change with the final layout.
+side north. The figures below that come from a layout are from run route-19,
+the first layout on that outline whose nets all routed, and from sign-off run
+signoff-02 on it, unless they name route-08 (an earlier layout on a 435.29 by
+217.64 um outline) and signoff-01. route-19 still has 421 routing violations
+and is not signed off, so these figures will change with the final layout.
 
 Pins
 ----
@@ -84,23 +85,26 @@ at SS to every flop and macro clock pin, 80 ps of skew over all of them, and
 Port budgets count from the mean clock arrival at the port registers, so this
 mean is the figure the neighbours' timing needs. The chip tree should deliver
 ``clk`` to the block's pin that much earlier than to the neighbours' registers
-that face it. From the SS insertion report of route-08 with the parasitics of
-signoff-01 (runs/clock-insertion-route-08.rst), counted from the ``clk`` pin
+that face it. From the SS insertion report of route-19 with the parasitics of
+signoff-02 (runs/clock-insertion-route-19.rst), counted from the ``clk`` pin
 with the 5% derates:
 
 ================ ====== ========== ========== ==========
 Group            Pins   Early mean Late mean  Late range
 ================ ====== ========== ========== ==========
-port registers   2,193  265.2 ps   307.0 ps   293.0 to 325.0 ps
-macro clock pins 22     278.8 ps   319.7 ps   303.0 to 334.9 ps
-other flops      16,204 269.1 ps   311.9 ps   277.9 to 368.7 ps
-``pclk`` flops   61     96.5 ps    112.9 ps   111.3 to 113.7 ps
+port registers   2,193  273.3 ps   316.5 ps   294.6 to 330.5 ps
+macro clock pins 22     270.4 ps   312.6 ps   296.0 to 331.6 ps
+other flops      16,204 273.5 ps   317.3 ps   291.7 to 359.5 ps
+``pclk`` flops   61     239.2 ps   275.7 ps   274.7 to 276.6 ps
 ================ ====== ========== ========== ==========
 
-route-08 misses two of the limits (368.7 ps of insertion and 90.9 ps of
-skew), and its tree has none of the planned trunks yet. The FF timing model of
-the same layout gives 160.1 to 242.4 ps from the ``clk`` pin to the
-registers, for a sharp edge at the pin.
+route-19 meets the skew limit (67.8 ps) and the port register spread
+(21.9 ps) and misses the insertion limit by 9.5 ps (359.5 ps). The ``pclk``
+tree starts behind a chain of delay buffers at its pin, which brings its
+registers near the ``clk`` registers for the shift mode, in which one tester
+clock drives both pins. The FF timing model of the same layout gives 172.3
+to 232.9 ps from the ``clk`` pin to the registers, and the SS model 249.0 to
+324.0 ps, for a sharp edge at the pin.
 
 Port budgets
 ------------
@@ -167,8 +171,8 @@ Scan
 ----
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, with ``scan_en`` high in shift. In route-08 the chains
-held 18,458 scan flops:
+``scan_out[15:0]``, with ``scan_en`` high in shift. In route-19 (as in
+route-08) the chains hold 18,458 scan flops:
 
 ========== ====== =========================================================
 Chains     Flops  Notes
@@ -182,10 +186,10 @@ Chains     Flops  Notes
 ========== ====== =========================================================
 
 Each scan flop passes the chain on from its inverting output. The chain
-trace of route-08 (``scripts/scan_chains.py``) counts an odd number of
+trace of route-19 (``scripts/scan_chains.py``) counts an odd number of
 inversions on chains 10 to 15 only, so those hand out the complement of the
-data shifted in. The lengths, order and inversions will be traced again on
-the final netlist. The lockup latch, clocked by ``pclk``, sits where chain 0
+data shifted in, and ``make scan-shift`` shifts every chain on the routed
+netlist. The lockup latch, clocked by ``pclk``, sits where chain 0
 passes from the ``pclk`` flops to the ``clk`` flops, so that the shift holds
 across the two trees. ``scan_en`` also drives the test enable of every clock
 gate, so the gated registers take the shift clock.
@@ -200,9 +204,10 @@ The test procedure is:
 
 Capturing both domains in one pulse is not allowed. The crossings between ``clk``
 and ``pclk`` have no capture timing, and one tester clock reaches the
-``pclk`` flops about 200 ps before the ``clk`` flops (113 ps against about
-310 ps of late insertion on route-08), so the bridge's held address and data
-would fail hold (R12 in "Design review").
+``pclk`` flops at nearly the time of the ``clk`` flops only because of the
+delay at the ``pclk`` pin (276 ps against 317 ps of late insertion on
+route-19), and the bridge's held address and data have no margin for a
+capture of both domains in one pulse (R12 in "Design review").
 
 Registers
 ---------
@@ -241,12 +246,7 @@ Hand-off views
 the flow (``FLOW_WORK``) and the parasitics of the last sign-off run
 (``SIGNOFF_PARASITICS``, by default ``build/signoff/parasitics``), and checks
 them. ``make signoff`` ends with it. The views named below were built from
-route-08 and signoff-01, whose folders ``make views`` only reads:
-
-::
-
-  make views FLOW_WORK=/var/cache/pb-build/flow \
-    SIGNOFF_PARASITICS=/var/cache/pb-build/signoff/parasitics
+route-19 and signoff-02, with ``make views`` after that sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ route-08 and signoff-01, whose folders ``make views`` only reads:
      - Content
    * - GDS
      - ``packet_buffer.gds``
-     - the flow's GDS step (route-08), copied
+     - the flow's GDS step (route-19), copied
      - the merged layout with its filler cells (the flow adds no metal fill
        on ASAP7). The 22 macros are empty cells, since the kit's SRAM macros
        come without a layout.
@@ -277,12 +277,12 @@ route-08 and signoff-01, whose folders ``make views`` only reads:
        without ``set_driving_cell``, so no driver counts into the arcs
    * - netlist
      - ``packet_buffer.v``
-     - the flow (route-08), copied
-     - the routed netlist with the scan chains, 131,080 instances
+     - the flow (route-19), copied
+     - the routed netlist with the scan chains
    * - SPEF
      - ``packet_buffer_SS.spef``, ``packet_buffer_TT.spef``,
        ``packet_buffer_FF.spef``
-     - the sign-off command's extraction (signoff-01), copied from
+     - the sign-off command's extraction (signoff-02), copied from
        ``SIGNOFF_PARASITICS``
      - parasitics at each sign-off corner. ASAP7 has one set of extraction
        rules, so the three files are the same.
@@ -295,19 +295,20 @@ route-08 and signoff-01, whose folders ``make views`` only reads:
 
 The models leave out the bounds between ``clk`` and ``pclk``, because the
 layout tool drops exceptions that end on a clock, but those bounds apply
-between registers inside the block only. The minimum period in the SS model
-is 964.5 ps on route-08, since the block misses setup by about 23 ps at SS
-there.
+between registers inside the block only. The block misses setup by
+93.5 ps at SS on route-19 (the timing of the SS model's session), so its
+inside paths do not yet meet the 941 ps period.
 
 The SDC files are resolved by OpenROAD, as in the sign-off command. In mode
 func it picks the sign-off command's reference registers
-(``u_store.g_column[7].u_column.g_bank[1].u_bank.g_entry[0].data[63]`` for
-``clk`` and ``u_apb_bridge.apb_prdata[5]`` for ``pclk`` on route-08). In mode
-shift it picks ``u_unpacker.u_head_loop.departures[67]`` where the sign-off
-command picks ``u_unpacker.u_free_queue.entries[55]``, since OpenSTA passes
+(on route-19
+``u_unpacker.g_column[7].u_column.g_level[0].level_register[112]`` for
+``clk`` and ``u_apb_bridge.register_write_data[4]`` for ``pclk``). In mode
+shift it picks ``u_unpacker.u_head_loop.closed_cell[553]``. On route-08 the
+sign-off command picked another register in mode shift, since OpenSTA passes
 no clock edge through a clock gate whose test enable is held at 1 and so
-leaves the gated registers out of the mean. The two registers' clocks arrive
-1.7 ps apart at SS, against budgets of 4 ns. For the same reason, OpenSTA
+leaves the gated registers out of the mean; there the two registers' clocks
+arrived 1.7 ps apart at SS, against budgets of 4 ns. For the same reason, OpenSTA
 alone finds 15,151 unconstrained endpoints in mode shift.
 
 The check of ``make views`` holds the abstract to the netlist's ports and the
@@ -317,7 +318,7 @@ repeat the slow clock to output), and loads each SDC with the netlist alone,
 which must give no message. ``make views-check-bad`` breaks each view in one
 of these ways and passes only when the check fails on every one.
 
-None of these views is fit for the chip yet. route-08 predates the frozen
-outline, its routing leaves 401 violations with 96 shorts, and signoff-01 is
-SIGNOFF FAIL. The views will be built again by ``make signoff`` on the final
-layout.
+None of these views is fit for the chip yet. route-19 leaves 421 routing
+violations and misses setup, and signoff-02 is not SIGNOFF PASS (see
+runs/signoff-02.rst). The views will be built again by ``make signoff`` on
+the final layout.

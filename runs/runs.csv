@@ -95,3 +95,7 @@ route-18-f2,grt,-99.2,-8643.7,6.5,0,-,18083
 route-18-f2,route,-,-,-,-,949,-
 route-18-f3,place,-184.8,-33484.5,0.8,-,-,17182
 route-18-f3,cts,-178.2,-42683.5,1.2,-,-,17474
+route-19,place,-98.2,-4418.4,7.6,-,-,17041
+route-19,cts,-80.2,-4746.3,1.5,-,-,17323
+route-19,grt,-99.2,-8643.7,6.5,0,-,18083
+route-19,route,-,-,-,-,421,18090
