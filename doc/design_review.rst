@@ -6,9 +6,9 @@ part in it. The first review raised R1 to R12, the second S1 to S4, the model
 checks raised F1, and the bench runs on the RTL raised F2 to F4. A third
 review (G rows) covered the floorplan change of route-12 and route-13. Every R,
 S and F row has been fixed in the plan and the RTL, except F4, which cannot be
-fixed in the handshake and is stated in the interface instead. The G rows are
-still open. Where a later change replaced a fix, the row gives the fix as it
-stands. Bench runs are named by their ``+test=`` argument.
+fixed in the handshake and is stated in the interface instead. G1, G4, G5
+and G6 are fixed, and G2 and G3 are still open. Where a later change
+replaced a fix, the row gives the fix as it stands. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +213,11 @@ stands. Bench runs are named by their ``+test=`` argument.
        skew. The note in ``flow/macros.tcl`` that every net routed at 60 um
        rests on r13b, whose strips also held the read-ahead counts.
      - serious
-     - Open.
-     - none yet
+     - Fixed: route-19 laid out the committed flow as a whole, with the
+       read-ahead counts out of the strips again (trial f2 of route-18).
+       Every net routed after a second call of the router, with 421
+       violations left.
+     - route-18 (f1 against f2), route-19
    * - G2
      - The head loop (S3) takes one link read into the next in one cycle,
        and it now runs between the two link pairs. Link macro k is
@@ -228,8 +231,9 @@ stands. Bench runs are named by their ``+test=`` argument.
        gates of the loop stand at x = 214 to 339 um. With the pairs at 50 um
        (r13c) the loop missed by 51.6 ps.
      - serious
-     - Open.
-     - route-13 (timing of r13b and r13c on the global routes)
+     - Open. The loop still misses on route-19; the pairs stay at 60 um,
+       since at 50 um the centre did not route (route-13).
+     - route-13, route-19 (signoff-02)
    * - G3
      - The worst cut in "Routing demand" counts 1,024 wires for the stage-2
        data, as for one 8:1 mux per output column. ``pb_rotator`` is three
@@ -244,9 +248,10 @@ stands. Bench runs are named by their ``+test=`` argument.
        which take at least one M6 track a row over the macro row (310).
        About 5,680 wires against 5,000 tracks is 114%, not 58%.
      - serious
-     - Open.
-     - route-13 (two of the five worst squares of r13b, at (200, 120) and
-       (200, 180) um, lie under and over the state pair)
+     - Open. The plan now gives the recount. Flat selects were built,
+       proved equivalent and laid out, and asked for four times the tracks
+       (route-17), so they were taken back.
+     - route-13, route-17
    * - G4
      - "Routing demand" chose 14 um channels partly because the gaps behind
        the pairs would then be too narrow for cells, and
@@ -257,10 +262,10 @@ stands. Bench runs are named by their ``+test=`` argument.
        strips of 2.48 um at the two core ends, which "about 5 um behind each
        pair" leaves out, hold 234 and 221.
      - minor
-     - Open. r13b left only 3 violations in the channels, the gaps and over
-       the data macros, so the cells do no harm so far, but the reason in
-       the plan and the comment are wrong.
-     - route-13 (placement of r13b)
+     - Fixed in the plan and in ``flow/channels.tcl``: the reason is now
+       the measured drop of violations, and the comment says that the gaps
+       hold cells.
+     - route-12, route-13 (placement of r13b)
    * - G5
      - ``flow/floorplan.tcl`` still checks the die width against channels of
        10 um, 8 x (2 x 16.72 + 10) + 2 x 2.16 = 351.8 um. With 14 um the row
@@ -268,8 +273,9 @@ stands. Bench runs are named by their ``+test=`` argument.
        ``flow/macros.tcl`` then overlaps neighbouring pairs. The frozen die
        of 423.48 um is not affected.
      - minor
-     - Open.
-     - none yet (the placement checks would report the overlap)
+     - Fixed: ``flow/floorplan.tcl`` and ``flow/macros.tcl`` take the
+       channel from one setting, ``COLUMN_CHANNEL`` in ``flow/config.mk``.
+     - route-19 (placement checks)
    * - G6
      - The column strips are not on the row grid. ``read_c`` starts 1.5 um
        above the macro tops at 87.66 um and ``stage_c`` ends 3.5 um under
@@ -279,5 +285,5 @@ stands. Bench runs are named by their ``+test=`` argument.
        rows deep but holds 12, so the registers fill them up to 63% and
        65%, not 60%.
      - minor
-     - Open.
-     - route-13 (placement of r13c)
+     - Fixed: the strips start and end on row edges.
+     - route-19 (placement)
