@@ -15,7 +15,8 @@ the hold misses in func and shift, the output hold in shift, the load
 capacitance, the clock slew and DRC. These checks now pass on their own
 items; the rows were removed after the run.
 
-RESULTS
+When this record was first written the run had reported 25 checks, and the
+routing check was still working through the tiles where it found markers.
 
 ============ ======== =======================================================
 Check        Verdict  Figure or first failing item

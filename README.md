@@ -12,38 +12,35 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placement of run route-08 (435 by 218 um): the data
-macros in column order along the south edge with their bank logic in the
-channels, the link and state macros at the center, and the port registers
-under the 2,201 north pins.
+The picture shows the placement of run route-19 on the frozen outline
+(423.48 by 211.74 um): the data macros in column order along the south edge
+with their bank logic in the 14 um channels, each column's read-ahead data
+in a strip above it, the link and state macros at the centre with their pin
+bands, and the port registers under the 2,201 north pins.
 
 ## Status
 
-The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
-`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
-(89,668 um2), sized for 48% utilization from the routed areas of route-08.
-The slice is not signed off: the one whole sign-off run so far
-(runs/signoff-01.rst) ended SIGNOFF FAIL on route-08, a layout from before
-the freeze.
-
-On the frozen outline the flow now places each column's data above its
-column, gives the data columns 14 um channels and the register files 10 um
-of free room at their pins, and pads every cell by a site (route-12 to
-route-18). Detailed routing still leaves about 950 violations and a few
-open nets in the crowded centre around the link and state macros, and setup
-misses by about 100 ps on the global routes. Where nets stay open the flow
-now goes on to GDS and marks the layout, so that `make signoff` on a clean
-checkout reaches sign-off and fails on the mark.
+The slice is not signed off. The RTL is frozen (the RTL of commit 7bb0565,
+see "RTL freeze" in `doc/plan.rst`), and the outline is frozen at 423.48 by
+211.74 um (89,668 um2), sized for 48% utilization. The latest layout,
+route-19, is the first on the frozen outline whose nets all routed, and the
+whole sign-off run on it (signoff-02) passes every check but routing, LVS,
+slack and electrical: detailed routing leaves 421 violations (133 shorts in
+LVS) in the crowded centre around the link macros, setup misses by 93.5 ps
+at SS, seven pins exceed the slew limit and four scan outputs have no
+buffer. Of the project's own checks, clock insertion misses by 9.5 ps and
+the rest pass. `signoff/pending` lists every miss.
 
 Figures come from these sources:
 
-- RTL, testbench, coverage and mutants: the RTL of 7bb0565, `make function`.
-- Layout on the frozen outline: the trials of runs/route-12.rst to
-  route-18.rst, from the commits named in each record; the flow at HEAD is
-  that of trial f2 (route-18).
-- Sign-off: run route-08, built from commit d992a1f with the outline of that
-  commit (435.29 by 217.64 um, before the freeze), and the sign-off run on it
-  (runs/signoff-01.rst).
+- RTL, testbench, coverage and mutants: the RTL of 7bb0565, `make function`,
+  and the same checks inside signoff-02.
+- Layout and sign-off: route-19, built from the flow of commit f579914 on
+  four threads (runs/route-19.rst), and the whole sign-off run signoff-02 on
+  it, from a clean clone of f579914 (runs/signoff-02.rst, runs/signoff.csv).
+  Later commits change records and documents only, so `make signoff` on a
+  clean checkout rebuilds the same layout.
+- Trials on the frozen outline: runs/route-12.rst to route-18.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,48 +50,48 @@ Figures come from these sources:
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make function` |
 | Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
 | Cells | planned 97,146, at most 195,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | -22.7 ps on 3 endpoints (TNS -45 ps) | sign-off, route-08 |
-| Hold at FF, extracted | at least 0 | -6.6 ps on 3 endpoints | sign-off, route-08 |
-| Utilization | 48% on the final layout | 45.4% (route-08 outline); frozen outline sized for 48% | `make layout-check`, route-08 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, route-08 |
-| No unknown control output after reset | none | none | `make four-state`, route-08 |
-| Clock insertion at SS | at most 350 ps | 368.7 ps (extracted) | `make clock-check`, route-08, runs/clock-insertion-route-08.rst |
-| Clock skew | at most 80 ps | 90.9 ps (extracted) | `make clock-check`, route-08 |
-| Port registers off their mean | within 47 ps | 18.0 ps | `make clock-check`, route-08 |
-| Hold buffers | under 10% of cell area | 4.8% | `make layout-check`, route-08 |
-| SLVT share | at most 28% of cells | 17.9% | `make layout-check`, route-08 |
-| Detailed routing | no violation | 401 left | runs/route-08.rst |
-| IR drop | 2% per rail | 7.5% (VDD), 3.9% (VSS) | sign-off, route-08 |
-| Clock slew at TT | at most 60 ps | 113.5 ps on 44 of 18,459 clock pins | sign-off, route-08 |
-| DRC | none | 448 markers, 441 of them M6 over 0.64 um under the macro grid's M8 straps | sign-off, route-08 |
-| LVS | clean | 96 shorts | sign-off, route-08 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that predates the frozen outline | `make views`, route-08 and signoff-01, doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (21 pass; clocks fail; routing, ir, drc, lvs, slack, electrical open) | runs/signoff-01.rst, runs/signoff.csv |
+| Setup at SS, extracted | at least 0 | -93.5 ps on 353 of 39,818 endpoints (link read loop, design review G2) | route-19 / signoff-02, commit f579914 |
+| Hold at FF, extracted | at least 0 | +0.9 ps (func); shift +16.7 ps at SS | route-19 / signoff-02, commit f579914 |
+| Utilization | 48% on the final layout | 48.72% | `make layout-check`, route-19 / signoff-02, commit f579914 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, route-19 / signoff-02, commit f579914 |
+| No unknown control output after reset | none | none | `make four-state`, route-19 / signoff-02, commit f579914 |
+| Clock insertion at SS | at most 350 ps | 359.5 ps (extracted) | `make clock-check`, route-19 / signoff-02, commit f579914, runs/clock-insertion-route-19.rst |
+| Clock skew | at most 80 ps | 67.8 ps (extracted) | `make clock-check`, route-19 / signoff-02, commit f579914 |
+| Port registers off their mean | within 47 ps | 21.9 ps | `make clock-check`, route-19 / signoff-02, commit f579914 |
+| Hold buffers | under 10% of cell area | 3.93% | `make layout-check`, route-19 / signoff-02, commit f579914 |
+| SLVT share | at most 28% of cells | 23.25% | `make layout-check`, route-19 / signoff-02, commit f579914 |
+| Detailed routing | no violation | 421 left, every net routed | runs/route-19.rst, commit f579914 |
+| IR drop | 2% per rail | 1.2% (VDD, 8.6 mV), 1.2% (VSS, 8.6 mV) | route-19 / signoff-02, commit f579914 |
+| Clock slew at TT | at most 60 ps | every clock pin under 60 ps | route-19 / signoff-02, commit f579914 |
+| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | route-19 / signoff-02, commit f579914 |
+| LVS | clean | 133 shorts | route-19 / signoff-02, commit f579914 |
+| Slew and port buffers | 0.32 ns at most; a buffer at every port | 7 pins at 0.388 ns; scan_out[12] to [15] without buffer | route-19 / signoff-02, commit f579914 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views`, route-19 / signoff-02, commit f579914, doc/integration.rst |
+| Whole sign-off | SIGNOFF PASS | not signed off: signoff-02 had reported 25 checks when this commit was made, with routing still running; electrical fails, LVS and slack are open, and IR, DRC and clocks pass their own items but fail on pending rows that the run showed were no longer needed (removed since) | runs/signoff-02.rst, route-19 / signoff-02, commit f579914 |
 
 The design is flat, so there is no hierarchy for flat timing across levels
 to judge.
 
 ## Open items
 
-- Detailed routing does not close on the frozen outline. The best trial,
-  f2 of route-18, left 949 violations and open nets, most of them in the
-  centre around the east link pair and under the state macros (M2
-  end-of-line and shorts between cells, M6 shorts at the link macros' pin
-  edges). Three attempts at the centre are recorded: more room at the macros
-  (route-13), padding (route-14) and flat rotator selects (route-17, taken
-  back because they made the demand four times worse).
-- Setup misses by about 100 ps on the global routes: the unpacker's loop from
-  one link read to the next (design review G2), the aligner's plan loop and
-  the packer's stage-2 placement (route-13, route-14, route-18).
-- Clock insertion is about 377 ps and skew about 95 ps on the global routes
-  of f2 (350 and 80 allowed); the deferred-write registers behind their slot
-  clock gates are the latest (runs/clock-03.rst, route-18). The planned own
+- Detailed routing of route-19 leaves 421 violations, most west of the east
+  link pair and at link macro 1's pin edge, where the head loop's logic
+  meets the link macros' pins (runs/route-19.rst). Three attempts at the
+  crowded centre are recorded: more room at the macros (route-13), padding
+  (route-14) and flat rotator selects (route-17, taken back because they
+  made the demand four times worse). A second call of the router closed
+  the open nets (route-19); further calls gain nothing.
+- Setup misses by 93.5 ps at SS on 353 endpoints. The worst is the
+  unpacker's loop from one link read to the next read address, which runs
+  between the two link pairs (design review G2); the aligner's plan loop
+  and the packer's stage-2 placement follow (route-13 to route-19).
+- Clock insertion is 359.5 ps at SS against 350 ps, at the deferred-write
+  registers behind their slot clock gates in the column channels
+  (runs/clock-insertion-route-19.rst, runs/clock-03.rst). The planned own
   trunks were built and lost to the builder's tree (runs/clock-02.rst).
-- IR drop, the macro grid's M6 width fault, clock slew, scan-enable slew and
-  the shift-mode hold misses of route-08 have fixes in the flow
-  (runs/clock-01.rst, flow/grid.tcl) that no sign-off run has judged yet.
-- The design review's G rows on the floorplan change are open
-  (doc/design_review.rst).
+- Seven pins of one gate exceed the slew limit, and scan_out[12] to [15]
+  have no buffer at the port (signoff-02).
+- The design review's rows G2 and G3 are open (doc/design_review.rst).
 - The cell count is 97,168, first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
   change that saves about 4,760 cells with the same behaviour was reverted
@@ -103,8 +100,10 @@ to judge.
 - One drawn mutant survives within the bar: a stuck low bit of the drop
   mode set for a refused start. The sign-off command's own proof of it does
   not finish, and `make placement-proof` proves that it changes nothing.
-- The hand-off views come from route-08 and signoff-01, before the frozen
-  outline, and are not fit for the chip (doc/integration.rst).
+- The hand-off views of route-19 are built and checked, but the layout is
+  not signed off, so they are not fit for the chip (doc/integration.rst).
+- `make -n signoff` runs the sign-off command, since its recipe calls make
+  recursively.
 
 ## Use
 
