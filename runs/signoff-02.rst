@@ -57,6 +57,11 @@ exceptions   pass     3 of 3
 Checks marked * passed all of their own items and failed only on the stale
 pending row.
 
+The power and IR-drop checks took their activity from the workload bench
+run (``+test=workload``: five saturated phases over all queues and one
+queue, 10,200 packets), simulated without cell delays, so glitch power is
+left out; the macros' power is what their Liberty states.
+
 Own checks on the same layout
 -----------------------------
 
