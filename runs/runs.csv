@@ -99,3 +99,4 @@ route-19,place,-98.2,-4418.4,7.6,-,-,17041
 route-19,cts,-80.2,-4746.3,1.5,-,-,17323
 route-19,grt,-99.2,-8643.7,6.5,0,-,18083
 route-19,route,-,-,-,-,421,18090
+route-19,signoff,-93.5,-8394.0,0.9,-,483,18090

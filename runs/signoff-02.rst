@@ -15,8 +15,14 @@ the hold misses in func and shift, the output hold in shift, the load
 capacitance, the clock slew and DRC. These checks now pass on their own
 items; the rows were removed after the run.
 
-When this record was first written the run had reported 25 checks, and the
-routing check was still working through the tiles where it found markers.
+The run took 2 h 1 min at ``-j 6``; the routing check alone took 2 h, since
+it went through three tile sizes. Its last line:
+
+::
+
+  SIGNOFF FAIL packet_buffer (not signed off): 20 passed; failed: ir, drc,
+  slack, clocks, electrical; open: routing, lvs; not applicable: lock,
+  frozen, antenna, rebuilt, levels, faults, record
 
 ============ ======== =======================================================
 Check        Verdict  Figure or first failing item
@@ -35,27 +41,34 @@ crossings    pass     6 of 6
 placement    pass
 macros       pass     15 of 15
 grid         pass     7 of 7
-power        pass
-ir           pass*    worst 8.6 mV on VDD (link macro 2) and 8.6 mV on VSS
+power        pass     218.7 mW
+ir           fail*    worst 8.6 mV on VDD (link macro 2) and 8.6 mV on VSS
                       (link macro 1), 1.2% each, against 52.7 and 27 mV
-drc          pass*    on 190 of 946 windows: no M6.W.2 and no judged marker
+drc          fail*    on 190 of 946 windows: no M6.W.2 and no judged marker
+routing      open     483 markers in 29 of 33 rule items, most at link
+                      macro 1's pin edge (x 259 to 279 um, y 119 to 136 um):
+                      92 M6 shorts, 87 M2 and 57 M4 end-of-line
+goals        pass     4 of 4, die 89,668 um2
 lvs          open     133 shorts, from the routing violations
 corners      pass
 parasitics   pass
-slack        open     setup -93.5 ps (func, SS) on 353 of 39,818 endpoints,
+slack        fail*    setup -93.5 ps (func, SS) on 353 of 39,818 endpoints,
                       link macro 0 read data to its read address; hold
                       +0.9 ps (func, FF), +16.7 ps (shift, SS)
-clocks       pass*    clock slew under 60 ps at TT on every clock pin
+clocks       fail*    clock slew under 60 ps at TT on every clock pin
 electrical   fail     7 slew pins at 0.388 ns (0.32 allowed) on one gate's
                       inputs; scan_out[12] to [15] reach their flops with no
                       buffer
 sdc          pass     21 of 21
 constrained  pass     19 of 19
 exceptions   pass     3 of 3
+record       N/A      15 figures written to runs/signoff.csv
 ============ ======== =======================================================
 
-Checks marked * passed all of their own items and failed only on the stale
-pending row.
+The checks marked * passed all of their own items and failed only on pending
+rows under which nothing failed any more ("remove the row"); slack's own
+failing item, setup, was on the list. The run's
+figures are in runs/signoff.csv.
 
 The power and IR-drop checks took their activity from the workload bench
 run (``+test=workload``: five saturated phases over all queues and one

@@ -24,8 +24,8 @@ The slice is not signed off. The RTL is frozen (the RTL of commit 7bb0565,
 see "RTL freeze" in `doc/plan.rst`), and the outline is frozen at 423.48 by
 211.74 um (89,668 um2), sized for 48% utilization. The latest layout,
 route-19, is the first on the frozen outline whose nets all routed, and the
-whole sign-off run on it (signoff-02) passes every check but routing, LVS,
-slack and electrical: detailed routing leaves 421 violations (133 shorts in
+whole sign-off run on it (signoff-02, SIGNOFF FAIL) passes every check but
+routing, LVS, slack and electrical: detailed routing leaves 421 violations (133 shorts in
 LVS) in the crowded centre around the link macros, setup misses by 93.5 ps
 at SS, seven pins exceed the slew limit and four scan outputs have no
 buffer. Of the project's own checks, clock insertion misses by 9.5 ps and
@@ -67,7 +67,7 @@ Figures come from these sources:
 | LVS | clean | 133 shorts | route-19 / signoff-02, commit f579914 |
 | Slew and port buffers | 0.32 ns at most; a buffer at every port | 7 pins at 0.388 ns; scan_out[12] to [15] without buffer | route-19 / signoff-02, commit f579914 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views`, route-19 / signoff-02, commit f579914, doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | not signed off: signoff-02 had reported 25 checks when this commit was made, with routing still running; electrical fails, LVS and slack are open, and IR, DRC and clocks pass their own items but fail on pending rows that the run showed were no longer needed (removed since) | runs/signoff-02.rst, route-19 / signoff-02, commit f579914 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing (483 markers) and LVS (133 shorts) open; slack (setup -93.5 ps) and electrical (7 slew pins, 4 unbuffered scan outputs) fail; IR, DRC and clocks failed only on pending rows under which nothing failed any more (removed since) | runs/signoff-02.rst, runs/signoff.csv, route-19 / signoff-02, commit f579914 |
 
 The design is flat, so there is no hierarchy for flat timing across levels
 to judge.
