@@ -38,8 +38,8 @@ Figures come from these sources:
 - Layout and sign-off: route-19, built from the flow of commit f579914 on
   four threads (runs/route-19.rst), and the whole sign-off run signoff-02 on
   it, from a clean clone of f579914 (runs/signoff-02.rst, runs/signoff.csv).
-  Later commits change records and documents only, so `make signoff` on a
-  clean checkout rebuilds the same layout.
+  Later commits change records, documents and the pending list only, so
+  `make signoff` on a clean checkout rebuilds the same layout.
 - Trials on the frozen outline: runs/route-12.rst to route-18.rst.
 
 | Target | Specification | Measured | Run |
