@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no
-part in it. The first review raised R1 to R12, the second S1 to S4, the model
-checks raised F1, and the bench runs on the RTL raised F2 to F4. A third
-review (G rows) covered the floorplan change of route-12 and route-13. Every R,
-S and F row has been fixed in the plan and the RTL, except F4, which cannot be
-fixed in the handshake and is stated in the interface instead. G1, G4, G5
-and G6 are fixed, and G2 and G3 are still open. Where a later change
-replaced a fix, the row gives the fix as it stands. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed twice against the requirements. The first review
+raised R1 to R12 and the second S1 to S4. The model checks raised F1, and the
+bench runs on the RTL raised F2 to F4. A third review (G rows) covered the
+floorplan change of route-12 and route-13.
+
+Every R, S and F row has been fixed in the plan and the RTL, except F4, which
+cannot be fixed in the handshake and is stated in the interface instead. G1,
+G4, G5 and G6 are fixed, and G2 and G3 are still open. Where a later change
+replaced a fix, the row gives the fix as it stands. Bench runs are named by
+their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +141,8 @@ replaced a fix, the row gives the fix as it stands. Bench runs are named by thei
        stalled packet's queue) and contradicts the rule that packets are
        dropped whole.
      - serious
-     - The reserve decides admission only, at a packet's start: each bank
-       must hold at least 40 free cells. ``ingress_ready`` never falls for
+     - The reserve decides admission only, at a packet's start, when each
+       bank must hold at least 40 free cells. ``ingress_ready`` never falls for
        lack of cells.
      - ``+test=limits``, pipeline model
    * - S3
@@ -208,12 +210,12 @@ replaced a fix, the row gives the fix as it stands. Bench runs are named by thei
      - The committed flow has never been laid out as a whole. It keeps the
        10 um pin bands and the link pairs at 60 um of r13b, but the column
        strips of r13c, which hold only the read-ahead data levels. route-13
-       measured the two changes apart: r13c had 17,806 tracks over 115%
+       measured the two changes apart, and r13c had 17,806 tracks over 115%
        against 8,539 for r13b, and 385.6 ps of insertion with 85.1 ps of
        skew. The note in ``flow/macros.tcl`` that every net routed at 60 um
        rests on r13b, whose strips also held the read-ahead counts.
      - serious
-     - Fixed: route-19 laid out the committed flow as a whole, with the
+     - Fixed. route-19 laid out the committed flow as a whole, with the
        read-ahead counts out of the strips again (trial f2 of route-18).
        Every net routed after a second call of the router, with 421
        violations left.
@@ -231,7 +233,7 @@ replaced a fix, the row gives the fix as it stands. Bench runs are named by thei
        gates of the loop stand at x = 214 to 339 um. With the pairs at 50 um
        (r13c) the loop missed by 51.6 ps.
      - serious
-     - Open. The loop still misses on route-19; the pairs stay at 60 um,
+     - Open. The loop still misses on route-19. The pairs stay at 60 um,
        since at 50 um the centre did not route (route-13).
      - route-13, route-19 (signoff-02)
    * - G3
@@ -262,9 +264,9 @@ replaced a fix, the row gives the fix as it stands. Bench runs are named by thei
        strips of 2.48 um at the two core ends, which "about 5 um behind each
        pair" leaves out, hold 234 and 221.
      - minor
-     - Fixed in the plan and in ``flow/channels.tcl``: the reason is now
-       the measured drop of violations, and the comment says that the gaps
-       hold cells.
+     - Fixed in the plan and in ``flow/channels.tcl``. The reason given is
+       now the measured drop of violations, and the comment says that the
+       gaps hold cells.
      - route-12, route-13 (placement of r13b)
    * - G5
      - ``flow/floorplan.tcl`` still checks the die width against channels of
@@ -273,7 +275,7 @@ replaced a fix, the row gives the fix as it stands. Bench runs are named by thei
        ``flow/macros.tcl`` then overlaps neighbouring pairs. The frozen die
        of 423.48 um is not affected.
      - minor
-     - Fixed: ``flow/floorplan.tcl`` and ``flow/macros.tcl`` take the
+     - Fixed. ``flow/floorplan.tcl`` and ``flow/macros.tcl`` take the
        channel from one setting, ``COLUMN_CHANNEL`` in ``flow/config.mk``.
      - route-19 (placement checks)
    * - G6
@@ -285,5 +287,5 @@ replaced a fix, the row gives the fix as it stands. Bench runs are named by thei
        rows deep but holds 12, so the registers fill them up to 63% and
        65%, not 60%.
      - minor
-     - Fixed: the strips start and end on row edges.
+     - Fixed. The strips start and end on row edges.
      - route-19 (placement)

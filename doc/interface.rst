@@ -71,7 +71,7 @@ A packet is 1 to 9,216 bytes. It is cut into 16-byte chunks, of which only
 the last may be partly filled. A beat carries up to eight chunks in
 ``ingress_data``. The valid chunks of a beat form a prefix from chunk 0, a
 beat has at most one chunk with ``ingress_start``, and the packets of a beat
-follow each other without gaps. A beat therefore holds at most two packets:
+follow each other without gaps. A beat therefore holds at most two packets,
 the end of the packet in progress and the start of the next one. For example,
 a beat can carry the last two chunks of a packet of queue 3 in chunks 0 and 1
 and the first six chunks of a packet of queue 9 in chunks 2 to 7, with
@@ -134,8 +134,8 @@ Dequeue and egress
 
 Each dequeue request asks for the oldest stored packet of its queue. The
 request is checked one cycle after it is taken. If the queue then has a
-stored packet that no earlier request has taken, the packet is sent;
-otherwise the request is ignored and ``ERROR.EMPTY`` is set. A packet can be
+stored packet that no earlier request has taken, the packet is sent.
+Otherwise the request is ignored and ``ERROR.EMPTY`` is set. A packet can be
 requested from the cycle after its report appears on
 ``scheduler_enqueue_valid``.
 
@@ -143,10 +143,11 @@ Packets leave on the egress bus in the order in which their requests were
 taken, whatever their queues. The egress bus uses the same chunk format as
 the ingress bus. A beat carries at most one start and at most two packets,
 chunks are packed without gaps, and the next packet may start in the beat in
-which the previous one ends, if the previous one did not start in it. ``egress_valid`` is high only in beats with at least one
-valid chunk. ``egress_data`` of chunks that are not valid is undefined.
-Egress has no ready: the scheduler sends no more requests than its egress
-credit allows.
+which the previous one ends, if the previous one did not start in it.
+``egress_valid`` is high only in beats with at least one valid chunk.
+``egress_data`` of chunks that are not valid is undefined. Egress has no
+ready, so the scheduler sends no more requests than its egress credit
+allows.
 
 Timing
 ~~~~~~
@@ -179,7 +180,7 @@ Address        Name     Access  Reset       Description
 0x100 + 4q     LIMIT    RW      512         queue q limit in cells, bits 9:0
 0x200 + 4q     OCCUPY   RO      1           cells held by queue q, bits 9:0
 0x300 + 4q     DROPS    RC      0           packets of queue q dropped at admission,
-                                            bits 15:0, saturating; a write clears it
+                                            bits 15:0, saturating, cleared by a write
 ============== ======== ======= =========== =================================================
 
 FREE reads 240 in each bank after reset, since each queue holds one cell.
@@ -192,7 +193,7 @@ Bit   Name      Set when
 1     LENGTH    a packet longer than 9,216 bytes was cut
 2     EMPTY     a dequeue request found no stored packet in its queue
 3     COUNT     a cell was freed with a departure count that differs from its
-                packet count (an internal fault; never set in operation)
+                packet count (an internal fault, never set in operation)
 ===== ========= ==============================================================
 
 The limit is compared with the occupancy when a packet starts, so a queue can
@@ -202,54 +203,64 @@ drops every packet of the queue.
 Resets
 ------
 
-``rst_n`` resets the whole core: every stored packet is lost, the free-cell
+``rst_n`` resets the whole core. Every stored packet is lost, the free-cell
 lists, counts and registers return to their reset values, and the slice then
 spends 32 cycles giving each queue its first cell. ``ingress_ready`` and
 ``scheduler_dequeue_ready`` are low from the third edge after ``rst_n`` is
 first sampled low until initialization ends, and ``egress_valid`` and
 ``scheduler_enqueue_valid`` are low over the same time. A transfer taken in
 the two cycles before that is lost with the rest of the stored traffic.
-``rst_n`` must be held low for at least 3 edges of ``clk``. Both readies rise within 40 cycles
-after ``rst_n`` is first sampled high, and a transfer in their first high
-cycle is taken normally. An APB access that is in progress during a core
+``rst_n`` must be held low for at least 3 edges of ``clk``. Both readies
+rise within 40 cycles after ``rst_n`` is first sampled high, and a transfer
+in their first high cycle is taken normally. An APB access that is in progress during a core
 reset is held with ``apb_pready`` low until the core is out of reset, and then
 completes against the reset registers. The exception is an access whose
 answer is already crossing back to ``pclk`` when the core reset arrives, in
-the last two ``pclk`` cycles before ``apb_pready``: it completes with the
+the last two ``pclk`` cycles before ``apb_pready``. It completes with the
 answer from before the reset.
 
 ``presetn`` resets only the APB side of the register bridge. Traffic on the
 other ports goes on unchanged. ``apb_pready`` is low from the third ``pclk``
-edge after ``presetn`` is first sampled low until ``presetn`` is high again. An access cut by an APB reset may or may not have taken effect in the
+edge after ``presetn`` is first sampled low until ``presetn`` is high
+again. An access cut by an APB reset may or may not have taken effect in the
 core. The first access after ``presetn`` rises completes normally, though it
 may wait for the core to finish the cut one.
 
 Hazards and ordering
 --------------------
 
-The cases below are where two requests meet on one address or resource. Each
-gives the outcome at the ports. None of them loses, repeats or reorders a
+The cases below are where two requests meet on one address or resource,
+with the outcome at the ports. None of them loses, repeats or reorders a
 packet.
 
-* Back-to-back packets of one queue, one a cycle, and a packet starting in
-  the beat in which the previous one of its queue ends: each packet is
-  appended right after the previous one.
-* Two packets ending in one beat: both are stored and both are reported, the
-  earlier one first.
-* The two packets of a beat writing one data memory, or one link memory: one
-  write waits, a data write up to four cycles. Ingress may pause.
-* A read and a write on one data memory in one cycle: the write waits, unless
-  an earlier write has waited four cycles, and then the read waits. Egress may
-  pause but keeps its order.
-* A dequeue of a queue whose oldest packet lies in the cell that is still
-  being filled: the packet is sent normally.
-* A queue drained to empty and refilled: the queue keeps its cell, and the
-  next packet is appended in it.
-* A dequeue request for a queue with no stored packet, also one for a packet
-  whose report has not yet appeared: it is ignored and sets ``ERROR.EMPTY``.
-* Several packets stored in one cycle: they are reported one a cycle in
-  arrival order, and ``ingress_ready`` falls before the report queue can
-  overflow.
-* Free cells near the reserve and a queue at its limit: packets are dropped
-  whole at their start and counted, never cut.
-* A reset of one clock domain alone: see Resets.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Back-to-back packets of one queue, one a cycle, and a packet starting
+       in the beat in which the previous one of its queue ends
+     - Each packet is appended right after the previous one.
+   * - Two packets ending in one beat
+     - Both are stored and both are reported, the earlier one first.
+   * - The two packets of a beat writing one data memory, or one link memory
+     - One write waits, a data write up to four cycles. Ingress may pause.
+   * - A read and a write on one data memory in one cycle
+     - The write waits, unless an earlier write has waited four cycles, and
+       then the read waits. Egress may pause but keeps its order.
+   * - A dequeue of a queue whose oldest packet lies in the cell that is
+       still being filled
+     - The packet is sent normally.
+   * - A queue drained to empty and refilled
+     - The queue keeps its cell, and the next packet is appended in it.
+   * - A dequeue request for a queue with no stored packet, also one for a
+       packet whose report has not yet appeared
+     - The request is ignored and sets ``ERROR.EMPTY``.
+   * - Several packets stored in one cycle
+     - They are reported one a cycle in arrival order, and ``ingress_ready``
+       falls before the report queue can overflow.
+   * - Free cells near the reserve and a queue at its limit
+     - Packets are dropped whole at their start and counted, never cut.
+   * - A reset of one clock domain alone
+     - See Resets.
