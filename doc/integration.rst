@@ -181,8 +181,8 @@ Chains     Flops  Notes
                   synchronizer first, then the lockup latch
                   ``scan_lockup_0``, then ``clk`` flops
 1 to 9     1,154  ``clk`` flops
-10 to 15   1,153  ``clk`` flops; the data at ``scan_out`` is the inverse of
-                  the data shifted in
+10 to 15   1,153  ``clk`` flops, and the data at ``scan_out`` is the inverse
+                  of the data shifted in
 ========== ====== =========================================================
 
 Each scan flop passes the chain on from its inverting output. The chain
@@ -202,8 +202,8 @@ The test procedure is:
    ``clk`` or ``pclk``, for each capture.
 #. Set ``scan_en`` to 1 and shift out.
 
-Capturing both domains in one pulse is not allowed. The crossings between ``clk``
-and ``pclk`` have no capture timing, and one tester clock reaches the
+Capturing both domains in one pulse is not allowed. The crossings between
+``clk`` and ``pclk`` have no capture timing, and one tester clock reaches the
 ``pclk`` flops at nearly the time of the ``clk`` flops only because of the
 delay at the ``pclk`` pin (276 ps against 317 ps of late insertion on
 route-19), and the bridge's held address and data have no margin for a
@@ -300,16 +300,15 @@ between registers inside the block only. The block misses setup by
 inside paths do not yet meet the 941 ps period.
 
 The SDC files are resolved by OpenROAD, as in the sign-off command. In mode
-func it picks the sign-off command's reference registers
-(on route-19
+func it picks the sign-off command's reference registers (on route-19
 ``u_unpacker.g_column[7].u_column.g_level[0].level_register[112]`` for
 ``clk`` and ``u_apb_bridge.register_write_data[4]`` for ``pclk``). In mode
 shift it picks ``u_unpacker.u_head_loop.closed_cell[553]``. On route-08 the
 sign-off command picked another register in mode shift, since OpenSTA passes
 no clock edge through a clock gate whose test enable is held at 1 and so
-leaves the gated registers out of the mean; there the two registers' clocks
-arrived 1.7 ps apart at SS, against budgets of 4 ns. For the same reason, OpenSTA
-alone finds 15,151 unconstrained endpoints in mode shift.
+leaves the gated registers out of the mean. There the two registers' clocks
+arrived 1.7 ps apart at SS, against budgets of 4 ns. For the same reason,
+OpenSTA alone finds 15,151 unconstrained endpoints in mode shift.
 
 The check of ``make views`` holds the abstract to the netlist's ports and the
 layout's outline, requires both supply pins on M9 only, requires the FF model

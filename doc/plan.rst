@@ -373,11 +373,11 @@ is one wire from the pin to a register in the band along the north edge.
 
 The stage-3 crossbar has two 1024-bit barrel rotators (part 0 and part 1) of
 eight 128-bit 8:1 muxes per column, and a 2:1 part select per column, which is
-2 x 1,024 8:1 mux bits and 1,024 2:1 mux bits. We estimate the path from stage 3
-to the far column at 700 to 830 ps of 941. The aligner
-selects each output chunk from 8 x READ_AHEAD_CELLS slots, so 1,024 output
-bits each pick one of 8, 16 or 24 inputs. The read-ahead buffer is 1,024
-flops per cell of READ_AHEAD_CELLS.
+2 x 1,024 8:1 mux bits and 1,024 2:1 mux bits. We estimate the path from
+stage 3 to the far column at 700 to 830 ps of 941. The aligner selects each
+output chunk from 8 x READ_AHEAD_CELLS slots, so 1,024 output bits each pick
+one of 8, 16 or 24 inputs. The read-ahead buffer is 1,024 flops per cell of
+READ_AHEAD_CELLS.
 
 The tail-offset loop runs from the register file's read (240 ps with the 10%
 derate) through the bypass and the offset adder back to the read address, and
@@ -410,7 +410,7 @@ core at 48%                86,928
 With a core margin of 2.16 um on each side, (W - 4.32)(W/2 - 4.32) = 86,928
 gives a die of 423.48 by 211.74 um (89,668 um2), with its north centre on an
 M5 track for ``clk``. The first estimate, 10,000 um2 of routed cells and a
-375 by 188 um die, assumed the planned 50,000 cells; the RTL came out at
+375 by 188 um die, assumed the planned 50,000 cells. The RTL came out at
 97,000 (see Sizing parameter).
 
 The 16 data macros stand in one row along the south edge, flush with the core
@@ -455,7 +455,7 @@ once (four chunks each way, 1,024 wires, shared by both parts) and the
 aligner's two rows of level data cross it once (2,048 wires). With about 300
 control and address wires that is about 3,400 wires. The first RTL built
 each packer rotator as three levels of 2:1 muxes, one per part, and every
-level mixes columns: traced in route-13 (r13b), each stage-2 bit drives four
+level mixes columns. Traced in route-13 (r13b), each stage-2 bit drives four
 first-level muxes, and the two rotators need about 26 chunk widths (3,328
 wires) at the cut, about 5,680 wires in all. The supply at the cut is also
 smaller than the band's average, because the state pair stands on it
@@ -624,11 +624,11 @@ pipelines with other traffic, 18 cycles  2,164,195 11,035,971  99 s  no error
 
 The times are from one ``make model`` with four threads on the team's
 development machine (15 cores, 47 GB), while other jobs kept its load average
-between 3 and 8. Compiling
-the three verifiers took about 70 s more. The pipeline counts vary between
-runs, because rumur's threads do not explore in strict depth order. For the
-same reason a bounded run can leave a state within its bound unexplored, when
-a thread first reached it at the bound by a longer path.
+between 3 and 8. Compiling the three verifiers took about 70 s more. The
+pipeline counts vary between runs, because rumur's threads do not explore in
+strict depth order. For the same reason a bounded run can leave a state
+within its bound unexplored, when a thread first reached it at the bound by a
+longer path.
 
 The pipeline model is explored only to 28 cycles after reset, and to 18 with
 the other traffic, so that both runs fit into five minutes. An earlier and
@@ -717,8 +717,8 @@ At most one report waits behind the report FIFO's output register, so one
 waiting entry is the smallest safe depth. Reports follow execution by a fixed
 four cycles and stage 3 executes at most one beat a cycle. A beat ends two
 packets only when the beat before it left a packet open, and the beat after
-a beat with two ends can end only one, so the wait never grows past one. The design keeps
-four entries and still counts the FIFO in the ingress ready.
+a beat with two ends can end only one, so the wait never grows past one. The
+design keeps four entries and still counts the FIFO in the ingress ready.
 
 Data bank unit test
 ~~~~~~~~~~~~~~~~~~~
