@@ -89,7 +89,7 @@ but on route-08 they come 12.7 ps after the port registers on average.
 Checks and gaps
 ---------------
 
-``make clock-check-bad`` still fails as it must: with 80 ps of source latency
+``make clock-check-bad`` still fails as it must. With 80 ps of source latency
 added, the report reads 448.7 ps of insertion and the check stops on it.
 Each run took four to five minutes on two threads.
 

@@ -48,7 +48,7 @@ port registers from mean     18.0 ps       21.9 ps       47 ps
 pclk registers, late mean    112.9 ps      275.7 ps      -
 =========================== ============= ============= ==========
 
-Skew and the port registers now meet their limits; insertion misses by
+Skew and the port registers now meet their limits. Insertion misses by
 9.5 ps, at the deferred-write registers in the column channels behind their
 slot clock gates (other group). The pclk tree now starts behind a chain of
 delay buffers that brings its registers to within 41 ps of the clk port

@@ -22,7 +22,7 @@ u_unpacker.u_free_queue    -63.2          12
 ========================== ============== ===============
 
 The worst path runs from ``u_packer.u_port.skid_valid`` through 50 cells to
-``u_packer.u_placement.control[77]``; synthesis already estimated it 488 ps
+``u_packer.u_placement.control[77]``. Synthesis already estimated it 488 ps
 late (FLOW-042). These paths went back to the RTL, whose next version
 (place-02) met timing at placement with the same flow.
 

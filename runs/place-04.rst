@@ -4,8 +4,8 @@ place-04: data column channels opened
 In place-02 the placer left the channels between the two banks of each data
 column empty, although the macro pins face into them and the bank mux, read
 registers and write drivers belong there. Channel 0 held 61 logic cells
-against 622 taps. The cause was the macro placer: it runs after our own macro
-placement, fixes nothing new, but puts a soft blockage on every narrow
+against 622 taps. The cause was the macro placer, which runs after our own
+macro placement, fixes nothing new, but puts a soft blockage on every narrow
 passage between macros, the column channels included (54 blockages).
 
 ``flow/channels.tcl`` now removes the blockages that lie inside a channel

@@ -2,7 +2,7 @@ place-07: port register band and SLVT in repair
 ===============================================
 
 With the channels open (place-04), the placer still drew the north port
-registers into the central cluster: the ingress data registers stood on
+registers into the central cluster. The ingress data registers stood on
 average 79 um from their pins, and 680 of 1,024 lay over 50 um away. That
 spends the neighbour's port budget on our wire and spreads the port
 registers that the clock tree must balance.

@@ -1,7 +1,7 @@
 place-10: the RTL at 85,609 cells
 =================================
 
-The RTL grew while the flow was brought up: from 65,716 cells and 13,053
+The RTL grew while the flow was brought up, from 65,716 cells and 13,053
 registers at place-01 to 85,609 cells and 15,918 registers here, against the
 plan's 50,000 cells. The outline follows the netlist (423.4 by 211.7 um) and
 placement stays at 44.7% utilization, so the flow itself needed no change.
@@ -31,5 +31,5 @@ place-10 85,609    24.4     19.1      44.7%           15,012
 
 The early sign-off run on this layout fails only its check of port budgets
 and drivers, for want of port entries in the sign-off configuration for the
-scan ports and for shift mode; with those entries added the same layout gave
+scan ports and for shift mode. With those entries added the same layout gave
 SIGNOFF PARTIAL with every early check passing.

@@ -24,7 +24,7 @@ place-10 85,609   15,918    24.4     19.1      44.7%        15,012
 place-11 90,700   16,026    21.8     20.2      44.1%        15,146
 ======== ======== ========= ======== ========= ============ ==========
 
-The die is 426.6 by 213.3 um. Timing uses ideal clocks; the early sign-off on
+The die is 426.6 by 213.3 um. Timing uses ideal clocks. The early sign-off on
 this layout passed its sdc, constrained, exceptions and tap checks, and the
 placed, scan-stitched netlist was proved equivalent to the RTL. Congestion,
 clock tree and routing were not looked at.

@@ -42,7 +42,7 @@ congestion report, south at the bottom:
     80    12     18     53    284    2816    2070    2720    458     55
     60     1      1     45     96     410     191     221     58     48
 
-The detours cost the clock tree as well as the data: after repair on the
+The detours cost the clock tree as well as the data. After repair on the
 global routes, setup missed by 121.8 ps (TNS -10.2 ns) on the packer's write
 data into the data macros, and the clock insertion read 546 ps with 181 ps of
 skew. Detailed routing was stopped at its start, since the overflow had to go

@@ -3,8 +3,8 @@ route-06: the clock tree evened out on the global routes
 
 In route-05 the skew grew from 64 ps after the tree to 96 ps on the global
 routes. The tree is sized on clock wires estimated as M5, and its leaf nets
-then run on M2 to M4. The lateness is uneven: the macro clock pins gained
-54 ps on average, the port registers 35 ps. We now repair the standing tree
+then run on M2 to M4. The lateness is uneven, with 54 ps on average at the
+macro clock pins and 35 ps at the port registers. We now repair the standing tree
 on the global routes, with the skew bound of 50 ps, and then repair setup
 and hold again before the global routes are updated
 (``flow/global_route_done.tcl``). The tree and everything before it are

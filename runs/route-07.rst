@@ -27,15 +27,15 @@ at the centre and fills the gaps between the column pairs with their
 drivers. The logic uses about a quarter of the room beside the macros, so we
 lowered the placement density and let it spread.
 
-=========================== =========== =========== =========== ===========
-Density (pair offset)       0.62 (40)   0.56 (40)   0.50 (50)   0.45 (50)
-=========================== =========== =========== =========== ===========
-Placed WNS (ps)             +24.4       +35.8       +23.8       +11.9
-Tree WNS (ps)               +21.8       +2.4        +25.6       +8.0
-Insertion on the tree (ps)  -           -           312.4       302.6
+============================ =========== =========== =========== ===========
+Density (pair offset)        0.62 (40)   0.56 (40)   0.50 (50)   0.45 (50)
+============================ =========== =========== =========== ===========
+Placed WNS (ps)              +24.4       +35.8       +23.8       +11.9
+Tree WNS (ps)                +21.8       +2.4        +25.6       +8.0
+Insertion on the tree (ps)   -           -           312.4       302.6
 Gcell edges short at the end 5,544       1,162       9           3
-Wire length (um)            3,113,635   3,076,961   2,910,764   2,893,531
-=========================== =========== =========== =========== ===========
+Wire length (um)             3,113,635   3,076,961   2,910,764   2,893,531
+============================ =========== =========== =========== ===========
 
 The columns are route-07a to route-07c in runs/runs.csv, and the 0.45 run
 is route-08. The overflow falls with the density, and so does the wire

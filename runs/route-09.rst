@@ -7,9 +7,9 @@ areas of route-08. The rows in front of each link and state macro's pin edge
 stop 5 um outside the halo (674 rows cut), in place of the soft blockage
 that the placer had ignored.
 
-=========================== =============== ===============
+============================ =============== =========================
 Stage                        route-08        route-09
-=========================== =============== ===============
+============================ =============== =========================
 placed WNS (ps)              +11.9           +2.0
 placed utilization           43.9%           46.3%
 tree WNS (ps)                +8.0            -5.3
@@ -17,7 +17,7 @@ global routes WNS / TNS (ps) -131.9 / -3,605 -121.9 / -1,167
 insertion / skew (ps)        390.7 / 102.4   364.0 / 77.8
 gcell edges short at the end 3               21
 detailed routing             401 left        1,345 left, unrouted nets
-=========================== =============== ===============
+============================ =============== =========================
 
 Detailed routing stopped after five rounds with 1,345 violations and left
 nets unrouted, so the stage failed (``Design has unrouted nets``). The pin

@@ -10,9 +10,9 @@ straps every 11.2 um, the link and state macros M5 every 4.0 um and M8 every
 5.6 um, and both start their M5 straps 1 um inside the macro. Everything
 else is route-09.
 
-=========================== =============== ===============
+============================ =============== ===============
 Stage                        route-09        route-10
-=========================== =============== ===============
+============================ =============== ===============
 placed WNS (ps)              +2.0            +9.5
 tree WNS (ps)                -5.3            +9.7
 global routes WNS / TNS (ps) -121.9 / -1,167 +2.8 / 0
@@ -21,7 +21,7 @@ hold buffers (area)          5.2%            4.7%
 gcell edges short at the end 21              1
 tightest gcells              135%            123%
 detailed routing             1,345 left      1,387 left
-=========================== =============== ===============
+============================ =============== ===============
 
 The thinner grid took the setup misses on the global routes away entirely.
 The global routes no longer detour around the via stacks over the data

@@ -5,9 +5,9 @@ route-10 ran out of tracks at the mouth of column 3's channel, where the bank
 logic's buses leave the 10 um gap between the column's two macros. Here each
 channel was 11.8 um wide and everything else was route-10.
 
-=========================== =============== ===============
+============================ =============== ===============
 Stage                        route-10        route-11
-=========================== =============== ===============
+============================ =============== ===============
 placed WNS (ps)              +9.5            -5.1
 tree WNS (ps)                +9.7            -10.5
 global routes WNS / TNS (ps) +2.8 / 0        -24.8 / -188.5
@@ -15,7 +15,7 @@ insertion / skew (ps)        392.4 / 76.1    384.1 / 72.7
 gcell edges short at the end 1               2
 tightest gcells              123%            121%
 detailed routing             1,387 left      1,709 left
-=========================== =============== ===============
+============================ =============== ===============
 
 The channel mouths were no longer named, but the crowding moved up to the
 region above the centre of the data macro row, and the narrower logic area

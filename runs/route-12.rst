@@ -15,7 +15,7 @@ edge of link macro 0 and 252 over the data macros:
      76  pin edge of u_link_memory.g_macro[1]
 
 Link macro 0 was the only register file whose pin column lay exactly on an
-M5 track (0.000 um off it, against 0.002 to 0.024 um for the others); its
+M5 track (0.000 um off it, against 0.002 to 0.024 um for the others). Its
 violations were M4 spacing and shorts against the supply stripes 0.048 um
 behind the pins, made by vias dropped onto the pins from M5. The channel
 mouths took the write and read data of every column from the central mass,
@@ -31,27 +31,27 @@ threads each:
 - r12b: r12a with channels of 14 um in place of 10, which leaves about 5 um
   behind each pair instead of 9.
 
-The first r12a, with strips 30 um deep, was stopped after placement: the
+The first r12a, with strips 30 um deep, was stopped after placement. The
 placer kept all other cells out of the strips, and the strips stayed
 three quarters empty. The strips are now as deep as their registers need
 at 60% fill.
 
 ========================= ============ ============ ============
-Figure                     route-10     r12a         r12b
+Figure                    route-10     r12a         r12b
 ========================= ============ ============ ============
-setup WNS, global routes   +2.8 ps      -108.6 ps    -77.3 ps
-insertion / skew (SS)      392.4 / 76.1 381.3 / 70.6 371.1 / 58.1
-violations left            1,387        1,287        1,539
-channel mouths             494          16           62
-link macro 0 pin edge      295          7            132
-over the data macros       252          310          10
-channels and gaps          43           191          9
-elsewhere                  90           591          906
+setup WNS, global routes  +2.8 ps      -108.6 ps    -77.3 ps
+insertion / skew (SS)     392.4 / 76.1 381.3 / 70.6 371.1 / 58.1
+violations left           1,387        1,287        1,539
+channel mouths            494          16           62
+link macro 0 pin edge     295          7            132
+over the data macros      252          310          10
+channels and gaps         43           191          9
+elsewhere                 90           591          906
 ========================= ============ ============ ============
 
 The strips cleared the channel mouths, and the pins off the track cleared
 link macro 0 in r12a. The wider channels cleared the data macros and the
-channels: with 9 um behind each pair the placer filled those gaps with
+channels. With 9 um behind each pair the placer filled those gaps with
 cells that only M6 over the macros could reach, and most of r12a's 310 M6
 shorts over the macros stood beside them. In both trials the rest moved to
 the centre, around the link and state macros (the worst 20 um squares at

@@ -20,14 +20,14 @@ well before detailed routing ended, so r13c and r13d were stopped in
 detailed routing, and r13a after two rounds.
 
 ============================== ========== ========== ========== ==========
-Figure                          r13a       r13b       r13c       r13d
+Figure                         r13a       r13b       r13c       r13d
 ============================== ========== ========== ========== ==========
-setup WNS, placed (ps)          -70.3      -97.9      -53.9      -74.2
-setup WNS, global routes (ps)   -90.3      -134.5     -53.2      -125.9
-insertion / skew, SS (ps)       353.6/70.6 380.3/64.2 385.6/85.1 390.0/98.4
-tracks over 115%                16,570     8,539      17,806     29,746
-detailed routing                stopped    950 left,  stopped    stopped
-                                           all routed
+setup WNS, placed (ps)         -70.3      -97.9      -53.9      -74.2
+setup WNS, global routes (ps)  -90.3      -134.5     -53.2      -125.9
+insertion / skew, SS (ps)      353.6/70.6 380.3/64.2 385.6/85.1 390.0/98.4
+tracks over 115%               16,570     8,539      17,806     29,746
+detailed routing               stopped    950 left,  stopped    stopped
+                                          all routed
 ============================== ========== ========== ========== ==========
 
 r13b is the first layout on the frozen outline whose nets all routed. Its
@@ -46,10 +46,10 @@ r13b is the first layout on the frozen outline whose nets all routed. Its
 
 The rest lies below the east link pair and below the state macros, mostly
 M2 end-of-line and shorts between cells, and M6 shorts at the pin edge of
-link macro 1. The router's own note asks for more room there: a lower
+link macro 1. The router's own note asks for more room there, by a lower
 density or more padding.
 
-A lower density did the opposite (r13d): the logic spread, the wires grew
+A lower density did the opposite (r13d). The logic spread, the wires grew
 and the demand over 115% almost doubled. Padding between cells is tried
 next (route-14).
 

@@ -10,16 +10,16 @@ clock tree of clock-03 (leaves of BUFx12f and up, clusters of 24):
 - f3: f1 with two sites of padding in global placement.
 
 ============================== ========== ========== ==========
-Figure                          f1         f2         f3
+Figure                         f1         f2         f3
 ============================== ========== ========== ==========
-setup WNS, placed (ps)          -122.7     -98.2      -184.8
-setup WNS, tree (ps)            -117.9     -80.2      -178.2
-setup WNS, global routes (ps)   -152.9     -99.2      stopped
-insertion / skew, tree (ps)     320.3/59.4 320.5/66.1 349.9/99.9
-insertion / skew, global (ps)   392.5/95.7 377.4/95.5 -
-hold buffers, global routes     4.23%      3.93%      -
-SLVT share, global routes       24.75%     23.28%     -
-tracks over 115%                12,896     9,632      -
+setup WNS, placed (ps)         -122.7     -98.2      -184.8
+setup WNS, tree (ps)           -117.9     -80.2      -178.2
+setup WNS, global routes (ps)  -152.9     -99.2      stopped
+insertion / skew, tree (ps)    320.3/59.4 320.5/66.1 349.9/99.9
+insertion / skew, global (ps)  392.5/95.7 377.4/95.5 -
+hold buffers, global routes    4.23%      3.93%      -
+SLVT share, global routes      24.75%     23.28%     -
+tracks over 115%               12,896     9,632      -
 ============================== ========== ========== ==========
 
 f2 was the best on every count, so the flow keeps the counts out of the
@@ -46,7 +46,7 @@ of them, as in every trial since route-12.
 On the global routes the clock tree of clock-03 gave 377.4 ps of insertion
 and 95.5 ps of skew on this placement, against 350.1 and 71.5 ps on the
 placement of r15a where it was chosen. The latest registers are again the
-deferred writes in the column channels, behind their slot clock gates; the
+deferred writes in the column channels, behind their slot clock gates. The
 port registers sit within 29.9 ps of their mean (47 ps allowed), every clock
 pin is under 60 ps of slew, and scan enable is at most 147.6 ps (320 ps
 allowed). The pclk registers arrive 30 ps before the clk registers at SS.

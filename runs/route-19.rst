@@ -1,5 +1,5 @@
 route-19: the first layout on the frozen outline with every net routed
-=====================================================================
+======================================================================
 
 route-19 is trial f2 of route-18 built again with the hook that calls the
 router a second time where nets stay open (commit a0d965c). Its flow files
@@ -27,7 +27,7 @@ Most of what is left stands west of the east link pair and at link macro
 1's pin edge (M6 shorts and end-of-line), where the head loop's logic meets
 the link macros' pins. Two more calls on the routed database, run by hand
 on a copy, each ended at the same 421 after four rounds, so repeating the
-call gains nothing more; those violations need room or another placement
+call gains nothing more. Those violations need room or another placement
 at the link macros.
 
 The final report refused to extract the layout ("297 faults of the layout;

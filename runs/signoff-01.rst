@@ -10,13 +10,15 @@ sign-off command extracted the layout itself.
 
 A first run at ``-j 2`` was stopped after two hours. It had reached 22
 checks, with the same findings as below, but DRC had done 28 of its 194
-windows in 90 minutes. The recorded run is the second, at ``-j 6`` with ``--record``, with
-``signoff/pending`` listing the failures that the first had shown.
+windows in 90 minutes. The recorded run is the second, at ``-j 6`` with
+``--record``, with ``signoff/pending`` listing the failures that the first
+had shown.
 
 Sign-off checks
 ---------------
 
-The run took 1 h 35 min at ``-j 6``, and its largest process used 23 GB. Its last line:
+The run took 1 h 35 min at ``-j 6``, and its largest process used 23 GB.
+Its last line:
 
 ::
 
@@ -61,7 +63,7 @@ record       N/A      15 figures written to runs/signoff.csv
 ============ ======== =======================================================
 
 ``clocks`` was not yet in ``signoff/pending`` when the run started, so it
-counts as a failure; it is listed now. ``runs/signoff.csv`` is written by the
+counts as a failure. It is listed now. ``runs/signoff.csv`` is written by the
 sign-off command's ``--record`` from this run.
 
 The DRC count has a cause beside the routing. The 441 M6.W.2 markers (M6

@@ -13,9 +13,9 @@ Several rows of that list no longer fail, and the command fails a pending
 row under which nothing fails ("remove the row"): IR drop on both rails,
 the hold misses in func and shift, the output hold in shift, the load
 capacitance, the clock slew and DRC. These checks now pass on their own
-items; the rows were removed after the run.
+items, and the rows were removed after the run.
 
-The run took 2 h 1 min at ``-j 6``; the routing check alone took 2 h, since
+The run took 2 h 1 min at ``-j 6``. The routing check alone took 2 h, since
 it went through three tile sizes. Its last line:
 
 ::
@@ -66,14 +66,14 @@ record       N/A      15 figures written to runs/signoff.csv
 ============ ======== =======================================================
 
 The checks marked * passed all of their own items and failed only on pending
-rows under which nothing failed any more ("remove the row"); slack's own
-failing item, setup, was on the list. The run's
-figures are in runs/signoff.csv.
+rows under which nothing failed any more ("remove the row"). Slack's own
+failing item, setup, was on the list. The run's figures are in
+runs/signoff.csv.
 
 The power and IR-drop checks took their activity from the workload bench
 run (``+test=workload``: five saturated phases over all queues and one
 queue, 10,200 packets), simulated without cell delays, so glitch power is
-left out; the macros' power is what their Liberty states.
+left out. The macros' power is what their Liberty states.
 
 Own checks on the same layout
 -----------------------------
@@ -93,6 +93,6 @@ make four-state                 pass         no unknown control output
 make views                      pass         every view built and checked
 ============================== ============ ==============================
 
-Not checked: the DRC deck ran on a sample of windows, as the command draws
-them; the routing violations that the router reports (421) stand beside
-the 133 LVS shorts, and a clean DRC sample does not clear them.
+The DRC deck ran on a sample of windows, as the command draws them, so the
+rest went unchecked. The routing violations that the router reports (421)
+stand beside the 133 LVS shorts, and a clean DRC sample does not clear them.

@@ -23,7 +23,7 @@ about 17% of data reads were refused, every one by a pending deferred write.
 Playout delay (not kept). Holding each packet in the aligner for one or two
 cycles after its reads were issued changed nothing (753.1 Gb/s at 75 bytes
 with and without it) and cost two edges of latency. The aligner was already
-more than eight packets behind the reads; the loss came from refused reads
+more than eight packets behind the reads. The loss came from refused reads
 stalling the column FIFOs, not from a lack of slack.
 
 Deferred-write deadline (commit 2793fc5). A deferred write now waits for a
@@ -47,10 +47,12 @@ two entries (f635f32)      803.4    829.6      1037.6   1009.7   807.7
 
 The last row is from the sign-off bench run (``make function``) of commit
 306772d, which has the RTL of 2793fc5, and gives ``FIGURE sustained_gbps
-772.5``; the rows above it were measured with the bench before its last
-update. With READ_AHEAD_CELLS at 2 and 1 the 75-byte
-phase gave 680.0 and 421.7 Gb/s (close records, playout delay 2), so 3 is
-the only value worth keeping. Two deferred entries per macro (commit f635f32). The probes of the deadline
+772.5``. The rows above it were measured with the bench before its last
+update. With READ_AHEAD_CELLS at 2 and 1 the 75-byte phase gave 680.0 and
+421.7 Gb/s (close records, playout delay 2), so 3 is the only value worth
+keeping.
+
+Two deferred entries per macro (commit f635f32). The probes of the deadline
 rule pointed at the single register, so each data macro now holds two
 deferred writes in a ring, with a deadline of four cycles, and packets commit
 five cycles after stage 3. A read now waits only for an entry at its deadline
