@@ -12,8 +12,8 @@ FLOW_WORK ?= $(abspath $(BUILD_DIR))/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/packet_buffer/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/packet_buffer/base
 FLOW_CONFIG = $(abspath flow/config.mk)
-# The layout repeats exactly only at a fixed thread count; the run records
-# were made at four.
+# The layout repeats exactly only at a fixed thread count, and the run
+# records were made at four.
 FLOW_THREADS ?= 4
 
 FUNC_SDC = constraints/func.sdc
@@ -279,7 +279,7 @@ $(VIEWS_DIR)/packet_buffer_%.spef: $(SIGNOFF_PARASITICS)/%.spef | $(VIEWS_DIR)/
 
 # One mode's SDC with the sign-off helper's port budgets turned into
 # reference pins at SS. OpenROAD resolves them as the sign-off command does,
-# which the layout tool did not: it chose another reference register for clk.
+# whereas the layout tool chose another reference register for clk.
 $(VIEWS_DIR)/packet_buffer_%.sdc: constraints/%.sdc $(FINAL_NETLIST) $(SIGNOFF_PARASITICS)/SS.spef \
   scripts/write_sdc.tcl | $(VIEWS_DIR)/
 	MODE_SDC=$< FINAL_NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/SS.spef \

@@ -1,8 +1,4 @@
 # Open the data column channels again after the macro placer
-# The macro placer soft-blocks narrow passages between macros. The channel
-# between the two banks of a column holds the bank mux, the read registers
-# and the write drivers, so any blockage there goes. With the macros placed
-# by script there are none, and the gaps behind the pairs hold cells too.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -21,6 +17,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The macro placer soft-blocks narrow passages between macros. The channel
+# between the two banks of a column holds the bank mux, the read registers
+# and the write drivers, so any blockage there goes. With the macros placed
+# by script there are none, and the gaps behind the pairs hold cells too.
 set opened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -39,8 +39,8 @@ utl::info FLW 925 "channels: [llength $channels] found, $opened blockages remove
 # Bank logic of each column in its channel
 # The bank mux, read registers and deferred writes of column c talk to the
 # two macros of the column alone, but the placer draws them towards the
-# centre. An inclusive region keeps them in their channel; other cells may
-# still use it.
+# centre. An inclusive region keeps them in their channel, while other cells
+# may still use it.
 set column_pattern {^u_store\.g_column\[(\d+)\]\.}
 set channels [lsort -integer -index 0 $channels]
 set members {}

@@ -99,7 +99,7 @@ proc pad_clock_branch {loads sinks clock corner target cell location name} {
 }
 
 # Trunk branch that a clock pin hangs from (port, macro or centre), found by
-# walking up the tree to the first trunk buffer; empty off the trunks
+# walking up the tree to the first trunk buffer, or empty off the trunks
 proc trunk_branch {pin} {
   set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
   while {$iterm ne "NULL"} {

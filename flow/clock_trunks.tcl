@@ -1,11 +1,5 @@
 # Clock trunks: the port band, the data macro row and the centre
 
-# The root buffer at the clk pin feeds three branches. The port registers get
-# a balanced trunk along the north band, the data macros a trunk along the
-# row of their clock pins, and every other sink a tree that the tree builder
-# grows from the centre of the core. The trunk buffers are placed here and
-# kept, and the builder grows trees only below the port taps, the centre
-# buffer and the clock gates.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -117,7 +111,7 @@ proc join_taps {nodes y cell name} {
   return [lindex $nodes 0 1]
 }
 
-# Port band trunk, along the middle of the band
+# Balanced port band trunk, along the middle of the band
 set band_y [expr {($band_bottom + $core_top) / 2.0}]
 set port_nodes [span_taps [dict get $sinks port] $port_taps $core_left $core_right $band_y $tap_cell trunk_port]
 set port_root [join_taps $port_nodes $band_y $trunk_cell trunk_port]
@@ -128,11 +122,11 @@ set row_y [expr {[tcl::mathfunc::max {*}[lmap member $macro_pins {lindex $member
 set macro_nodes [span_taps $macro_pins $macro_taps $core_left $core_right $row_y $trunk_cell trunk_macro]
 set macro_root [join_taps $macro_nodes $row_y $trunk_cell trunk_macro]
 
-# Centre
+# Centre buffer, below which the tree builder grows every other sink's tree
 set centre_loads [lmap member [dict get $sinks centre] {lindex $member 2}]
 set centre [trunk_buffer $trunk_cell $centre_loads $middle [expr {($core_bottom + $core_top) / 2.0}] trunk_centre]
 
-# Root at the clk pin
+# Root at the clk pin, feeding the three branches
 set root [trunk_buffer $trunk_cell [list [input_pin $port_root] [input_pin $macro_root] [input_pin $centre]] \
   $middle [expr {$core_top - 2.0}] trunk_root]
 

@@ -1,29 +1,13 @@
 # Datapath slices by column
 
-# Chunk c of a beat is written to column c and leaves on the pins of chunk
-# group c, which stand above that column. Left alone, the placer drew the
-# stage-2 data and the read-ahead buffers of every column into one mass at
-# the centre, so every column's write and read data ran across the width and
-# down into its channel through one crowded mouth. Each column's data
-# registers now keep to a strip above it: the read-ahead levels low, next to
-# the column's channel, and the stage-2 and skid data high, under the port
-# band. The rotator and aligner muxes between them are free, so only the
-# rotation wires cross the width.
-#
-# The read-ahead counts and requests stay free. They close a loop through
-# the aligner's plan in one cycle, which missed by 104 ps on the global
-# routes with them in the strips of the outer columns (trial r16a), against
-# 99 ps from other paths with them free (trial f2), and free they also left
-# global routing 9,632 tracks over 115% against 12,896 (trial f1).
-#
-# The regions are inclusive, which is meant to let other cells in, but the
-# placer keeps them out. Each strip is therefore only as deep as its
-# registers need at the fill below: strips of 30 um stayed three quarters
-# empty and pushed the rest of the logic together.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 
+# The regions are inclusive, which is meant to let other cells in, but the
+# placer keeps them out. Each strip is therefore only as deep as its
+# registers need at this fill, since strips of 30 um stayed three quarters
+# empty and pushed the rest of the logic together.
 set ::fill 0.6
 set ::row_height 0.27
 set port_band 3.5
@@ -47,6 +31,21 @@ if {[dict size $slices] != 8} {
 }
 
 # Members of each slice, by register name
+# Chunk c of a beat is written to column c and leaves on the pins of chunk
+# group c, which stand above that column. Left alone, the placer drew the
+# stage-2 data and the read-ahead buffers of every column into one mass at
+# the centre, so every column's write and read data ran across the width and
+# down into its channel through one crowded mouth. Each column's read-ahead
+# levels now keep to a strip low, next to the column's channel, and its
+# stage-2 and skid data to a strip high, under the port band. The rotator and
+# aligner muxes between them are free, so only the rotation wires cross the
+# width.
+#
+# The read-ahead counts and requests stay free. They close a loop through
+# the aligner's plan in one cycle, which missed by 104 ps on the global
+# routes with them in the strips of the outer columns (trial r16a), against
+# 99 ps from other paths with them free (trial f2). Free, they also left
+# global routing 9,632 tracks over 115% against 12,896 (trial f1).
 set read_pattern {^u_unpacker\.g_column\[(\d+)\]\.u_column\.g_level\[}
 set stage_pattern {^u_packer\.(stage_data|u_port\.skid_data)\[(\d+)\]}
 set read_members {}

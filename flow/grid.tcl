@@ -7,8 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails climb to the M9 straps in via stacks, since M2 and M8 run parallel.
-# M8 straps run only over the macros: across the rows they would cut the
-# stacks of the other supply. Each supply has an M9 strap every 5.4 um, so
+# M8 straps run only over the macros, since across the rows they would cut
+# the stacks of the other supply. Each supply has an M9 strap every 5.4 um, so
 # that the 6 um state macros meet both. The cut pitch keeps the upper vias
 # apart as the ASAP7 rules want.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # M5 straps cross each macro's M4 supply pins and stack up to M8 straps,
 # which meet the M9 straps of the core grid. The grids start at the halo, so
-# the first M5 strap pair stands 1 um inside the macro: one in the halo
+# the first M5 strap pair stands 1 um inside the macro. One in the halo
 # hemmed in the pins of the link macros. The data macros get half the straps
 # of the link macros, since M6 over them is the only horizontal layer left to
 # the crossbar wires. The M8 straps are 0.544 um wide, because a via stack

@@ -69,7 +69,8 @@ foreach inst $data {
 
 # Link and state macros: back to back pairs at the centre of the core above
 # the data row, pins facing out to the logic. Link macros of bank 0 stand
-# west, bank 1 east; the tail state west beside the packer, the head state east.
+# west and bank 1 east, the tail state west beside the packer and the head
+# state east.
 set link [macros_of $link_master]
 set state [macros_of $state_master]
 if {[llength $link] != 4 || [llength $state] != 2} {
@@ -94,7 +95,7 @@ set pair_offset 60.0
 # The register files' pins are 0.024 um squares along one edge, with M4
 # supply stripes 0.048 um behind them. Where the pin column lies on an M5
 # track, the router reaches the pins by vias from M5, whose M4 enclosure
-# meets the stripes: link macro 0 stood so in route-10 and carried 293
+# meets the stripes. Link macro 0 stood so in route-10 and carried 293
 # violations at its pins, against 0 to 13 at the others. Each macro of a
 # pair moves outwards by up to seven sites to put its pins between two M5
 # tracks.
