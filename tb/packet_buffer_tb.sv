@@ -1074,7 +1074,7 @@ module packet_buffer_tb;
     settle("queue 6 and 5 drain");
     pb_log::check(kept.state == PACKET_SENT, "queue 6 packet not sent");
 
-    // Shallow queues with heavy reuse; gaps keep ingress below what egress drains
+    // Shallow queues with heavy reuse, gaps keeping ingress below what egress drains
     source.gap_percent = 30;
     send_random(2500, '1, 16, 600);
     settle("shallow queues");
@@ -1603,7 +1603,7 @@ module packet_buffer_tb;
     $display("LIMITS FREE %0d/%0d before the two-cell beat into bank %0d", free_cells[0], free_cells[1], bank);
 
     // Queue A's 12 chunks close its cell in one beat and the next cell in the beat that
-    // also carries queue B's four chunks; the long packet starts in the beat after
+    // also carries queue B's four chunks, and the long packet starts in the beat after
     pauses_before = ingress_pauses;
     longest_ingress_stall = 0;
     ender = send(queue_a, 192);
@@ -1809,7 +1809,7 @@ module packet_buffer_tb;
     stream.error(ERROR_FORMAT);
     malformed_case("chunk_valid not a prefix after a packet", stream);
 
-    // chunk_valid not a prefix inside a packet; the chunk after the hole carries an end
+    // chunk_valid not a prefix inside a packet, with an end on the chunk after the hole
     stream = new();
     packet = make_packet(11, 200);
     stream.on_start(packet);

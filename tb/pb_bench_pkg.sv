@@ -111,7 +111,7 @@ package pb_bench_pkg;
       scripted.delete();
     endfunction
 
-    // At most one start a beat; the next packet may start where the previous one ends
+    // At most one start a beat, and the next packet may start where the previous one ends
     local function pb_beat pack();
       pb_beat beat;
       pb_packet packet;
@@ -273,7 +273,7 @@ package pb_bench_pkg;
       this.name = name;
     endfunction
 
-    // Preamble and gap add 20 bytes a packet; the first and last eighth are left out
+    // Preamble and gap add 20 bytes a packet, and the first and last eighth are left out
     static function real rate(longint edges [$], int bytes [$], real period_ns);
       int count;
       int first;

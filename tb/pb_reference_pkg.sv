@@ -192,7 +192,7 @@ package pb_reference_pkg;
       error_bits = 0;
     endfunction
 
-    // N chunks in a row span at most one cell more than they fill; that cell also covers
+    // N chunks in a row span at most one cell more than they fill. That cell also covers
     // a new cell taken when the last packet ended on a cell boundary
     function int upper_cells(int queue_id);
       return (upper_chunks[queue_id] == 0) ? 1 : cells_of(upper_chunks[queue_id]) + 1;
@@ -257,7 +257,7 @@ package pb_reference_pkg;
       dropped_count++;
     endfunction
 
-    // A report stands for the oldest unreported packet of its queue; older ones were dropped
+    // A report stands for the oldest unreported packet of its queue. Older ones were dropped.
     function void report(int queue_id, int bytes, longint at_edge);
       int match;
       match = -1;
@@ -342,7 +342,7 @@ package pb_reference_pkg;
     endfunction
 
     // Reports carry only queue and length, so among packets of equal length a report
-    // can be matched to a dropped packet; the payload at egress then names the real one
+    // can be matched to a dropped packet. The payload at egress then names the real one
     // and the two records trade identities
     function bit reidentify(pb_packet expected, logic [127:0] first_chunk, int byte_count);
       pb_packet other;
