@@ -37,7 +37,7 @@ close $config
 set target_utilization 0.48
 set least_utilization 0.30
 set halo 1.0
-# The plan's channel is 14 um, widened from 10 um for the routing demand at
+# Channels of 14 um, widened from 10 um for the routing demand at
 # the channel mouths
 set channel_least 12.0
 set channel_most 16.0
