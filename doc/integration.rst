@@ -17,10 +17,10 @@ and is not signed off, so these figures will change with the final layout.
 Pins
 ----
 
-All 2,201 ingress, egress and scheduler pins and ``clk`` stand on the north
-edge, in the order of the neighbouring pipelines, so that the block's port
-registers line up under them without crossing wires. Chunk 0 is at the west
-corner. Each chunk group holds the ingress fields of its chunk, then the
+All 2,201 ingress, egress and scheduler pins and ``clk`` are placed on the
+north edge, in the order of the neighbouring pipelines, so that the block's
+port registers line up under them without crossing wires. Chunk 0 is at the
+west corner. Each chunk group holds the ingress fields of its chunk, then the
 egress fields of the same chunk, each bus from its lowest bit up.
 
 ========== ================================================================

@@ -210,14 +210,14 @@ spends 32 cycles giving each queue its first cell. ``ingress_ready`` and
 first sampled low until initialization ends, and ``egress_valid`` and
 ``scheduler_enqueue_valid`` are low over the same time. A transfer taken in
 the two cycles before that is lost with the rest of the stored traffic.
-``rst_n`` must be held low for at least 3 edges of ``clk``. Both readies
-rise within 40 cycles after ``rst_n`` is first sampled high, and a transfer
-in their first high cycle is taken normally. An APB access that is in progress during a core
-reset is held with ``apb_pready`` low until the core is out of reset, and then
-completes against the reset registers. The exception is an access whose
-answer is already crossing back to ``pclk`` when the core reset arrives, in
-the last two ``pclk`` cycles before ``apb_pready``. It completes with the
-answer from before the reset.
+``rst_n`` must be held low for at least 3 edges of ``clk``. Both readies rise
+within 40 cycles after ``rst_n`` is first sampled high, and a transfer in
+their first high cycle is taken normally. An APB access that is in progress
+during a core reset is held with ``apb_pready`` low until the core is out of
+reset, and then completes against the reset registers. The exception is an
+access whose answer is already crossing back to ``pclk`` when the core reset
+arrives, in the last two ``pclk`` cycles before ``apb_pready``. It completes
+with the answer from before the reset.
 
 ``presetn`` resets only the APB side of the register bridge. Traffic on the
 other ports goes on unchanged. ``apb_pready`` is low from the third ``pclk``

@@ -413,28 +413,27 @@ M5 track for ``clk``. The first estimate, 10,000 um2 of routed cells and a
 375 by 188 um die, assumed the planned 50,000 cells. The RTL came out at
 97,000 (see Sizing parameter).
 
-The 16 data macros stand in one row along the south edge, flush with the core
-edge, in column order from west to east so that column c lies under chunk
-group c. The two macros of a column face each other across a channel of
-14 um (see Routing demand), bank 0 mirrored with its pins east and bank 1
-unmirrored with its pins west. The row is 16 x 16.72 + 8 x 14 = 379.5 um
-wide in the 419 um core, which leaves about 5 um behind each pair. The
-channel holds the column's bank mux, read registers and write drivers, and
-neighbouring pairs stand back to back. The floorplan script places a tap in
-every channel row, because rows this short get none from the stock tap step
-(R11). Macro obstructions cover M1 to M4, so the crossbars cross the macros
-on M5 to M7.
+The 16 data macros are placed in one row along the south edge, flush with the
+core edge, in column order from west to east so that column c lies under chunk
+group c. The two macros of a column face each other across a channel of 14 um
+(see Routing demand), bank 0 mirrored with its pins east and bank 1 unmirrored
+with its pins west. The row is 16 x 16.72 + 8 x 14 = 379.5 um wide in the 419
+um core, which leaves about 5 um behind each pair. The channel holds the
+column's bank mux, read registers and write drivers, and neighbouring pairs
+stand back to back. The floorplan script places a tap in every channel row,
+because rows this short get none from the stock tap step (R11). Macro
+obstructions cover M1 to M4, so the crossbars cross the macros on M5 to M7.
 
-The port registers form a band along the north edge. Between that band and
-the macro row, the crossbar, the read-ahead buffer and the aligner are placed
-by column, slot c above column c. The queue manager with the four link macros
-and two state macros sits at the center under the scheduler pins and the clock
-root, with the macros' pin edges facing the logic. The link macros stand in
-two back-to-back pairs 60 um either side of the centre and the state macros
+The port registers form a band along the north edge. Between that band and the
+macro row, the crossbar, the read-ahead buffer and the aligner are placed by
+column, slot c above column c. The queue manager with the four link macros and
+two state macros sits at the centre under the scheduler pins and the clock
+root, with the macros' pin edges facing the logic. The link macros are placed
+in two back-to-back pairs 60 um either side of the centre and the state macros
 in one pair at the centre, each with 10 um of rows cut away in front of its
-pin edge, and each register file is moved by up to seven sites so that its
-pin column lies between two M5 tracks (runs/route-12.rst, route-13.rst). The
-APB bridge sits at the west edge.
+pin edge, and each register file is moved by up to seven sites so that its pin
+column lies between two M5 tracks (runs/route-12.rst, route-13.rst). The APB
+bridge sits at the west edge.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -487,29 +486,29 @@ hold 770 to 949 cells each (design review G4).
 Placement by column
 ~~~~~~~~~~~~~~~~~~~
 
-Each column's read-ahead buffer stands in a strip just above its macros, as
+Each column's read-ahead buffer is placed in a strip just above its macros, as
 wide as the column's two macros and their channel, and the stage-2 and skid
-data of chunk c stand in a strip under the port band above column c. The
+data of chunk c are placed in a strip under the port band above column c. The
 strips are regions of the placer, each as deep as its registers need at 60%
 fill (flow/columns.tcl). The bank logic of each column stays in its channel,
-as before. The rotator and aligner muxes, the queue manager and the head
-loop are placed freely between them.
+as before. The rotator and aligner muxes, the queue manager and the head loop
+are placed freely between them.
 
 The 2,201 north pins are placed on M5 and M7 in the neighbour's
 chunk-interleaved order. From the west corner come eight chunk groups, each
 with that chunk's ingress fields (data, valid, start, end, bytes) and then
 its egress fields. The per-beat ingress and egress signals, the scheduler
-signals and ``clk`` sit at the center between groups 3 and 4. Over the
-423 um edge that is about 5.2 pins per micron. APB, resets and scan stand
+signals and ``clk`` sit at the centre between groups 3 and 4. Over the
+423 um edge that is about 5.2 pins per micron. APB, resets and scan are
 on the west edge.
 
 Clock tree
 ----------
 
-The clock root is ``clk`` at the north center. The 2,200 port registers get a
+The clock root is ``clk`` at the north centre. The 2,200 port registers get a
 balanced trunk of their own along the north edge, the 16 data macros a trunk
 along the row of their clock pins at the top of each macro, and the remaining
-flops a tree from the center. Insertion must stay within 350 ps at SS for
+flops a tree from the centre. Insertion must stay within 350 ps at SS for
 every flop and macro clock pin, with 80 ps of skew over all of them, and the
 port registers must sit within 47 ps of their mean. Macro inputs need 50 ps of
 hold, so the macro clock pins are placed early within the 80 ps, which keeps
