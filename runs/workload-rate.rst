@@ -9,7 +9,7 @@ packet start per beat, so its ceiling is 807.7 Gb/s and it may lose less than
 1% of its beats. Ingress offers one packet a beat as well, so a beat lost on
 egress is never made up.
 
-Three changes were tried, each measured with the full workload run.
+Four changes were tried, each measured with the full workload run.
 
 Close records (commit 5deec29). With one packet per queue, a queue's head
 usually sat in a cell that was still filling when its head state was written,
@@ -45,10 +45,10 @@ deadline 2 (2793fc5)       776.9    772.5      1033.5   1007.3   807.7
 two entries (f635f32)      803.4    829.6      1037.6   1009.7   807.7
 ========================== ======== ========== ======== ======== ==========
 
-The last row is from the sign-off bench run (``make function``) of commit
-306772d, which has the RTL of 2793fc5, and gives ``FIGURE sustained_gbps
-772.5``. The rows above it were measured with the bench before its last
-update. With READ_AHEAD_CELLS at 2 and 1 the 75-byte phase gave 680.0 and
+The deadline-2 row is from the sign-off bench run (``make function``) of
+commit 306772d, which has the RTL of 2793fc5, and its ``FIGURE
+sustained_gbps`` was 772.5. The rows above it were measured with the bench
+before its last update, and the last row is described below. With READ_AHEAD_CELLS at 2 and 1 the 75-byte phase gave 680.0 and
 421.7 Gb/s (close records, playout delay 2), so 3 is the only value worth
 keeping.
 
