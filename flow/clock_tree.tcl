@@ -3,8 +3,11 @@
 # Clock gates
 # The RTL's gates are the smallest RVT ones and each drives a tree of its
 # own, which put up to 66 ps on their registers' insertion. The SLVT x4 gate
-# has the same pins and function.
-set gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# cut that, but on route-19 it still took 58 ps at SS in front of the
+# deferred-write registers, the latest clock pins (359.5 ps against 350).
+# The SLVT x8 gate has the same pins and function and, by its table, about
+# 15 ps less delay into the 17 fF of such a subtree.
+set gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -12,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr swapped
   }
 }
-utl::info FLW 982 "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
+utl::info FLW 982 "clock gates: $swapped made [$gate getName]"
 
 # Trunk rule, given to the trunk nets once the tree stands
 create_ndr -name clock_trunk -width *2 -spacing *2

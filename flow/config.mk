@@ -61,5 +61,17 @@ export PRE_GLOBAL_PLACE_TCL = $(HOOK_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HOOK_DIR)/checks.tcl
+# Repair keeps a fifth of each slew limit in hand: on route-19, seven pins
+# that the estimate put under the limit measured 0.388 ns at sign-off
+# against 0.32, on wires of 130 um.
+export SLEW_MARGIN = 20
+# Repeaters on every wire longer than this (um), before timing repair. On
+# route-19 link macro 0's read data ran 199 um to the head loop without one,
+# 135 ps of wire delay at SS on the worst path of signoff-02. At 100 um the
+# global routes had 5,104 tracks over 115% and -94.5 ps of setup, against
+# 9,897 and -136.5 ps without repeaters and 5,705 and -117.1 ps at 70 um
+# (runs/route-20.rst).
+export MAX_WIRE_LENGTH = 100
+export POST_RESIZE_TCL = $(HOOK_DIR)/wire_length.tcl
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1

@@ -111,6 +111,9 @@ proc output_net {inst} {
   return $net
 }
 
+# Cell of the scan output port buffers
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $order $chain]
@@ -143,9 +146,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_port $port
   }
 
-  # The scan output leaves its tie cell for the last flop of the chain
+  # The scan output leaves its tie cell for a port buffer after the last
+  # flop of the chain. The buffer stands where the chain ends, and the
+  # detailed placement puts it into a row.
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set old [$output_port getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$previous getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $net
   $output_port connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set drivers [$old getITerms]
