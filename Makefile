@@ -177,6 +177,8 @@ gds: $(FLOW_RESULTS)/6_final.gds
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 3
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 OPENROAD_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
 
@@ -188,7 +190,7 @@ CLOCK_SPEF ?= $(SIGNOFF_PARASITICS)/SS.spef
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/packet_buffer.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) \
+	signoff run signoff/packet_buffer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \
 	  > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(BUILD_DIR)/signoff.log; \
 	$(MAKE) -k own-checks || status=1; \
