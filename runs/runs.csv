@@ -100,3 +100,13 @@ route-19,cts,-80.2,-4746.3,1.5,-,-,17323
 route-19,grt,-99.2,-8643.7,6.5,0,-,18083
 route-19,route,-,-,-,-,421,18090
 route-19,signoff,-93.5,-8394.0,0.9,-,483,18090
+route-20-g1,place,-96.8,-8677.7,7.6,-,-,16947
+route-20-g1,cts,-116.4,-9706.1,0.8,-,-,17265
+route-20-g1,grt,-94.5,-12691.0,3.7,0,-,17976
+route-20-g1,route,-,-,-,-,415,-
+route-20-g2,place,-105.7,-7259.2,7.5,-,-,16746
+route-20-g2,cts,-87.9,-4397.5,1.1,-,-,16996
+route-20-g2,grt,-136.5,-26516.0,5.9,0,-,17785
+route-20-g3,place,-116.6,-10217.9,7.6,-,-,17357
+route-20-g3,cts,-96.0,-7304.2,1.7,-,-,17603
+route-20-g3,grt,-117.1,-34293.5,2.3,0,-,18423

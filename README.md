@@ -38,9 +38,13 @@ Figures come from these sources:
 - Layout and sign-off: route-19, built from the flow of commit f579914 on
   four threads (runs/route-19.rst), and the whole sign-off run signoff-02 on
   it, from a clean clone of f579914 (runs/signoff-02.rst, runs/signoff.csv).
-  Later commits change records, documents and the pending list only, so
-  `make signoff` on a clean checkout rebuilds the same layout.
-- Trials on the frozen outline: runs/route-12.rst to route-18.rst.
+- Trials on the frozen outline: runs/route-12.rst to route-20.rst.
+
+Commit 03a3d51 changed the flow (route-20: scan output buffers, a slew
+margin, repeaters on long wires, x8 clock gates), so `make signoff` on a
+clean checkout now builds the layout of route-20, not route-19. Release 1.0
+is the sign-off run of that build. Until its figures replace them, the
+table gives those of route-19 and signoff-02.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
