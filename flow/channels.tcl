@@ -75,21 +75,12 @@ foreach channel $channels {
 set pin_band 10.0
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set band [expr {round($pin_band * $dbu)}]
+set reach [expr {round($::env(PIN_BAND_REACH) * $dbu)}]
 set cut 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne "fakeregfile_128x64" && $master ne "fakeregfile_32x46"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set left [$box xMax]
-    set right [expr {[$box xMax] + $halo + $band}]
-  } else {
-    set left [expr {[$box xMin] - $halo - $band}]
-    set right [$box xMin]
-  }
-  set bottom [expr {[$box yMin] - $halo}]
-  set top [expr {[$box yMax] + $halo}]
 
+# Rows that cross the box lose the part inside it
+proc cut_rows {block left right bottom top} {
+  set cut 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top} continue
@@ -113,6 +104,31 @@ foreach inst [$block getInsts] {
     }
     incr cut
   }
+  return $cut
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "fakeregfile_128x64" && $master ne "fakeregfile_32x46"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set left [$box xMax]
+    set right [expr {[$box xMax] + $halo + $band}]
+    set far [expr {[$box xMin] - $halo}]
+  } else {
+    set left [expr {[$box xMin] - $halo - $band}]
+    set right [$box xMin]
+    set far [expr {[$box xMax] + $halo}]
+  }
+  set bottom [expr {[$box yMin] - $halo}]
+  set top [expr {[$box yMax] + $halo}]
+  incr cut [cut_rows $block $left $right $bottom $top]
+
+  # Past both ends of the pin edge, the band and the macro's width
+  set west [expr {min($left, $far)}]
+  set east [expr {max($right, $far)}]
+  incr cut [cut_rows $block $west $east [expr {$bottom - $reach}] $bottom]
+  incr cut [cut_rows $block $west $east $top [expr {$top + $reach}]]
 }
 utl::info FLW 927 "pin bands: $cut rows stop $pin_band um short of the link and state macro pins"
 

@@ -33,6 +33,10 @@ export IO_CONSTRAINTS = $(HOOK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(HOOK_DIR)/channels.tcl
+# The pin bands of the link and state macros reach this far (um) past both
+# ends of the pin edge, under the macro too. On route-20, 138 violations
+# stood within 12 um below link macro 1's pin corner, on M2 to M6.
+export PIN_BAND_REACH = 10.0
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
