@@ -40,10 +40,11 @@ Figures come from these sources:
   it, from a clean clone of f579914 (runs/signoff-02.rst, runs/signoff.csv).
 - Trials on the frozen outline: runs/route-12.rst to route-20.rst.
 
-Commit 03a3d51 changed the flow (route-20: scan output buffers, a slew
-margin, repeaters on long wires, x8 clock gates), so `make signoff` on a
-clean checkout now builds the layout of route-20, not route-19. Release 1.0
-is the sign-off run of that build. Until its figures replace them, the
+Commits 03a3d51 (route-20: scan output buffers, a slew margin, repeaters on
+long wires, x8 clock gates) and the pin bands that reach past the macro ends
+(route-21) changed the flow, so `make signoff` on a clean checkout now builds
+the layout of route-21, not route-19. Release 1.0 is the sign-off run of
+that build. Until its figures replace them, the
 table gives those of route-19 and signoff-02.
 
 | Target | Specification | Measured | Run |
