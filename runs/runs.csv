@@ -110,3 +110,7 @@ route-20-g2,grt,-136.5,-26516.0,5.9,0,-,17785
 route-20-g3,place,-116.6,-10217.9,7.6,-,-,17357
 route-20-g3,cts,-96.0,-7304.2,1.7,-,-,17603
 route-20-g3,grt,-117.1,-34293.5,2.3,0,-,18423
+route-21-h1,place,-68.3,-2313.2,2.0,-,-,17100
+route-21-h1,cts,-74.6,-4023.2,2.2,-,-,17384
+route-21-h1,grt,-58.6,-4178.8,5.1,0,-,17813
+route-21-h1,route,-,-,-,-,0,-
