@@ -37,10 +37,11 @@ detailed routing violations    415        0
 
 The first call of the router left nets open, and the second call, from the
 routed state, ended with no violation (3.5 minutes each). Setup improved as
-well, since the cells that left the corners let the placer keep the head
-loop's gates closer to the link macros. The worst path at global routing is
-now the head state macro to link macro 0's read address (-58.6 ps), the
-loop of design review G2.
+well. The cause was not traced. It is not a move of the head loop, whose
+registers stand at x = 346 to 380 um (middle half) against 340 to 373 um in
+g1, 65 um and more east of the east link pair. The worst path at global
+routing is now the head state macro to link macro 0's read address
+(-58.6 ps), the loop of design review G2.
 
 Two figures went the wrong way. Insertion on the global routes is 379.1 ps
 (the tree's mean rose by 14 ps with the new placement), and the SLVT share
