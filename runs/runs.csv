@@ -114,3 +114,6 @@ route-21-h1,place,-68.3,-2313.2,2.0,-,-,17100
 route-21-h1,cts,-74.6,-4023.2,2.2,-,-,17384
 route-21-h1,grt,-58.6,-4178.8,5.1,0,-,17813
 route-21-h1,route,-,-,-,-,0,-
+route-22-h2,place,-91.9,-4473.4,1.5,-,-,-
+route-22-h2,cts,-69.1,-2265.0,-,-,-,-
+route-22-h2,grt,-388.8,-487324.0,2.0,8302,-,-
