@@ -20,13 +20,13 @@ by a placer region between the link pairs' pin bands (x = centre +/- 40 um,
 y = 96 to 186 um), so that the loop's gates would follow them to the
 centre.
 
-============================== ========== ==========
-Figure                         h1         h3
-============================== ========== ==========
-setup WNS, placed (ps)         -68.3      -293.3
-setup TNS, placed (ps)         -2,313     -226,460
-link macro to link macro (ps)  -58.6 (grt) -268.3 (placed)
-============================== ========== ==========
+================================ ============ ===============
+Figure                           h1           h3
+================================ ============ ===============
+setup WNS, placed (ps)           -68.3        -293.3
+setup TNS, placed (ps)           -2,313       -226,460
+link macro to link macro (ps)    -58.6 (grt)  -268.3 (placed)
+================================ ============ ===============
 
 The region made every loop of the centre worse at placement. The aligner's
 take count (-293.3 ps) and the packer's placement control (-289.7 ps) lost
