@@ -19,4 +19,7 @@ if {![design_is_routed]} {
   exit 0
 }
 
+# Repair on the routed layout
+source $::env(HOOK_DIR)/eco.tcl
+
 write_def $::env(RESULTS_DIR)/route.def

@@ -38,6 +38,12 @@ export SETUP_SLACK_MARGIN = 0
 # since its nets cross the whole die.
 export SCAN_ENABLE_SLEW_MARGIN = 20
 
+# Repair on the routed layout (flow/eco.tcl), with the margins of the
+# repair before routing. The route stage drops the flow's own margin
+# variables, so these have names of their own.
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Global and detailed routing
 # The last overflow of global routing is left to detailed routing, which
 # reports what it cannot mend.

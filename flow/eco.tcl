@@ -1,0 +1,57 @@
+# Timing repair on the routed layout, on extracted wires
+
+# The global routes read hold about 18 ps better at FF than the extracted
+# layout (route-21: +5.1 ps against -13.4 ps), and a larger hold margin
+# before routing cost 900 routing violations (route-24). So the routed layout
+# is repaired in two rounds: setup at SS, hold in both modes at SS and FF,
+# then the changed nets are routed again. A third round gained nothing.
+source $::env(HOOK_DIR)/modes.tcl
+set block [ord::get_db_block]
+
+proc eco_slack {label} {
+  utl::info FLW 995 "$label: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+eco_slack "routed"
+
+for {set round 1} {$round <= 2} {incr round} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_placing_again -verbose
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_placing_again -verbose
+  detailed_placement
+  check_placement
+
+  # Nets of new, moved and resized cells lose their wires
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 996 "repair round $round: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  eco_slack "repair round $round"
+}
