@@ -117,3 +117,9 @@ route-21-h1,route,-,-,-,-,0,-
 route-22-h2,place,-91.9,-4473.4,1.5,-,-,-
 route-22-h2,cts,-69.1,-2265.0,-,-,-,-
 route-22-h2,grt,-388.8,-487324.0,2.0,8302,-,-
+route-24-h4,place,-68.3,-2313.2,2.0,-,-,17100
+route-24-h4,cts,-74.6,-4036.9,2.2,-,-,17732
+route-24-h4,grt,-59.0,-2561.7,12.5,0,-,18260
+route-24-h4,route,-,-,-,-,916,-
+route-24-h5,route,-44.8,-,5.4,-,0,-
+route-24-h5,final,-45.0,-1779.3,5.4,-,0,17938
