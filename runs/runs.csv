@@ -123,3 +123,5 @@ route-24-h4,grt,-59.0,-2561.7,12.5,0,-,18260
 route-24-h4,route,-,-,-,-,916,-
 route-24-h5,route,-44.8,-,5.4,-,0,-
 route-24-h5,final,-45.0,-1779.3,5.4,-,0,17938
+route-21-release,route,-,-,-,-,0,17820
+route-21-release,signoff,-51.8,-,-14.4,-,0,17820
