@@ -233,9 +233,15 @@ their ``+test=`` argument.
        gates of the loop stand at x = 214 to 339 um. With the pairs at 50 um
        (r13c) the loop missed by 51.6 ps.
      - serious
-     - Open. The loop still misses on route-19. The pairs stay at 60 um,
-       since at 50 um the centre did not route (route-13).
-     - route-13, route-19 (signoff-02)
+     - Open. The pairs stay at 60 um, since at 50 um the centre did not
+       route (route-13). Repeaters on wires over 100 um took the 135 ps of
+       unbuffered wire off the loop (route-20), and the loop missed by
+       51.8 ps in the release run. Its gates gather 65 um and more east of
+       the east pair, beside the head loop's registers. Link macros stacked
+       with their pins facing the centre (route-22) and a placer region
+       for the head loop in the centre (route-23) both made timing or
+       routing far worse.
+     - route-13, route-19 (signoff-02), route-20 to route-23
    * - G3
      - The worst cut in "Routing demand" counts 1,024 wires for the stage-2
        data, as for one 8:1 mux per output column. ``pb_rotator`` is three

@@ -8,11 +8,11 @@ and scan come in from the west. The ports and their behaviour are specified
 in "Packet buffer interface", and the design itself in "Packet buffer plan".
 
 The outline is frozen at 423.48 by 211.74 um, a 2:1 rectangle with its long
-side north. The figures below that come from a layout are from run route-19,
-the first layout on that outline whose nets all routed, and from sign-off run
-signoff-02 on it, unless they name route-08 (an earlier layout on a 435.29 by
-217.64 um outline) and signoff-01. route-19 still has 421 routing violations
-and is not signed off, so these figures will change with the final layout.
+side north. The figures below that come from a layout are from release 1.0
+(commit ddf3a77, layout route-21) and its sign-off run signoff-03, unless
+they name route-08 (an earlier layout on a 435.29 by 217.64 um outline) and
+signoff-01. Release 1.0 routed clean but is not signed off, so these figures
+will change with the final layout.
 
 Pins
 ----
@@ -85,26 +85,26 @@ at SS to every flop and macro clock pin, 80 ps of skew over all of them, and
 Port budgets count from the mean clock arrival at the port registers, so this
 mean is the figure the neighbours' timing needs. The chip tree should deliver
 ``clk`` to the block's pin that much earlier than to the neighbours' registers
-that face it. From the SS insertion report of route-19 with the parasitics of
-signoff-02 (runs/clock-insertion-route-19.rst), counted from the ``clk`` pin
-with the 5% derates:
+that face it. From the SS insertion report of release 1.0 with the
+parasitics of signoff-03 (runs/clock-insertion-route-21.rst), counted from
+the ``clk`` pin with the 5% derates:
 
 ================ ====== ========== ========== ==========
 Group            Pins   Early mean Late mean  Late range
 ================ ====== ========== ========== ==========
-port registers   2,193  273.3 ps   316.5 ps   294.6 to 330.5 ps
-macro clock pins 22     270.4 ps   312.6 ps   296.0 to 331.6 ps
-other flops      16,204 273.5 ps   317.3 ps   291.7 to 359.5 ps
-``pclk`` flops   61     239.2 ps   275.7 ps   274.7 to 276.6 ps
+port registers   2,193  288.6 ps   335.7 ps   322.5 to 355.5 ps
+macro clock pins 22     274.1 ps   316.6 ps   294.9 to 338.1 ps
+other flops      16,204 294.0 ps   341.1 ps   314.3 to 388.4 ps
+``pclk`` flops   61     255.4 ps   294.7 ps   289.1 to 300.3 ps
 ================ ====== ========== ========== ==========
 
-route-19 meets the skew limit (67.8 ps) and the port register spread
-(21.9 ps) and misses the insertion limit by 9.5 ps (359.5 ps). The ``pclk``
+Release 1.0 meets the port register spread (19.8 ps) and misses the
+insertion limit (388.4 ps) and the skew limit (93.5 ps). The ``pclk``
 tree starts behind a chain of delay buffers at its pin, which brings its
 registers near the ``clk`` registers for the shift mode, in which one tester
-clock drives both pins. The FF timing model of the same layout gives 172.3
-to 232.9 ps from the ``clk`` pin to the registers, and the SS model 249.0 to
-324.0 ps, for a sharp edge at the pin.
+clock drives both pins. The FF timing model of the same layout gives 174.9
+to 260.8 ps from the ``clk`` pin to the registers, and the SS model 253.3 to
+351.8 ps, for a sharp rising edge at the pin.
 
 Port budgets
 ------------
@@ -171,7 +171,7 @@ Scan
 ----
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, with ``scan_en`` high in shift. In route-19 (as in
+``scan_out[15:0]``, with ``scan_en`` high in shift. In release 1.0 (as in
 route-08) the chains hold 18,458 scan flops:
 
 ========== ====== =========================================================
@@ -186,7 +186,7 @@ Chains     Flops  Notes
 ========== ====== =========================================================
 
 Each scan flop passes the chain on from its inverting output. The chain
-trace of route-19 (``scripts/scan_chains.py``) counts an odd number of
+trace of release 1.0 (``scripts/scan_chains.py``) counts an odd number of
 inversions on chains 10 to 15 only, so those hand out the complement of the
 data shifted in, and ``make scan-shift`` shifts every chain on the routed
 netlist. The lockup latch, clocked by ``pclk``, sits where chain 0
@@ -205,8 +205,8 @@ The test procedure is:
 Capturing both domains in one pulse is not allowed. The crossings between
 ``clk`` and ``pclk`` have no capture timing, and one tester clock reaches the
 ``pclk`` flops at nearly the time of the ``clk`` flops only because of the
-delay at the ``pclk`` pin (276 ps against 317 ps of late insertion on
-route-19), and the bridge's held address and data have no margin for a
+delay at the ``pclk`` pin (295 ps against 336 ps of late insertion at the
+port registers in release 1.0), and the bridge's held address and data have no margin for a
 capture of both domains in one pulse (R12 in "Design review").
 
 Registers
@@ -235,9 +235,8 @@ The block's static IR-drop limit is 2% of each rail (12.6 mV at 0.63 V),
 counted from its M9 straps down, with the macros loaded at 3 mW per data
 macro and 1.5 mW per register file (estimates). The chip's drop to the M9
 straps comes on top of it, so the chip grid must be budgeted with the block's
-2% counted in. route-08 drew 210.7 mW in the workload run (about 0.33 A a
-rail) and dropped 7.5% on ``VDD`` and 3.9% on ``VSS`` at the state macros
-(signoff-01), which is an open item of the block.
+2% counted in. Release 1.0 drew 217.9 mW in the workload run (about 0.35 A
+a rail) and dropped 8.6 mV (1.2%) on each rail (signoff-03).
 
 Hand-off views
 --------------
@@ -245,8 +244,8 @@ Hand-off views
 ``make views`` builds every view into ``build/views`` from the final layout of
 the flow (``FLOW_WORK``) and the parasitics of the last sign-off run
 (``SIGNOFF_PARASITICS``, by default ``build/signoff/parasitics``), and checks
-them. ``make signoff`` ends with it. The views named below were built from
-route-19 and signoff-02, with ``make views`` after that sign-off run.
+them. ``make signoff`` ends with it. The views named below were built by
+``make signoff`` of release 1.0, from its layout and signoff-03.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +257,7 @@ route-19 and signoff-02, with ``make views`` after that sign-off run.
      - Content
    * - GDS
      - ``packet_buffer.gds``
-     - the flow's GDS step (route-19), copied
+     - the flow's GDS step (release 1.0), copied
      - the merged layout with its filler cells (the flow adds no metal fill
        on ASAP7). The 22 macros are empty cells, since the kit's SRAM macros
        come without a layout.
@@ -277,12 +276,12 @@ route-19 and signoff-02, with ``make views`` after that sign-off run.
        without ``set_driving_cell``, so no driver counts into the arcs
    * - netlist
      - ``packet_buffer.v``
-     - the flow (route-19), copied
+     - the flow (release 1.0), copied
      - the routed netlist with the scan chains
    * - SPEF
      - ``packet_buffer_SS.spef``, ``packet_buffer_TT.spef``,
        ``packet_buffer_FF.spef``
-     - the sign-off command's extraction (signoff-02), copied from
+     - the sign-off command's extraction (signoff-03), copied from
        ``SIGNOFF_PARASITICS``
      - parasitics at each sign-off corner. ASAP7 has one set of extraction
        rules, so the three files are the same.
@@ -296,14 +295,14 @@ route-19 and signoff-02, with ``make views`` after that sign-off run.
 The models leave out the bounds between ``clk`` and ``pclk``, because the
 layout tool drops exceptions that end on a clock, but those bounds apply
 between registers inside the block only. The block misses setup by
-93.5 ps at SS on route-19 (the timing of the SS model's session), so its
+51.8 ps at SS in release 1.0 (the timing of the SS model's session), so its
 inside paths do not yet meet the 941 ps period.
 
 The SDC files are resolved by OpenROAD, as in the sign-off command. In mode
-func it picks the sign-off command's reference registers (on route-19
-``u_unpacker.g_column[7].u_column.g_level[0].level_register[112]`` for
-``clk`` and ``u_apb_bridge.register_write_data[4]`` for ``pclk``). In mode
-shift it picks ``u_unpacker.u_head_loop.closed_cell[553]``. On route-08 the
+func it picks the sign-off command's reference registers (in release 1.0
+``u_packer.stage_data[524]`` for ``clk`` and ``u_apb_bridge.apb_prdata[29]``
+for ``pclk``). In mode shift it picks
+``u_unpacker.u_dequeue_port.packet_count[244]``. On route-08 the
 sign-off command picked another register in mode shift, since OpenSTA passes
 no clock edge through a clock gate whose test enable is held at 1 and so
 leaves the gated registers out of the mean. There the two registers' clocks
@@ -317,7 +316,7 @@ repeat the slow clock to output), and loads each SDC with the netlist alone,
 which must give no message. ``make views-check-bad`` breaks each view in one
 of these ways and passes only when the check fails on every one.
 
-None of these views is fit for the chip yet. route-19 leaves 421 routing
-violations and misses setup, and signoff-02 is not SIGNOFF PASS (see
-runs/signoff-02.rst). The views will be built again by ``make signoff`` on
-the final layout.
+None of these views is fit for the chip yet. Release 1.0 misses setup,
+hold at FF and the clock insertion and skew limits, and signoff-03 is not
+SIGNOFF PASS (see runs/signoff-03.rst). The views will be built again by
+``make signoff`` on the final layout.

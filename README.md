@@ -12,92 +12,97 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placement of run route-19 on the frozen outline
-(423.48 by 211.74 um): the data macros in column order along the south edge
-with their bank logic in the 14 um channels, each column's read-ahead data
-in a strip above it, the link and state macros at the centre with their pin
-bands, and the port registers under the 2,201 north pins.
+The picture shows the placement of release 1.0 (layout route-21) on the
+frozen outline (423.48 by 211.74 um): the data macros in column order along
+the south edge with their bank logic in the 14 um channels, each column's
+read-ahead data in a strip above it, the link and state macros at the
+centre with their pin bands, and the port registers under the 2,201 north
+pins. The project's sign-off is the `signoff` command, and only SIGNOFF
+PASS is signed off.
 
-## Status
+## Release 1.0
 
-The slice is not signed off. The RTL is frozen (the RTL of commit 7bb0565,
-see "RTL freeze" in `doc/plan.rst`), and the outline is frozen at 423.48 by
-211.74 um (89,668 um2), sized for 48% utilization. The latest layout,
-route-19, is the first on the frozen outline whose nets all routed, and the
-whole sign-off run on it (signoff-02, SIGNOFF FAIL) passes every check but
-routing, LVS, slack and electrical: detailed routing leaves 421 violations (133 shorts in
-LVS) in the crowded centre around the link macros, setup misses by 93.5 ps
-at SS, seven pins exceed the slew limit and four scan outputs have no
-buffer. Of the project's own checks, clock insertion misses by 9.5 ps and
-the rest pass. `signoff/pending` lists every miss.
+Release 1.0 is commit ddf3a77. It is not signed off. Its `make signoff`
+run from a clean checkout (signoff-03, runs/signoff-03.rst) ended SIGNOFF
+FAIL with 24 checks passing. The layout routed with no violation, and LVS,
+the DRC sample, IR drop, slew, port buffers, clock slew, the function
+checks and the scan and reset checks all pass. These items are open in it:
 
-Figures come from these sources:
+- Setup misses by 51.8 ps at SS on 59 endpoints, on the head loop from the
+  head state macro to the link macros' read addresses (design review G2).
+- Hold misses by 14.4 ps at FF on 153 endpoints and by 5.3 ps at TT on 2,
+  mostly at scan inputs of the deferred-write registers. This item was not
+  on the pending list when the run was made.
+- Clock insertion is 388.4 ps at SS against 350 ps, and skew 93.5 ps
+  against 80 ps (`make clock-check`, runs/clock-insertion-route-21.rst).
+- Routing, LVS and electrical failed only on pending rows under which
+  nothing failed any more. Those rows were removed after the run.
 
-- RTL, testbench, coverage and mutants: the RTL of 7bb0565, `make function`,
-  and the same checks inside signoff-02.
-- Layout and sign-off: route-19, built from the flow of commit f579914 on
-  four threads (runs/route-19.rst), and the whole sign-off run signoff-02 on
-  it, from a clean clone of f579914 (runs/signoff-02.rst, runs/signoff.csv).
-- Trials on the frozen outline: runs/route-12.rst to route-20.rst.
+The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
+`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
+(89,668 um2), sized for 48% utilization.
 
-Commits 03a3d51 (route-20: scan output buffers, a slew margin, repeaters on
-long wires, x8 clock gates) and the pin bands that reach past the macro ends
-(route-21) changed the flow, so `make signoff` on a clean checkout now builds
-the layout of route-21, not route-19. Release 1.0 is the sign-off run of
-that build. Until its figures replace them, the
-table gives those of route-19 and signoff-02.
+## After release 1.0
 
-| Target | Specification | Measured | Run |
+Commit 89c406b adds a repair of setup and hold on the routed layout, in two
+rounds on extracted wires (runs/route-24.rst). On trial h5, which is the
+release layout with that stage, the flow's own extraction reads hold at FF
++5.4 ps (from -13.4 ps) and setup -44.8 ps (from -53.3 ps), with no routing
+violation. No sign-off run has been made on it, so the table gives the
+figures of release 1.0. `make signoff` on a clean checkout of the latest
+commit builds the layout of h5. Later commits add records and documents
+only.
+
+| Target | Specification | Measured (release 1.0 unless named) | Run |
 |---|---|---|---|
-| Sustained rate, both ways at once | at least 800 Gb/s | 803.4 Gb/s (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7); 805.5 in the sign-off run | bench `test=workload`, runs/workload-rate.rst |
-| Dequeue latency | at most 8 cycles | 6 cycles | bench `test=latency` |
-| Testbench runs | all pass | 12 of 12 | `make function` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make function` |
-| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | `make function` |
-| Cells | planned 97,146, at most 195,000 | 97,168 after synthesis (READ_AHEAD_CELLS 3) | runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | -93.5 ps on 353 of 39,818 endpoints (link read loop, design review G2) | route-19 / signoff-02, commit f579914 |
-| Hold at FF, extracted | at least 0 | +0.9 ps (func); shift +16.7 ps at SS | route-19 / signoff-02, commit f579914 |
-| Utilization | 48% on the final layout | 48.72% | `make layout-check`, route-19 / signoff-02, commit f579914 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, route-19 / signoff-02, commit f579914 |
-| No unknown control output after reset | none | none | `make four-state`, route-19 / signoff-02, commit f579914 |
-| Clock insertion at SS | at most 350 ps | 359.5 ps (extracted) | `make clock-check`, route-19 / signoff-02, commit f579914, runs/clock-insertion-route-19.rst |
-| Clock skew | at most 80 ps | 67.8 ps (extracted) | `make clock-check`, route-19 / signoff-02, commit f579914 |
-| Port registers off their mean | within 47 ps | 21.9 ps | `make clock-check`, route-19 / signoff-02, commit f579914 |
-| Hold buffers | under 10% of cell area | 3.93% | `make layout-check`, route-19 / signoff-02, commit f579914 |
-| SLVT share | at most 28% of cells | 23.25% | `make layout-check`, route-19 / signoff-02, commit f579914 |
-| Detailed routing | no violation | 421 left, every net routed | runs/route-19.rst, commit f579914 |
-| IR drop | 2% per rail | 1.2% (VDD, 8.6 mV), 1.2% (VSS, 8.6 mV) | route-19 / signoff-02, commit f579914 |
-| Clock slew at TT | at most 60 ps | every clock pin under 60 ps | route-19 / signoff-02, commit f579914 |
-| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | route-19 / signoff-02, commit f579914 |
-| LVS | clean | 133 shorts | route-19 / signoff-02, commit f579914 |
-| Slew and port buffers | 0.32 ns at most; a buffer at every port | 7 pins at 0.388 ns; scan_out[12] to [15] without buffer | route-19 / signoff-02, commit f579914 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views`, route-19 / signoff-02, commit f579914, doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing (483 markers) and LVS (133 shorts) open; slack (setup -93.5 ps) and electrical (7 slew pins, 4 unbuffered scan outputs) fail; IR, DRC and clocks failed only on pending rows under which nothing failed any more (removed since) | runs/signoff-02.rst, runs/signoff.csv, route-19 / signoff-02, commit f579914 |
+| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-03, commit ddf3a77; runs/workload-rate.rst |
+| Dequeue latency | at most 8 cycles | 6 cycles | signoff-03, commit ddf3a77 |
+| Testbench runs | all pass | 16 of 16 bench items | signoff-03, commit ddf3a77 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-03, commit ddf3a77 |
+| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-03, commit ddf3a77 |
+| Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-03, commit ddf3a77; runs/sizing.rst |
+| Setup at SS, extracted | at least 0 | -51.8 ps on 59 of 39,818 endpoints (head loop, design review G2); -44.8 ps on trial h5 (flow's extraction) | signoff-03, commit ddf3a77; route-24, commit 89c406b |
+| Hold, extracted | at least 0 | -14.4 ps at FF on 153 endpoints, -5.3 ps at TT on 2; +5.4 ps at FF on trial h5 (flow's extraction) | signoff-03, commit ddf3a77; route-24, commit 89c406b |
+| Utilization | 48% on the final layout | 48.42% | `make layout-check`, signoff-03, commit ddf3a77 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-03, commit ddf3a77 |
+| No unknown control output after reset | none | none | `make four-state`, signoff-03, commit ddf3a77 |
+| Clock insertion at SS | at most 350 ps | 388.4 ps (extracted) | `make clock-check`, signoff-03, commit ddf3a77, runs/clock-insertion-route-21.rst |
+| Clock skew | at most 80 ps | 93.5 ps (extracted) | `make clock-check`, signoff-03, commit ddf3a77 |
+| Port registers off their mean | within 47 ps | 19.8 ps | `make clock-check`, signoff-03, commit ddf3a77 |
+| Hold buffers | under 10% of cell area | 2.66% | `make layout-check`, signoff-03, commit ddf3a77 |
+| SLVT share | at most 28% of cells | 27.32% | `make layout-check`, signoff-03, commit ddf3a77 |
+| Detailed routing | no violation | 0 | signoff-03, commit ddf3a77, runs/route-21.rst |
+| IR drop | 2% per rail | 1.2% (VDD, 8.6 mV), 1.2% (VSS, 8.6 mV) | signoff-03, commit ddf3a77 |
+| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-03, commit ddf3a77 |
+| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | signoff-03, commit ddf3a77 |
+| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-03, commit ddf3a77 |
+| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit, every port buffered | signoff-03, commit ddf3a77 |
+| Power | reported | 217.9 mW with the workload's activity | signoff-03, commit ddf3a77 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-03, commit ddf3a77, doc/integration.rst |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on setup (pending) and hold; routing, LVS and electrical failed only on stale pending rows | runs/signoff-03.rst, runs/signoff.csv, commit ddf3a77 |
 
 The design is flat, so there is no hierarchy for flat timing across levels
-to judge.
+to judge. `signoff/pending` lists every miss that stands.
 
 ## Open items
 
-- Detailed routing of route-19 leaves 421 violations, most west of the east
-  link pair and at link macro 1's pin edge, where the head loop's logic
-  meets the link macros' pins (runs/route-19.rst). Three attempts at the
-  crowded centre are recorded: more room at the macros (route-13), padding
-  (route-14) and flat rotator selects (route-17, taken back because they
-  made the demand four times worse). A second call of the router closed
-  the open nets (route-19); further calls gain nothing.
-- Setup misses by 93.5 ps at SS on 353 endpoints. The worst is the
-  unpacker's loop from one link read to the next read address, which runs
-  between the two link pairs (design review G2); the aligner's plan loop
-  and the packer's stage-2 placement follow (route-13 to route-19).
-- Clock insertion is 359.5 ps at SS against 350 ps, at the deferred-write
-  registers behind their slot clock gates in the column channels
-  (runs/clock-insertion-route-19.rst, runs/clock-03.rst). The planned own
-  trunks were built and lost to the builder's tree (runs/clock-02.rst).
-- Seven pins of one gate exceed the slew limit, and scan_out[12] to [15]
-  have no buffer at the port (signoff-02).
+- Setup misses on the head loop (design review G2). Repeaters on long wires
+  (route-20) and the pin bands past the macro ends (route-21) took it from
+  -93.5 to -51.8 ps, and the repair on the routed layout to -44.8 ps on the
+  flow's extraction (route-24). Link macros stacked to face the centre
+  (route-22) and a placer region for the head loop (route-23) made it far
+  worse. The loop's gates gather beside the head loop's registers, 65 um
+  and more east of the east link pair.
+- Hold at FF fails in release 1.0, and the repair on the routed layout that
+  closes it on the flow's extraction has had no sign-off run
+  (route-24).
+- Clock insertion (388.4 ps) and skew (93.5 ps) miss at the deferred-write
+  registers behind their slot clock gates. Attempts so far: tree settings
+  (runs/clock-01.rst to clock-03.rst), own trunks (clock-02, lost to the
+  builder's tree), x8 clock gates (route-20) and gate copies for groups
+  over 32 registers (route-25).
 - The design review's rows G2 and G3 are open (doc/design_review.rst).
-- The cell count is 97,168, first planned at 50,000 and now planned at
+- The cell count is 97,146 (97,168 in synthesis's own count), first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
   change that saves about 4,760 cells with the same behaviour was reverted
   because the equivalence check could not decide it (runs/area-slots.rst).
@@ -105,8 +110,9 @@ to judge.
 - One drawn mutant survives within the bar: a stuck low bit of the drop
   mode set for a refused start. The sign-off command's own proof of it does
   not finish, and `make placement-proof` proves that it changes nothing.
-- The hand-off views of route-19 are built and checked, but the layout is
-  not signed off, so they are not fit for the chip (doc/integration.rst).
+- The hand-off views of release 1.0 are built and checked, but the layout
+  is not signed off, so they are not fit for the chip
+  (doc/integration.rst).
 - `make -n signoff` runs the sign-off command, since its recipe calls make
   recursively.
 
@@ -134,7 +140,7 @@ broken due rule) and the Murphi models.
 | `make floorplan-check` | outline, macros, pins, taps, chains and layers |
 | `make picture` | `doc/placement.png` |
 | `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS |
-| `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` and `make views` |
+| `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` and `make views`; `SIGNOFF_JOBS` and `SIGNOFF_ARGS` (such as `--record`) go to the command |
 | `make own-checks` | layout, clock, scan shift and four-state checks of the final layout and netlist |
 | `make own-checks-bad` | the same checks on bad inputs, each of which must fail |
 | `make views` | GDS, abstract, SS and FF timing models, netlist, SPEF of every corner and one stand-alone SDC per mode into `build/views`, with their check |
