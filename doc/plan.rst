@@ -432,8 +432,11 @@ root, with the macros' pin edges facing the logic. The link macros are placed
 in two back-to-back pairs 60 um either side of the centre and the state macros
 in one pair at the centre, each with 10 um of rows cut away in front of its
 pin edge, and each register file is moved by up to seven sites so that its pin
-column lies between two M5 tracks (runs/route-12.rst, route-13.rst). The APB
-bridge sits at the west edge.
+column lies between two M5 tracks (runs/route-12.rst, route-13.rst). The cut
+also reaches 10 um past both ends of the pin edge, under the band and the
+macro's width, so that no cells stand at the pin corners where the escapes
+turn. That took the last 415 routing violations to none (runs/route-21.rst).
+The APB bridge sits at the west edge.
 
 Routing demand
 ~~~~~~~~~~~~~~
