@@ -4,11 +4,12 @@ Design review
 The plan was reviewed twice against the requirements. The first review
 raised R1 to R12 and the second S1 to S4. The model checks raised F1, and the
 bench runs on the RTL raised F2 to F4. A third review (G rows) covered the
-floorplan change of route-12 and route-13.
+floorplan change of route-12 and route-13, and a fourth review (H rows)
+covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5 and G6 are fixed, and G2 and G3 are still open. Where a later change
+G4, G5 and G6 are fixed, and G2 and G3 are still open, as are H4 to H8. Where a later change
 replaced a fix, the row gives the fix as it stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -295,3 +296,84 @@ their ``+test=`` argument.
      - minor
      - Fixed. The strips start and end on row edges.
      - route-19 (placement)
+   * - H1
+     - No fault found in the port buffers of the scan outputs. Every chain
+       still reaches its ``scan_out`` port through cells that the chain trace
+       follows, and signoff-03 passed scan shift (16 of 16 chains), the
+       four-state run and the electrical check's port buffers. Later repairs
+       take over the port's driver, so on h5 only ``scan_out[12]``, ``[13]``
+       and ``[15]`` are still driven by their ``scan_out_buffer``, nine
+       ports by hold buffers and four by wire repeaters.
+     - none
+     - None needed.
+     - signoff-03, final DEF of h5
+   * - H2
+     - No fault found in the repeaters on wires over 100 um. Of the 3,089
+       repeaters left in h5's netlist none drives or is driven by a clock
+       pin. Eight sit on scan nets (``scan_in[2]``, ``scan_out[6]`` and
+       others), which the chain trace follows like any buffer.
+     - none
+     - None needed.
+     - final netlist of h5
+   * - H3
+     - The repair on the routed layout keeps none of the 20% slew margin.
+       It inserts 2,561 hold buffers (HB1xp67) and resizes 1,842 cells on
+       the 7,375 nets it routes again, and no design repair follows, so the
+       nets changed last are the only ones without the margin that
+       SLEW_MARGIN was added for (seven pins at 0.388 ns against 0.32 ns
+       on route-19). The slew of h5 at SS has not been measured.
+     - minor
+     - Open. A design repair with the slew margin, before the nets are
+       routed again, would keep it.
+     - none yet
+   * - H4
+     - The x8 clock gates did not bring the deferred-write registers in.
+       Release 1.0 measured 388.4 ps of insertion (limit 350) and 93.5 ps of
+       skew (limit 80) at SS, against 359.5 and 67.8 ps on route-19, and
+       2,472 of the 3,631 clock pins over 350 ps are deferred-write
+       registers behind their slot clock gates. The same late clock gives
+       the hold misses at FF into their scan inputs (``head`` to
+       ``g_entry[0].data[87]/SI`` of column 4, -14.4 ps). The gates were
+       only measured together with three other changes (g1 of route-20).
+     - serious
+     - Open.
+     - ``make clock-check`` in signoff-03
+   * - H5
+     - The floorplan check does not hold the pin bands. Its keep-out test
+       looks only at the 1 um halo, so a layout with PIN_BAND_REACH at 0,
+       or without the 10 um band in front of the pin edge, passes CI,
+       though route-20 and route-21 showed that the band decides between
+       415 routing violations and none. The log line FLW 927 also counts
+       the 456 rows cut past the ends as rows in front of the pins. No
+       fault in the tap rule was found, since each cut row keeps its own
+       end taps, but the taps were not checked row by row.
+     - minor
+     - Open.
+     - none yet
+   * - H6
+     - ``flow/detail_route_done.tcl`` checks for open nets before the
+       repair on the routed layout and never after it. The repair routes
+       7,375 and then 447 nets again, so a net that it leaves open writes
+       no ``route_open.txt``, and ``make signoff`` goes on as if the layout
+       had routed. h5 has no net without wires, so the case has not
+       occurred yet.
+     - minor
+     - Open. The open-net check should run after the repair as well.
+     - none yet
+   * - H7
+     - ``flow/eco.tcl`` finds the nets to route again by a change of
+       location or master. A pin swap or a removed buffer changes the pins
+       of a net without either, and its old wire would stay. In h5 the
+       setup repair swapped no pin and removed no buffer, so only the
+       router's own removal (1,043 and 2,532 nets) has been seen.
+     - minor
+     - Open.
+     - none yet
+   * - H8
+     - The repair on the routed layout works at SS and FF only, while the
+       sign-off judges hold at TT too. signoff-03 missed hold at TT by
+       5.3 ps on 2 endpoints, and no TT figure exists for h5, which has not
+       been signed off or rebuilt from a clean checkout.
+     - minor
+     - Open.
+     - signoff-03, none yet for h5
