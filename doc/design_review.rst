@@ -9,8 +9,9 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5 and G6 are fixed, and G2 and G3 are still open, as are H4 to H8. Where a later change
-replaced a fix, the row gives the fix as it stands. Bench runs are named by
+G4, G5, G6 and H6 are fixed, and G2, G3, H3 to H5, H7 and H8 are still
+open. Where a later change replaced a fix, the row gives the fix as it
+stands. Bench runs are named by
 their ``+test=`` argument.
 
 .. list-table::
@@ -358,7 +359,9 @@ their ``+test=`` argument.
        had routed. h5 has no net without wires, so the case has not
        occurred yet.
      - minor
-     - Open. The open-net check should run after the repair as well.
+     - Fixed. ``flow/detail_route_done.tcl`` checks again after the repair
+       and writes ``route_open.txt`` when nets are open. The layout of a
+       routed design does not change.
      - none yet
    * - H7
      - ``flow/eco.tcl`` finds the nets to route again by a change of

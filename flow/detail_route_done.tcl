@@ -19,7 +19,13 @@ if {![design_is_routed]} {
   exit 0
 }
 
-# Repair on the routed layout
+# Repair on the routed layout, which routes the changed nets again
 source $::env(HOOK_DIR)/eco.tcl
+if {![design_is_routed]} {
+  set report [open $open_report w]
+  puts $report "detailed routing left nets open after the repair on the routed layout"
+  close $report
+  utl::warn FLW 991 "nets open after the repair on the routed layout; the layout goes on to GDS for sign-off to judge"
+}
 
 write_def $::env(RESULTS_DIR)/route.def
