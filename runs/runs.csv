@@ -125,3 +125,7 @@ route-24-h5,route,-44.8,-,5.4,-,0,-
 route-24-h5,final,-45.0,-1779.3,5.4,-,0,17938
 route-21-release,route,-,-,-,-,0,17820
 route-21-release,signoff,-51.8,-,-14.4,-,0,17820
+route-25-h6,cts,-77.5,-,-,-,-,-
+route-25-h6,grt,-78.4,-,3.1,0,-,-
+route-25-h6,final,-60.5,-,7.7,-,0,-
+route-25-h7,cts,-87.5,-,-,-,-,-

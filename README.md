@@ -50,8 +50,9 @@ release layout with that stage, the flow's own extraction reads hold at FF
 +5.4 ps (from -13.4 ps) and setup -44.8 ps (from -53.3 ps), with no routing
 violation. No sign-off run has been made on it, so the table gives the
 figures of release 1.0. `make signoff` on a clean checkout of the latest
-commit builds the layout of h5. Later commits add records and documents
-only.
+commit builds the layout of h5. Later commits add records, documents and
+a check for open nets after that repair, which leaves a routed layout as it
+is.
 
 | Target | Specification | Measured (release 1.0 unless named) | Run |
 |---|---|---|---|
