@@ -9,8 +9,8 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5, G6 and H6 are fixed, and G2, G3, H3 to H5, H7 and H8 are still
-open. Where a later change replaced a fix, the row gives the fix as it
+G4, G5, G6 and H6 are fixed, H7 needs no change, and G2, G3, H3 to H5 and
+H8 are still open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -370,8 +370,11 @@ their ``+test=`` argument.
        setup repair swapped no pin and removed no buffer, so only the
        router's own removal (1,043 and 2,532 nets) has been seen.
      - minor
-     - Open.
-     - none yet
+     - No change. The repair runs inside an incremental global route, in
+       which the layout tool takes the wires off every net that a repair
+       changes (``tools/README.rst``), so the hook's list only adds to it.
+       No pin swap or buffer removal has occurred to show it.
+     - route-24 (h5 routed with no violation)
    * - H8
      - The repair on the routed layout works at SS and FF only, while the
        sign-off judges hold at TT too. signoff-03 missed hold at TT by
