@@ -4,7 +4,10 @@
 # layout (route-21: +5.1 ps against -13.4 ps), and a larger hold margin
 # before routing cost 900 routing violations (route-24). So the routed layout
 # is repaired in two rounds: setup at SS, hold in both modes at SS and FF,
-# then the changed nets are routed again. A third round gained nothing.
+# then slew and load, and the changed nets are routed again. A third round
+# gained nothing. The first round's hold buffers left two pins 6% over the
+# slew limit, which the second round's design repair sees on extracted
+# wires. Run ahead of the setup repair, it cost 8 ps of setup (trial h8).
 source $::env(HOOK_DIR)/modes.tcl
 set block [ord::get_db_block]
 
@@ -24,6 +27,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_placing_again -verbose
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_placing_again -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   detailed_placement
   check_placement
 
