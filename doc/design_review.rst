@@ -9,8 +9,8 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5, G6 and H6 are fixed, H7 needs no change, and G2, G3, H3 to H5 and
-H8 are still open. Where a later change replaced a fix, the row gives the fix as it
+G4, G5, G6, H3 and H6 are fixed, H7 needs no change, and G2, G3, H4, H5
+and H8 are still open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -324,9 +324,10 @@ their ``+test=`` argument.
        SLEW_MARGIN was added for (seven pins at 0.388 ns against 0.32 ns
        on route-19). The slew of h5 at SS has not been measured.
      - minor
-     - Open. A design repair with the slew margin, before the nets are
-       routed again, would keep it.
-     - none yet
+     - Fixed. The sign-off command found two pins over the limit on h5
+       (0.3395 ns). Each round now ends with a design repair at the slew
+       margin, and h9 passes the electrical check.
+     - route-24 (h5, h9)
    * - H4
      - The x8 clock gates did not bring the deferred-write registers in.
        Release 1.0 measured 388.4 ps of insertion (limit 350) and 93.5 ps of
@@ -381,5 +382,7 @@ their ``+test=`` argument.
        5.3 ps on 2 endpoints, and no TT figure exists for h5, which has not
        been signed off or rebuilt from a clean checkout.
      - minor
-     - Open.
-     - signoff-03, none yet for h5
+     - Open. Hold at TT passes on h5 and h9 (+14.0 ps in the sign-off
+       command's slack check), between the SS and FF figures, but the flow
+       still does not repair at TT.
+     - signoff-03, route-24 (h5, h9)

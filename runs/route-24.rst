@@ -49,3 +49,35 @@ The extracted figures are the flow's own. Its hold at FF before the repair
 (-13.4 ps) was within 1 ps of the sign-off run on the same layout (-14.4 ps).
 Sign-off has not run on h5. Setup still misses on the head loop (design
 review G2), and the flow's clock report reads 382.5 ps of insertion.
+
+Sign-off checks on the repaired layout
+--------------------------------------
+
+The sign-off command's own slack and electrical checks
+(``signoff run --only slack,electrical``, a partial run, no sign-off) ran on
+h5 and on two variants of the repair built from h5's global routes:
+
+- h8: the repair with a design repair at the slew margin ahead of the setup
+  repair in each round.
+- h9: the same design repair after the hold repair instead (the flow from
+  commit 28fa59b).
+
+================================ ============ ============ ============
+Figure (sign-off command)        h5           h8           h9
+================================ ============ ============ ============
+setup at SS (ps)                 -42.6        -52.9 (flow) -42.5
+hold at FF (ps)                  +2.2         +5.4 (flow)  +2.2
+hold at TT (ps)                  +14.0        -            +14.0
+hold at SS (ps)                  +22.5        -            +22.5
+pins over the slew limit         2            -            0
+================================ ============ ============ ============
+
+In h5 the first round's hold buffers left two pins over the slew limit,
+``u_store.g_column[2].u_column.g_bank[0].u_bank.head/D`` at 0.3395 ns and
+the output of the hold buffer that drives it at 0.3387 ns (0.32 ns
+allowed). h8 cleared the slew ahead of each setup repair, which held setup
+at -52.9 ps on the flow's extraction, so its sign-off checks were stopped.
+h9 repairs slew after setup and hold, keeps h5's setup and hold, and passes
+the electrical check. Hold now passes at every corner in both modes on the
+sign-off command's extraction, and setup still misses on the head loop by
+42.5 ps on 59 endpoints. No whole sign-off run has been made on this flow.

@@ -129,3 +129,7 @@ route-25-h6,cts,-77.5,-,-,-,-,-
 route-25-h6,grt,-78.4,-,3.1,0,-,-
 route-25-h6,final,-60.5,-,7.7,-,0,-
 route-25-h7,cts,-87.5,-,-,-,-,-
+route-24-h5,signoff-partial,-42.6,-,2.2,-,-,-
+route-24-h8,final,-53.1,-,5.4,-,0,-
+route-24-h9,final,-44.9,-,5.4,-,0,-
+route-24-h9,signoff-partial,-42.5,-,2.2,-,-,-

@@ -44,15 +44,15 @@ The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
 
 ## After release 1.0
 
-Commit 89c406b adds a repair of setup and hold on the routed layout, in two
-rounds on extracted wires (runs/route-24.rst). On trial h5, which is the
-release layout with that stage, the flow's own extraction reads hold at FF
-+5.4 ps (from -13.4 ps) and setup -44.8 ps (from -53.3 ps), with no routing
-violation. No sign-off run has been made on it, so the table gives the
-figures of release 1.0. `make signoff` on a clean checkout of the latest
-commit builds the layout of h5. Later commits add records, documents and
-a check for open nets after that repair, which leaves a routed layout as it
-is.
+Commits 89c406b and 28fa59b add a repair of setup, hold and slew on the
+routed layout, in two rounds on extracted wires (runs/route-24.rst). On
+trial h9, the release layout with that stage, the sign-off command's own
+slack and electrical checks (a partial run) pass hold at every corner in
+both modes (+2.2 ps at FF) and every slew limit, and setup misses by
+42.5 ps (from 51.8 ps). No whole sign-off run has been made on it, so the
+table gives the figures of release 1.0 where it names no other run.
+`make signoff` on a clean checkout of the latest commit builds the layout
+of h9. Later commits add records and documents only.
 
 | Target | Specification | Measured (release 1.0 unless named) | Run |
 |---|---|---|---|
@@ -62,8 +62,8 @@ is.
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-03, commit ddf3a77 |
 | Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-03, commit ddf3a77 |
 | Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-03, commit ddf3a77; runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | -51.8 ps on 59 of 39,818 endpoints (head loop, design review G2); -44.8 ps on trial h5 (flow's extraction) | signoff-03, commit ddf3a77; route-24, commit 89c406b |
-| Hold, extracted | at least 0 | -14.4 ps at FF on 153 endpoints, -5.3 ps at TT on 2; +5.4 ps at FF on trial h5 (flow's extraction) | signoff-03, commit ddf3a77; route-24, commit 89c406b |
+| Setup at SS, extracted | at least 0 | -51.8 ps on 59 of 39,818 endpoints (head loop, design review G2); -42.5 ps on trial h9 | signoff-03, commit ddf3a77; route-24 (h9, sign-off's slack check alone), commit 28fa59b |
+| Hold, extracted | at least 0 | -14.4 ps at FF on 153 endpoints, -5.3 ps at TT on 2; on trial h9 +2.2 ps at FF, +14.0 ps at TT, +22.5 ps at SS | signoff-03, commit ddf3a77; route-24 (h9, sign-off's slack check alone), commit 28fa59b |
 | Utilization | 48% on the final layout | 48.42% | `make layout-check`, signoff-03, commit ddf3a77 |
 | Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-03, commit ddf3a77 |
 | No unknown control output after reset | none | none | `make four-state`, signoff-03, commit ddf3a77 |
@@ -89,14 +89,14 @@ to judge. `signoff/pending` lists every miss that stands.
 
 - Setup misses on the head loop (design review G2). Repeaters on long wires
   (route-20) and the pin bands past the macro ends (route-21) took it from
-  -93.5 to -51.8 ps, and the repair on the routed layout to -44.8 ps on the
-  flow's extraction (route-24). Link macros stacked to face the centre
+  -93.5 to -51.8 ps, and the repair on the routed layout to -42.5 ps
+  (route-24, trial h9). Link macros stacked to face the centre
   (route-22) and a placer region for the head loop (route-23) made it far
   worse. The loop's gates gather beside the head loop's registers, 65 um
   and more east of the east link pair.
-- Hold at FF fails in release 1.0, and the repair on the routed layout that
-  closes it on the flow's extraction has had no sign-off run
-  (route-24).
+- Hold at FF fails in release 1.0. The repair on the routed layout closes
+  it in the sign-off command's slack check on trial h9, but no whole
+  sign-off run has been made on that flow (route-24).
 - Clock insertion (388.4 ps) and skew (93.5 ps) miss at the deferred-write
   registers behind their slot clock gates. Attempts so far: tree settings
   (runs/clock-01.rst to clock-03.rst), own trunks (clock-02, lost to the
