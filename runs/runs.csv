@@ -133,3 +133,4 @@ route-24-h5,signoff-partial,-42.6,-,2.2,-,-,-
 route-24-h8,final,-53.1,-,5.4,-,0,-
 route-24-h9,final,-44.9,-,5.4,-,0,-
 route-24-h9,signoff-partial,-42.5,-,2.2,-,-,-
+signoff-04,signoff,-42.5,-896.0,2.2,-,0,17946

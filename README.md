@@ -42,45 +42,53 @@ The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
 `doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
 (89,668 um2), sized for 48% utilization.
 
-## After release 1.0
+## Latest whole sign-off run
 
 Commits 89c406b and 28fa59b add a repair of setup, hold and slew on the
-routed layout, in two rounds on extracted wires (runs/route-24.rst). On
-trial h9, the release layout with that stage, the sign-off command's own
-slack and electrical checks (a partial run) pass hold at every corner in
-both modes (+2.2 ps at FF) and every slew limit, and setup misses by
-42.5 ps (from 51.8 ps). No whole sign-off run has been made on it, so the
-table gives the figures of release 1.0 where it names no other run.
-`make signoff` on a clean checkout of the latest commit builds the layout
-of h9. Later commits add records and documents only.
+routed layout, in two rounds on extracted wires (runs/route-24.rst). The
+whole sign-off run signoff-04 (runs/signoff-04.rst), `make signoff` from a
+clean checkout of commit 0a5efca, built that layout (that of trial h9) and
+ended **SIGNOFF OPEN** with 27 checks passing: every check but slack
+passes all of its items, and slack's only miss is setup at SS, which
+stands in `signoff/pending`. It is not signed off. Open in it:
 
-| Target | Specification | Measured (release 1.0 unless named) | Run |
+- Setup misses by 42.5 ps at SS on 59 endpoints, on the head loop from the
+  head state macro's read data to the link macros' read address and enable
+  (design review G2). Hold passes at every corner (+2.2 ps at FF).
+- Clock insertion is 388.4 ps at SS against 350 ps, and skew 93.5 ps
+  against 80 ps (`make clock-check`, the project's own check).
+
+The table gives the figures of signoff-04 where it names no other run.
+Release 1.0 (commit ddf3a77, signoff-03) stays the declared release; its
+figures are in runs/signoff-03.rst.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-03, commit ddf3a77; runs/workload-rate.rst |
-| Dequeue latency | at most 8 cycles | 6 cycles | signoff-03, commit ddf3a77 |
-| Testbench runs | all pass | 16 of 16 bench items | signoff-03, commit ddf3a77 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-03, commit ddf3a77 |
-| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-03, commit ddf3a77 |
-| Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-03, commit ddf3a77; runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | -51.8 ps on 59 of 39,818 endpoints (head loop, design review G2); -42.5 ps on trial h9 | signoff-03, commit ddf3a77; route-24 (h9, sign-off's slack check alone), commit 28fa59b |
-| Hold, extracted | at least 0 | -14.4 ps at FF on 153 endpoints, -5.3 ps at TT on 2; on trial h9 +2.2 ps at FF, +14.0 ps at TT, +22.5 ps at SS | signoff-03, commit ddf3a77; route-24 (h9, sign-off's slack check alone), commit 28fa59b |
-| Utilization | 48% on the final layout | 48.42% | `make layout-check`, signoff-03, commit ddf3a77 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-03, commit ddf3a77 |
-| No unknown control output after reset | none | none | `make four-state`, signoff-03, commit ddf3a77 |
-| Clock insertion at SS | at most 350 ps | 388.4 ps (extracted) | `make clock-check`, signoff-03, commit ddf3a77, runs/clock-insertion-route-21.rst |
-| Clock skew | at most 80 ps | 93.5 ps (extracted) | `make clock-check`, signoff-03, commit ddf3a77 |
-| Port registers off their mean | within 47 ps | 19.8 ps | `make clock-check`, signoff-03, commit ddf3a77 |
-| Hold buffers | under 10% of cell area | 2.66% | `make layout-check`, signoff-03, commit ddf3a77 |
-| SLVT share | at most 28% of cells | 27.32% | `make layout-check`, signoff-03, commit ddf3a77 |
-| Detailed routing | no violation | 0 | signoff-03, commit ddf3a77, runs/route-21.rst |
-| IR drop | 2% per rail | 1.2% (VDD, 8.6 mV), 1.2% (VSS, 8.6 mV) | signoff-03, commit ddf3a77 |
-| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-03, commit ddf3a77 |
-| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | signoff-03, commit ddf3a77 |
-| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-03, commit ddf3a77 |
-| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit, every port buffered | signoff-03, commit ddf3a77 |
-| Power | reported | 217.9 mW with the workload's activity | signoff-03, commit ddf3a77 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-03, commit ddf3a77, doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on setup (pending) and hold; routing, LVS and electrical failed only on stale pending rows | runs/signoff-03.rst, runs/signoff.csv, commit ddf3a77 |
+| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-04, commit 0a5efca; runs/workload-rate.rst |
+| Dequeue latency | at most 8 cycles | 6 cycles | signoff-04, commit 0a5efca |
+| Testbench runs | all pass | 16 of 16 bench items | signoff-04, commit 0a5efca |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-04, commit 0a5efca |
+| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-04, commit 0a5efca |
+| Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-04, commit 0a5efca; runs/sizing.rst |
+| Setup at SS, extracted | at least 0 | -42.5 ps on 59 of 39,818 endpoints (head loop, design review G2); -51.8 ps in release 1.0 | signoff-04, commit 0a5efca; signoff-03, commit ddf3a77 |
+| Hold, extracted | at least 0 | +2.2 ps at FF, +14.0 ps at TT, +22.5 ps at SS (func and shift); -14.4 ps at FF in release 1.0 | signoff-04, commit 0a5efca; signoff-03, commit ddf3a77 |
+| Utilization | 48% on the final layout | 48.56% | `make layout-check`, signoff-04, commit 0a5efca |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-04, commit 0a5efca |
+| No unknown control output after reset | none | none | `make four-state`, signoff-04, commit 0a5efca |
+| Clock insertion at SS | at most 350 ps | 388.4 ps (extracted) | `make clock-check`, signoff-04, commit 0a5efca; runs/clock-insertion-route-21.rst (same tree) |
+| Clock skew | at most 80 ps | 93.5 ps (extracted) | `make clock-check`, signoff-04, commit 0a5efca |
+| Port registers off their mean | within 47 ps | 19.6 ps (own check); 23.0 ps in the sign-off clocks check | `make clock-check` and clocks, signoff-04, commit 0a5efca |
+| Hold buffers | under 10% of cell area | 3.33% | `make layout-check`, signoff-04, commit 0a5efca |
+| SLVT share | at most 28% of cells | 26.80% | `make layout-check`, signoff-04, commit 0a5efca |
+| Detailed routing | no violation | 0 | signoff-04, commit 0a5efca |
+| IR drop | 2% per rail | 1.22% (VDD, 8.56 mV), 1.23% (VSS, 8.62 mV) | signoff-04, commit 0a5efca |
+| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-04, commit 0a5efca |
+| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | signoff-04, commit 0a5efca |
+| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-04, commit 0a5efca |
+| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit, every port buffered | signoff-04, commit 0a5efca |
+| Power | reported | 217.9 mW with the workload's activity | signoff-04, commit 0a5efca |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-04, commit 0a5efca, doc/integration.rst |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack is open on setup alone (pending); release 1.0 ended SIGNOFF FAIL (signoff-03) | runs/signoff-04.rst, runs/signoff.csv, commit 0a5efca |
 
 The design is flat, so there is no hierarchy for flat timing across levels
 to judge. `signoff/pending` lists every miss that stands.
@@ -90,18 +98,20 @@ to judge. `signoff/pending` lists every miss that stands.
 - Setup misses on the head loop (design review G2). Repeaters on long wires
   (route-20) and the pin bands past the macro ends (route-21) took it from
   -93.5 to -51.8 ps, and the repair on the routed layout to -42.5 ps
-  (route-24, trial h9). Link macros stacked to face the centre
+  (route-24; signoff-04). Link macros stacked to face the centre
   (route-22) and a placer region for the head loop (route-23) made it far
   worse. The loop's gates gather beside the head loop's registers, 65 um
   and more east of the east link pair.
-- Hold at FF fails in release 1.0. The repair on the routed layout closes
-  it in the sign-off command's slack check on trial h9, but no whole
-  sign-off run has been made on that flow (route-24).
-- Clock insertion (388.4 ps) and skew (93.5 ps) miss at the deferred-write
-  registers behind their slot clock gates. Attempts so far: tree settings
-  (runs/clock-01.rst to clock-03.rst), own trunks (clock-02, lost to the
-  builder's tree), x8 clock gates (route-20) and gate copies for groups
-  over 32 registers (route-25).
+- Hold failed at FF in release 1.0. The repair on the routed layout
+  closes it: +2.2 ps at FF in the whole run signoff-04 (route-24).
+- Clock insertion (388.4 ps) and skew (93.5 ps) miss. On the extracted
+  layout of signoff-04 the latest clock pins are bank state registers of
+  column 2 (388.4 ps, eight buffer levels) and the deferred-write
+  registers behind their slot clock gates (up to 376.7 ps); the macros'
+  clock pins come earliest (294.9 ps), which sets the low end of the skew.
+  Attempts so far: tree settings (runs/clock-01.rst to clock-03.rst), own
+  trunks (clock-02, lost to the builder's tree), x8 clock gates (route-20)
+  and gate copies for groups over 32 registers (route-25).
 - The design review's rows G2 and G3 are open (doc/design_review.rst).
 - The cell count is 97,146 (97,168 in synthesis's own count), first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
@@ -111,7 +121,7 @@ to judge. `signoff/pending` lists every miss that stands.
 - One drawn mutant survives within the bar: a stuck low bit of the drop
   mode set for a refused start. The sign-off command's own proof of it does
   not finish, and `make placement-proof` proves that it changes nothing.
-- The hand-off views of release 1.0 are built and checked, but the layout
+- The hand-off views of signoff-04 are built and checked, but the layout
   is not signed off, so they are not fit for the chip
   (doc/integration.rst).
 - `make -n signoff` runs the sign-off command, since its recipe calls make
