@@ -9,6 +9,7 @@
 # slew limit, which the second round's design repair sees on extracted
 # wires. Run ahead of the setup repair, it cost 8 ps of setup (trial h8).
 source $::env(HOOK_DIR)/modes.tcl
+source $::env(HOOK_DIR)/macro_clocks.tcl
 set block [ord::get_db_block]
 
 proc eco_slack {label} {
@@ -25,6 +26,11 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   global_route -start_incremental
+  # The second round starts with later clocks at the macros
+  # (flow/macro_clocks.tcl), timed on the first round's extraction
+  if {$round == 2} {
+    macro_clock_skew
+  }
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_placing_again -verbose
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_placing_again -verbose
   repair_design -slew_margin $::env(SLEW_MARGIN)
