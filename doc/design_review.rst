@@ -242,8 +242,17 @@ their ``+test=`` argument.
        the east pair, beside the head loop's registers. Link macros stacked
        with their pins facing the centre (route-22) and a placer region
        for the head loop in the centre (route-23) both made timing or
-       routing far worse.
-     - route-13, route-19 (signoff-02), route-20 to route-23
+       routing far worse. The repair on the routed layout took the miss to
+       42.5 ps (signoff-04). There the loop's worst path lost 62.8 ps to
+       the clock reaching link macro 2 before the head state macro, and
+       119 ps to wires 5.7 times its distance (route-26). Later clocks at
+       the macro clock pins took it to 27.4 ps on trial i10, now on the
+       loop between link macros 0 and 2, whose two directions miss by
+       54 ps together and which no clock can mend. Moving the loop's gates
+       into the gap between the pin bands (route-26, i3 to i8) met it
+       after the clock tree (-18.1 ps) but crowded the gap, and global
+       routing lost 150 to 300 ps.
+     - route-13, route-19 (signoff-02), route-20 to route-23, route-26
    * - G3
      - The worst cut in "Routing demand" counts 1,024 wires for the stage-2
        data, as for one 8:1 mux per output column. ``pb_rotator`` is three

@@ -134,3 +134,10 @@ route-24-h8,final,-53.1,-,5.4,-,0,-
 route-24-h9,final,-44.9,-,5.4,-,0,-
 route-24-h9,signoff-partial,-42.5,-,2.2,-,-,-
 signoff-04,signoff,-42.5,-896.0,2.2,-,0,17946
+route-26-i1,final,-40.2,-629.9,2.4,-,0,-
+route-26-i3,grt,-286.7,-75978.8,-,-,41987,-
+route-26-i7,grt,-299.1,-28333.7,-,-,-,-
+route-26-i8,grt,-148.7,-31310.8,-,-,-,-
+route-26-i4,final,-48.6,-3040.0,0.3,-,0,-
+route-26-i10,final,-30.5,-1010.3,4.8,-,0,-
+route-26-i10,signoff-partial,-27.4,-515.6,2.2,-,-,-

@@ -58,6 +58,15 @@ stands in `signoff/pending`. It is not signed off. Open in it:
 - Clock insertion is 388.4 ps at SS against 350 ps, and skew 93.5 ps
   against 80 ps (`make clock-check`, the project's own check).
 
+Commit 7d1854b then gives the macro clock pins later clocks on the routed
+layout, in the second round of the repair (`flow/macro_clocks.tcl`,
+runs/route-26.rst). On trial i10, which that flow builds, the sign-off
+command's own slack and electrical checks (a partial run) gave setup
+-27.4 ps on 48 endpoints (from -42.5 ps), hold +2.2 ps at FF and no
+electrical miss, and the project's clock check gave skew 78.8 ps, which
+passes, and insertion 388.4 ps. A whole sign-off run on that commit has
+not yet finished.
+
 The table gives the figures of signoff-04 where it names no other run.
 Release 1.0 (commit ddf3a77, signoff-03) stays the declared release; its
 figures are in runs/signoff-03.rst.
@@ -98,13 +107,19 @@ to judge. `signoff/pending` lists every miss that stands.
 - Setup misses on the head loop (design review G2). Repeaters on long wires
   (route-20) and the pin bands past the macro ends (route-21) took it from
   -93.5 to -51.8 ps, and the repair on the routed layout to -42.5 ps
-  (route-24; signoff-04). Link macros stacked to face the centre
-  (route-22) and a placer region for the head loop (route-23) made it far
-  worse. The loop's gates gather beside the head loop's registers, 65 um
-  and more east of the east link pair.
+  (route-24; signoff-04), and later clocks at the macros to -27.4 ps on
+  trial i10 (route-26, sign-off's slack check alone). What is left is the
+  loop between link macros 0 and 2, whose two directions miss by 54 ps
+  together, so no clock can mend it; its wires run 5.7 to 17 times their
+  distance, since the loop's gates gather beside the head loop's records,
+  65 um and more east of the east link pair. Link macros stacked to face
+  the centre (route-22), a placer region for the head loop (route-23) and
+  moving the loop's gates into the gap between the pin bands by script
+  (route-26) each made timing or routing far worse.
 - Hold failed at FF in release 1.0. The repair on the routed layout
   closes it: +2.2 ps at FF in the whole run signoff-04 (route-24).
-- Clock insertion (388.4 ps) and skew (93.5 ps) miss. On the extracted
+- Clock insertion (388.4 ps) and skew (93.5 ps) miss in signoff-04; on
+  trial i10 the later macro clocks bring the skew to 78.8 ps. On the extracted
   layout of signoff-04 the latest clock pins are bank state registers of
   column 2 (388.4 ps, eight buffer levels) and the deferred-write
   registers behind their slot clock gates (up to 376.7 ps); the macros'
