@@ -101,6 +101,10 @@ floorplan-check: $(FLOW_RESULTS)/placed.def
 floorplan-check-bad:
 	! PLACED_DEF=tests/cases/bad_floorplan.def $(CHECK) > $(BUILD_DIR)/check_bad.log 2>&1
 	grep -c 'FLOORPLAN CHECK FAILED' $(BUILD_DIR)/check_bad.log
+	! PLACED_DEF=tests/cases/bad_pin_band.def $(CHECK) > $(BUILD_DIR)/check_bad_pin_band.log 2>&1
+	grep 'FLOORPLAN CHECK FAILED: row ROW_0 enters the pin band' $(BUILD_DIR)/check_bad_pin_band.log
+	grep 'FLOORPLAN CHECK FAILED: row ROW_1 enters the pin band' $(BUILD_DIR)/check_bad_pin_band.log
+	grep 'FLOORPLAN CHECK FAILED: cell filler_cell stands in the pin band' $(BUILD_DIR)/check_bad_pin_band.log
 
 # Proof that the drop mode set for a refused start has its low bit clear, and its
 # failure on a placement that cuts a packet within its first beat

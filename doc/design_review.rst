@@ -9,7 +9,7 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5, G6, H3 and H6 are fixed, H7 needs no change, and G2, G3, H4, H5
+G4, G5, G6, H3, H5 and H6 are fixed, H7 needs no change, and G2, G3, H4
 and H8 are still open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
@@ -359,8 +359,17 @@ their ``+test=`` argument.
        fault in the tap rule was found, since each cut row keeps its own
        end taps, but the taps were not checked row by row.
      - minor
-     - Open.
-     - none yet
+     - Fixed for the bands: the floorplan check now fails a row or a
+       standard cell in front of a link or state macro's pin edge, from
+       its halo to 10 um beyond it, or in the strips 10 um past both ends
+       of the edge. Its bad case ``tests/cases/bad_pin_band.def`` has a row
+       that stops 1.1 um short of the pin edge, outside the halo, which the
+       keep-out rule lets pass, and a row and a cell past the edge's south
+       end; ``make floorplan-check-bad`` (in CI) requires all three
+       failures. The placed layout of h9 passes (18 band boxes, no fault).
+       FLW 927 still counts the cut rows past the ends with those in front
+       of the pins, and the taps are still not checked row by row.
+     - ``make floorplan-check``, ``make floorplan-check-bad``
    * - H6
      - ``flow/detail_route_done.tcl`` checks for open nets before the
        repair on the routed layout and never after it. The repair routes

@@ -134,6 +134,67 @@ foreach inst $small {
   }
 }
 
+# Pin bands: no row and no standard cell in front of a link or state
+# macro's pin edge, from its halo to 10 um beyond it, nor in the strips that
+# reach 10 um past both ends of that edge across the band and the macro
+# ("Floorplan" in doc/plan.rst). Without them the router met 415 violations
+# at the pin corners (runs/route-20.rst, route-21.rst).
+set pin_band 10.0
+set pin_band_reach 10.0
+proc overlaps {box left right bottom top} {
+  expr {[$box xMin] < $right && $left < [$box xMax] && [$box yMin] < $top && $bottom < [$box yMax]}
+}
+set band_boxes {}
+foreach inst $small {
+  set box [$inst getBBox]
+  set h [expr {round($halo * $dbu)}]
+  set b [expr {round($pin_band * $dbu)}]
+  set r [expr {round($pin_band_reach * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set left [$box xMax]
+    set right [expr {[$box xMax] + $h + $b}]
+    set far [expr {[$box xMin] - $h}]
+  } else {
+    set left [expr {[$box xMin] - $h - $b}]
+    set right [$box xMin]
+    set far [expr {[$box xMax] + $h}]
+  }
+  set bottom [expr {[$box yMin] - $h}]
+  set top [expr {[$box yMax] + $h}]
+  set west [expr {min($left, $far)}]
+  set east [expr {max($right, $far)}]
+  # Boxes shrunk by one unit, so that rows that only touch them pass
+  foreach {l rt bt tp} [list $left $right $bottom $top \
+                            $west $east [expr {$bottom - $r}] $bottom \
+                            $west $east $top [expr {$top + $r}]] {
+    lappend band_boxes [list $inst [expr {$l + 1}] [expr {$rt - 1}] [expr {$bt + 1}] [expr {$tp - 1}]]
+  }
+}
+set band_faults 0
+foreach entry $band_boxes {
+  lassign $entry inst left right bottom top
+  foreach site_row [$block getRows] {
+    if {[overlaps [$site_row getBBox] $left $right $bottom $top]} {
+      fail "row [$site_row getName] enters the pin band of [$inst getName]"
+      incr band_faults
+      break
+    }
+  }
+}
+foreach cell [$block getInsts] {
+  if {[[$cell getMaster] isBlock]} continue
+  set cell_box [$cell getBBox]
+  foreach entry $band_boxes {
+    lassign $entry inst left right bottom top
+    if {[overlaps $cell_box $left $right $bottom $top]} {
+      fail "cell [$cell getName] stands in the pin band of [$inst getName]"
+      incr band_faults
+      break
+    }
+  }
+}
+puts "pin bands: [llength $small] macros, [llength $band_boxes] boxes, $band_faults faults"
+
 # Keep-outs: no standard cell row within the halo of a macro
 foreach inst [concat $data $small] {
   set box [$inst getBBox]

@@ -163,7 +163,7 @@ broken due rule) and the Murphi models.
 | `make equivalence-rtl REFERENCE_COMMIT=REV` | synthesized netlist against the RTL of commit REV |
 | `make equivalence-rtl-bad` | the same against a broken reference, which must fail |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make floorplan-check` | outline, macros, pins, taps, chains and layers |
+| `make floorplan-check` | outline, macros, pin bands, pins, taps, chains and layers |
 | `make picture` | `doc/placement.png` |
 | `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS |
 | `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` and `make views`; `SIGNOFF_JOBS` and `SIGNOFF_ARGS` (such as `--record`) go to the command |
