@@ -139,3 +139,17 @@ the same registers. One data macro's clock pin came to 356.6 ps on
 sign-off's extraction, over the 350 ps that the script keeps to on the
 flow's own (it saw 342 ps or less), so the cap holds only as far as the
 two extractions agree. The change is kept (commit 7d1854b).
+
+On top of it (i11)
+------------------
+
+i11 ran the layout tool's own routed repair of i1 (three rounds, clock
+moves allowed) after the project's repair with the later macro clocks, on
+the same global routes. It took setup from -30.2 to -25.4 ps and TNS from
+-1,010 to -311 ps on the flow's extraction, with hold at FF at +5.0 ps. It
+is not in the flow: the whole sign-off run of this commit's flow had
+already started, and the command is the layout tool's own, so it would
+stand in tools/. On i10's sign-off parasitics, the tool's path report
+still gives the loop between link macros 0 and 2 139 to 173 ps of wire
+against a best of 10 to 14 ps, over 490 to 520 um for 28 to 42 um of
+distance, and 12 to 25 ps of skew; the wires are what is left to mend.
