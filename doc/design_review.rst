@@ -246,7 +246,8 @@ their ``+test=`` argument.
        42.5 ps (signoff-04). There the loop's worst path lost 62.8 ps to
        the clock reaching link macro 2 before the head state macro, and
        119 ps to wires 5.7 times its distance (route-26). Later clocks at
-       the macro clock pins took it to 27.4 ps on trial i10, now on the
+       the macro clock pins took it to 27.4 ps (i10, and the whole run
+       signoff-05 on commit 7d1854b), now on the
        loop between link macros 0 and 2, whose two directions miss by
        54 ps together and which no clock can mend. Moving the loop's gates
        into the gap between the pin bands (route-26, i3 to i8) met it

@@ -142,3 +142,4 @@ route-26-i4,final,-48.6,-3040.0,0.3,-,0,-
 route-26-i10,final,-30.5,-1010.3,4.8,-,0,-
 route-26-i10,signoff-partial,-27.4,-515.6,2.2,-,-,-
 route-26-i11,final,-25.4,-311.2,5.0,-,-,-
+signoff-05,signoff,-27.4,-515.6,2.2,-,0,17973

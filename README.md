@@ -12,7 +12,8 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placement of release 1.0 (layout route-21) on the
+The picture shows the placement of release 1.0 (layout route-21, also the
+placement of signoff-04 and signoff-05, whose changes come after routing) on the
 frozen outline (423.48 by 211.74 um): the data macros in column order along
 the south edge with their bank logic in the 14 um channels, each column's
 read-ahead data in a strip above it, the link and state macros at the
@@ -44,60 +45,57 @@ The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
 
 ## Latest whole sign-off run
 
-Commits 89c406b and 28fa59b add a repair of setup, hold and slew on the
-routed layout, in two rounds on extracted wires (runs/route-24.rst). The
-whole sign-off run signoff-04 (runs/signoff-04.rst), `make signoff` from a
-clean checkout of commit 0a5efca, built that layout (that of trial h9) and
-ended **SIGNOFF OPEN** with 27 checks passing: every check but slack
-passes all of its items, and slack's only miss is setup at SS, which
-stands in `signoff/pending`. It is not signed off. Open in it:
+The whole sign-off run signoff-05 (runs/signoff-05.rst), `make signoff`
+from a clean checkout of commit 7d1854b, ended **SIGNOFF OPEN** with 27
+checks passing: every check but slack passes all of its items, and
+slack's only miss is setup at SS, which stands in `signoff/pending`. It is
+not signed off. Its flow repairs setup, hold and slew on the routed layout
+in two rounds on extracted wires (runs/route-24.rst) and gives the macro
+clock pins later clocks in the second round (`flow/macro_clocks.tcl`,
+runs/route-26.rst). Open in it:
 
-- Setup misses by 42.5 ps at SS on 59 endpoints, on the head loop from the
-  head state macro's read data to the link macros' read address and enable
-  (design review G2). Hold passes at every corner (+2.2 ps at FF).
-- Clock insertion is 388.4 ps at SS against 350 ps, and skew 93.5 ps
-  against 80 ps (`make clock-check`, the project's own check).
+- Setup misses by 27.4 ps at SS on 48 endpoints, on the loop between link
+  macros 0 and 2 of the head loop (design review G2). Hold passes at every
+  corner in both modes (+2.2 ps at FF).
+- Clock insertion is 388.4 ps at SS against 350 ps (`make clock-check`,
+  the project's own check). Skew (78.8 ps against 80 ps) and the port
+  registers (19.6 ps from their mean, against 47 ps) pass.
 
-Commit 7d1854b then gives the macro clock pins later clocks on the routed
-layout, in the second round of the repair (`flow/macro_clocks.tcl`,
-runs/route-26.rst). On trial i10, which that flow builds, the sign-off
-command's own slack and electrical checks (a partial run) gave setup
--27.4 ps on 48 endpoints (from -42.5 ps), hold +2.2 ps at FF and no
-electrical miss, and the project's clock check gave skew 78.8 ps, which
-passes, and insertion 388.4 ps. A whole sign-off run on that commit has
-not yet finished.
-
-The table gives the figures of signoff-04 where it names no other run.
-Release 1.0 (commit ddf3a77, signoff-03) stays the declared release; its
-figures are in runs/signoff-03.rst.
+The table gives the figures of signoff-05 where it names no other run.
+Later commits change checks, records and documents only, so `make signoff`
+on a clean checkout of the latest commit builds the same layout. The
+previous whole run, signoff-04 on commit 0a5efca, also ended SIGNOFF OPEN,
+with setup at -42.5 ps and skew at 93.5 ps (runs/signoff-04.rst). Release
+1.0 (commit ddf3a77, signoff-03, SIGNOFF FAIL) stays the declared release;
+its figures are in runs/signoff-03.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-04, commit 0a5efca; runs/workload-rate.rst |
-| Dequeue latency | at most 8 cycles | 6 cycles | signoff-04, commit 0a5efca |
-| Testbench runs | all pass | 16 of 16 bench items | signoff-04, commit 0a5efca |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-04, commit 0a5efca |
-| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-04, commit 0a5efca |
-| Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-04, commit 0a5efca; runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | -42.5 ps on 59 of 39,818 endpoints (head loop, design review G2); -51.8 ps in release 1.0 | signoff-04, commit 0a5efca; signoff-03, commit ddf3a77 |
-| Hold, extracted | at least 0 | +2.2 ps at FF, +14.0 ps at TT, +22.5 ps at SS (func and shift); -14.4 ps at FF in release 1.0 | signoff-04, commit 0a5efca; signoff-03, commit ddf3a77 |
-| Utilization | 48% on the final layout | 48.56% | `make layout-check`, signoff-04, commit 0a5efca |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-04, commit 0a5efca |
-| No unknown control output after reset | none | none | `make four-state`, signoff-04, commit 0a5efca |
-| Clock insertion at SS | at most 350 ps | 388.4 ps (extracted) | `make clock-check`, signoff-04, commit 0a5efca; runs/clock-insertion-route-21.rst (same tree) |
-| Clock skew | at most 80 ps | 93.5 ps (extracted) | `make clock-check`, signoff-04, commit 0a5efca |
-| Port registers off their mean | within 47 ps | 19.6 ps (own check); 23.0 ps in the sign-off clocks check | `make clock-check` and clocks, signoff-04, commit 0a5efca |
-| Hold buffers | under 10% of cell area | 3.33% | `make layout-check`, signoff-04, commit 0a5efca |
-| SLVT share | at most 28% of cells | 26.80% | `make layout-check`, signoff-04, commit 0a5efca |
-| Detailed routing | no violation | 0 | signoff-04, commit 0a5efca |
-| IR drop | 2% per rail | 1.22% (VDD, 8.56 mV), 1.23% (VSS, 8.62 mV) | signoff-04, commit 0a5efca |
-| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-04, commit 0a5efca |
-| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | signoff-04, commit 0a5efca |
-| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-04, commit 0a5efca |
-| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit, every port buffered | signoff-04, commit 0a5efca |
-| Power | reported | 217.9 mW with the workload's activity | signoff-04, commit 0a5efca |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-04, commit 0a5efca, doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack is open on setup alone (pending); release 1.0 ended SIGNOFF FAIL (signoff-03) | runs/signoff-04.rst, runs/signoff.csv, commit 0a5efca |
+| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-05, commit 7d1854b; runs/workload-rate.rst |
+| Dequeue latency | at most 8 cycles | 6 cycles | signoff-05, commit 7d1854b |
+| Testbench runs | all pass | 16 of 16 bench items | signoff-05, commit 7d1854b |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-05, commit 7d1854b |
+| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-05, commit 7d1854b |
+| Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-05, commit 7d1854b; runs/sizing.rst |
+| Setup at SS, extracted | at least 0 | -27.4 ps on 48 of 39,818 endpoints (head loop, design review G2); -42.5 ps in signoff-04; -51.8 ps in release 1.0 | signoff-05, commit 7d1854b; signoff-04, commit 0a5efca; signoff-03, commit ddf3a77 |
+| Hold, extracted | at least 0 | +2.2 ps at FF, +14.0 ps at TT, +22.5 ps at SS (func and shift); -14.4 ps at FF in release 1.0 | signoff-05, commit 7d1854b; signoff-03, commit ddf3a77 |
+| Utilization | 48% on the final layout | 48.59% | `make layout-check`, signoff-05, commit 7d1854b |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-05, commit 7d1854b |
+| No unknown control output after reset | none | none | `make four-state`, signoff-05, commit 7d1854b |
+| Clock insertion at SS | at most 350 ps | 388.4 ps (extracted) | `make clock-check`, signoff-05, commit 7d1854b |
+| Clock skew | at most 80 ps | 78.8 ps (extracted); 93.5 ps in signoff-04 | `make clock-check`, signoff-05, commit 7d1854b; signoff-04, commit 0a5efca |
+| Port registers off their mean | within 47 ps | 19.6 ps (own check); 22.9 ps in the sign-off clocks check | `make clock-check` and clocks, signoff-05, commit 7d1854b |
+| Hold buffers | under 10% of cell area | 3.44% | `make layout-check`, signoff-05, commit 7d1854b |
+| SLVT share | at most 28% of cells | 26.75% | `make layout-check`, signoff-05, commit 7d1854b |
+| Detailed routing | no violation | 0 | signoff-05, commit 7d1854b |
+| IR drop | 2% per rail | 1.41% (VDD, 9.86 mV), 1.24% (VSS, 8.66 mV) | signoff-05, commit 7d1854b |
+| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-05, commit 7d1854b |
+| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | signoff-05, commit 7d1854b |
+| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-05, commit 7d1854b |
+| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit, every port buffered | signoff-05, commit 7d1854b |
+| Power | reported | 218.2 mW with the workload's activity | signoff-05, commit 7d1854b |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-05, commit 7d1854b, doc/integration.rst |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack is open on setup alone (pending); signoff-04 also OPEN; release 1.0 ended SIGNOFF FAIL (signoff-03) | runs/signoff-05.rst, runs/signoff.csv, commit 7d1854b |
 
 The design is flat, so there is no hierarchy for flat timing across levels
 to judge. `signoff/pending` lists every miss that stands.
@@ -107,23 +105,27 @@ to judge. `signoff/pending` lists every miss that stands.
 - Setup misses on the head loop (design review G2). Repeaters on long wires
   (route-20) and the pin bands past the macro ends (route-21) took it from
   -93.5 to -51.8 ps, and the repair on the routed layout to -42.5 ps
-  (route-24; signoff-04), and later clocks at the macros to -27.4 ps on
-  trial i10 (route-26, sign-off's slack check alone). What is left is the
+  (route-24; signoff-04), and later clocks at the macros to -27.4 ps
+  (route-26; signoff-05). What is left is the
   loop between link macros 0 and 2, whose two directions miss by 54 ps
   together, so no clock can mend it; its wires run 5.7 to 17 times their
   distance, since the loop's gates gather beside the head loop's records,
   65 um and more east of the east link pair. Link macros stacked to face
   the centre (route-22), a placer region for the head loop (route-23) and
   moving the loop's gates into the gap between the pin bands by script
-  (route-26) each made timing or routing far worse.
+  (route-26) each made timing or routing far worse. The layout tool's own
+  repair of the routed layout, run after the project's, gained about 5 ps
+  more on trial i11 (route-26) and is not in the flow yet.
 - Hold failed at FF in release 1.0. The repair on the routed layout
-  closes it: +2.2 ps at FF in the whole run signoff-04 (route-24).
-- Clock insertion (388.4 ps) and skew (93.5 ps) miss in signoff-04; on
-  trial i10 the later macro clocks bring the skew to 78.8 ps. On the extracted
+  closes it: +2.2 ps at FF in the whole runs signoff-04 and signoff-05
+  (route-24).
+- Clock insertion misses (388.4 ps in signoff-05). The later macro clocks
+  brought the skew from 93.5 to 78.8 ps, which passes. On the extracted
   layout of signoff-04 the latest clock pins are bank state registers of
   column 2 (388.4 ps, eight buffer levels) and the deferred-write
-  registers behind their slot clock gates (up to 376.7 ps); the macros'
-  clock pins come earliest (294.9 ps), which sets the low end of the skew.
+  registers behind their slot clock gates (up to 376.7 ps), and signoff-05
+  has the same. There the macros' clock pins came earliest (294.9 ps) and
+  set the low end of the skew; in signoff-05 they start at 309.6 ps.
   Attempts so far: tree settings (runs/clock-01.rst to clock-03.rst), own
   trunks (clock-02, lost to the builder's tree), x8 clock gates (route-20)
   and gate copies for groups over 32 registers (route-25).
@@ -136,7 +138,7 @@ to judge. `signoff/pending` lists every miss that stands.
 - One drawn mutant survives within the bar: a stuck low bit of the drop
   mode set for a refused start. The sign-off command's own proof of it does
   not finish, and `make placement-proof` proves that it changes nothing.
-- The hand-off views of signoff-04 are built and checked, but the layout
+- The hand-off views of signoff-05 are built and checked, but the layout
   is not signed off, so they are not fit for the chip
   (doc/integration.rst).
 - `make -n signoff` runs the sign-off command, since its recipe calls make
