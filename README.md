@@ -119,8 +119,12 @@ to judge. `signoff/pending` lists every miss that stands.
 - Hold failed at FF in release 1.0. The repair on the routed layout
   closes it: +2.2 ps at FF in the whole runs signoff-04 and signoff-05
   (route-24).
-- Clock insertion misses (388.4 ps in signoff-05). The later macro clocks
-  brought the skew from 93.5 to 78.8 ps, which passes. On the extracted
+- Clock insertion misses: 388.4 ps in signoff-05; the best layout so far
+  was route-19 at 359.5 ps (runs/clock-insertion-route-19.rst), which
+  missed routing and setup by far more. The tree has eight to ten buffer
+  levels, and on the extracted layout each stage takes 35 to 65 ps, most
+  of it wire. The later macro clocks brought the skew from 93.5 to
+  78.8 ps, which passes. On the extracted
   layout of signoff-04 the latest clock pins are bank state registers of
   column 2 (388.4 ps, eight buffer levels) and the deferred-write
   registers behind their slot clock gates (up to 376.7 ps), and signoff-05
