@@ -244,7 +244,17 @@ bytes) into the descriptor FIFO, and checks the head cell's departures against
 its packet count when the head leaves it.
 
 The loop from one request's new head to the next request's link read is one
-cycle, so back-to-back requests of one queue go out one a cycle (S3). For
+cycle, so back-to-back requests of one queue go out one a cycle (S3).
+Its logic is arranged so that the link words and the head state word enter
+late. The read address of each link macro is an AND-OR of the candidate
+cells (the stalled cells, the walk's next cell, the forwarded head and next
+cells, the known head and next cells), and each candidate has its own select
+term and macro decode. The select terms are built from registers and from
+four conditions of the end search (the packet ends inside the head cell, at
+its last chunk, inside the next cell, or at the next cell's last chunk). The
+link stage's head and next cells are compared with the close records of all
+32 queues at once, and the hits are then selected by queue, since the 32-way
+select is deeper than the compare. For
 example, requests for 75-byte packets of queue 4 at cells 12 (offset 0), then
 12 (offset 5), then 77 (offset 2) each take the previous request's new head
 and next cell from U3 in the same cycle.
@@ -875,3 +885,10 @@ of "Design review". The new RTL was proved equivalent to that of commit
 the tracks over 115% and missed setup by 262 ps on the global routes
 (runs/route-17.rst), so the change was taken back and the RTL of 7bb0565
 stands.
+
+The head loop was rearranged in ``pb_head_loop`` as described in "Unpacker
+pipeline and head loop", for row G2 of "Design review". signoff-05 missed
+setup by 27.4 ps on the loop, and route-26 put 359 to 423 ps of its worst
+paths into logic. The change keeps every register and the cycle behaviour,
+and ``make equivalence-rtl`` proved the new RTL equal to that of commit
+7bb0565 (runs/head-loop-01.rst). The outline stays.

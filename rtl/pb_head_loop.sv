@@ -120,9 +120,7 @@ module pb_head_loop (
   context_t new_context;
   logic forward;
 
-  logic primary_valid;
   cell_t primary_cell;
-  logic secondary_valid;
   cell_t secondary_cell;
 
   // Head state memory
@@ -216,12 +214,27 @@ module pb_head_loop (
     end
   end
 
+  // The link stage's cells are compared with the records of every queue, and
+  // the hits are selected by queue afterwards, because the queue select is
+  // deeper than the compare and both cells are registers.
+  logic [QUEUES-1:0][1:0] queue_head_hit;
+  logic [QUEUES-1:0][1:0] queue_next_hit;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int i = 0; i < 2; i++) begin
+        queue_head_hit[q][i] = closed_known[q][i] && closed_cell[q][i] == stage3_cell;
+        queue_next_hit[q][i] = closed_known[q][i] && closed_cell[q][i] == stage3_next;
+      end
+    end
+  end
+
   // A head cell closed after its state was written gets its next cell from the record
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       stage2_closed_hit[i] = closed_known[stage2_queue][i] && closed_cell[stage2_queue][i] == base_context.head;
-      head_closed_hit[i] = closed_known[stage3_queue][i] && closed_cell[stage3_queue][i] == stage3_cell;
-      next_closed_hit[i] = closed_known[stage3_queue][i] && closed_cell[stage3_queue][i] == stage3_next && stage3_next_valid;
+      head_closed_hit[i] = queue_head_hit[stage3_queue][i];
+      next_closed_hit[i] = queue_next_hit[stage3_queue][i] && stage3_next_valid;
     end
   end
 
@@ -330,32 +343,112 @@ module pb_head_loop (
     end
   end
 
-  // Link reads: repeat on a stall, follow the walk, or start the next request
+  // Link reads: repeat on a stall, follow the walk, or start the next request.
+  // The read address is an AND-OR of the candidate cells. Each select is a
+  // term of registered signals and of the few late conditions from the end
+  // search, so the link words and the head state word pass only the end
+  // search, the candidate's own select and the final OR.
+  // Primary cell: the stalled head cell, the walk's cell, the forwarded head
+  // or the known head. Secondary cell: the stalled next cell, the forwarded
+  // next cell or the known next cell.
+  logic go_same;
+  logic go_other;
+  logic forward_valid;
+  logic stay_first;
+  logic leave_first_end;
+  logic stay_second;
+  logic end_second_last;
+  logic head_next_known;
+  logic next_next_known;
+  logic [4:0] primary_select;
+  logic [4:0] primary_enable;
+  logic [5:0] secondary_select;
+  logic [5:0] secondary_enable;
+  cell_t [3:0] candidate;
+
+  assign go_same = go && stage3_queue == stage2_queue;
+  assign go_other = go && stage3_queue != stage2_queue;
+  assign forward_valid = go_same && stage2_valid;
+
+  // End of the packet: inside the head cell, at its last chunk, inside the
+  // next cell, or at the next cell's last chunk
+  assign stay_first = ends_first[6:0] != '0;
+  assign leave_first_end = ends_first == 8'h80;
+  assign stay_second = !found_first && ends_second[6:0] != '0;
+  assign end_second_last = !found_first && ends_second == 8'h80;
+  assign head_next_known = stage3_next_valid || head_closed_hit != 2'b00;
+  assign next_next_known = next_closed_hit != 2'b00;
+
+  // Primary candidates: 0 head cell, 1 next cell, 2 next of the head cell's
+  // word, 3 next of the next cell's word, 4 the known head
+  assign candidate[0] = stage3_cell;
+  assign candidate[1] = stage3_next;
+  assign candidate[2] = next_of_first;
+  assign candidate[3] = next_of_second;
+
   always_comb begin
-    primary_valid = 1'b0;
-    primary_cell = current_context.head;
-    secondary_valid = 1'b0;
-    secondary_cell = current_context.next;
-    if (stall) begin
-      primary_valid = 1'b1;
-      primary_cell = stage3_cell;
-      secondary_valid = stage3_next_valid;
-      secondary_cell = stage3_next;
-    end else if (walk_on) begin
-      primary_valid = 1'b1;
-      primary_cell = walk_cell;
-    end else if (stage2_advance) begin
-      primary_valid = 1'b1;
-      secondary_valid = current_context.next_valid;
+    primary_select[0] = stall || (go_same && stay_first);
+    primary_select[1] = go_same && ((leave_first_end && stage3_next_valid) || stay_second);
+    primary_select[2] = (walk_on && !stage3_next_valid) || (go_same && leave_first_end && !stage3_next_valid);
+    primary_select[3] = (walk_on && stage3_next_valid) || (go_same && end_second_last);
+    primary_select[4] = !stage3_busy || (go_other && done);
+    primary_enable[0] = stall || (forward_valid && stay_first);
+    primary_enable[1] = forward_valid && ((leave_first_end && stage3_next_valid) || stay_second);
+    primary_enable[2] = (walk_on && !stage3_next_valid) || (forward_valid && leave_first_end && !stage3_next_valid);
+    primary_enable[3] = (walk_on && stage3_next_valid) || (forward_valid && end_second_last);
+    primary_enable[4] = stage2_valid && (!stage3_busy || (go_other && done));
+    // 0 stalled next, 1 head record's next, 2 and 3 next of a word, 4 known
+    // next, 5 next cell's record
+    secondary_select[0] = stall;
+    secondary_select[1] = go_same && stay_first && head_next_known;
+    secondary_select[2] = go_same && stay_first && !head_next_known;
+    secondary_select[3] = go_same && (leave_first_end || stay_second) && !next_next_known;
+    secondary_select[4] = !stage3_busy || go_other || (go_same && !done);
+    secondary_select[5] = go_same && (leave_first_end || stay_second) && next_next_known;
+    secondary_enable[0] = stall && stage3_next_valid;
+    secondary_enable[1] = forward_valid && stay_first && head_next_known;
+    secondary_enable[2] = forward_valid && stay_first && !head_next_known && closed_first;
+    secondary_enable[3] = forward_valid && (leave_first_end || stay_second) && !next_next_known
+                       && stage3_next_valid && closed_second;
+    secondary_enable[4] = stage2_valid && (!stage3_busy || (go_other && done)) && known_context.next_valid;
+    secondary_enable[5] = forward_valid && (leave_first_end || stay_second) && next_next_known;
+  end
+
+  always_comb begin
+    primary_cell = '0;
+    for (int i = 0; i < 4; i++) begin
+      primary_cell |= primary_select[i] ? candidate[i] : '0;
     end
+    primary_cell |= primary_select[4] ? known_context.head : '0;
+    secondary_cell = secondary_select[0] ? stage3_next : '0;
+    secondary_cell |= secondary_select[1] ? head_closed_next : '0;
+    secondary_cell |= secondary_select[2] ? next_of_first : '0;
+    secondary_cell |= secondary_select[3] ? next_of_second : '0;
+    secondary_cell |= secondary_select[4] ? known_context.next : '0;
+    secondary_cell |= secondary_select[5] ? next_closed_next : '0;
   end
 
   // The head cell and its next cell are in opposite banks, so in different link memories
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      link_read_enable[m] = (primary_valid && link_macro(primary_cell) == 2'(m))
-                         || (secondary_valid && link_macro(secondary_cell) == 2'(m));
-      link_read_row[m] = link_macro(primary_cell) == 2'(m) ? primary_cell[6:0] : secondary_cell[6:0];
+      logic primary_here;
+      logic read_here;
+      primary_here = 1'b0;
+      read_here = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        primary_here |= primary_select[i] && link_macro(candidate[i]) == 2'(m);
+        read_here |= primary_enable[i] && link_macro(candidate[i]) == 2'(m);
+      end
+      primary_here |= primary_select[4] && link_macro(known_context.head) == 2'(m);
+      read_here |= primary_enable[4] && link_macro(known_context.head) == 2'(m);
+      read_here |= secondary_enable[0] && link_macro(stage3_next) == 2'(m);
+      read_here |= secondary_enable[1] && link_macro(head_closed_next) == 2'(m);
+      read_here |= secondary_enable[2] && link_macro(next_of_first) == 2'(m);
+      read_here |= secondary_enable[3] && link_macro(next_of_second) == 2'(m);
+      read_here |= secondary_enable[4] && link_macro(known_context.next) == 2'(m);
+      read_here |= secondary_enable[5] && link_macro(next_closed_next) == 2'(m);
+      link_read_enable[m] = read_here;
+      link_read_row[m] = primary_here ? primary_cell[6:0] : secondary_cell[6:0];
     end
   end
 
