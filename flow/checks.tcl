@@ -1,5 +1,10 @@
 # Checks after placement and its timing repair, then the placed views
 
+# Head loop margin off
+if {[info exists ::loop_clock_pins]} {
+  unset_clock_uncertainty -setup $::loop_clock_pins
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failures {}
