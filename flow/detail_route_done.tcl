@@ -1,14 +1,25 @@
 # Open nets, and the routed database before fill cells
 
-# Detailed routing can stop after a few rounds with nets still open in the
-# crowded centre. A second call goes on from the routed state. Where nets
-# stay open, the layout still goes on to fill and GDS, so that sign-off can
-# report all of its faults, and route_open.txt makes make signoff fail.
+# Detailed routing can stop after a few rounds with violations or open nets
+# in the crowded centre. Further calls go on from the routed state, as long
+# as each leaves fewer violations. Where nets stay open, the layout still
+# goes on to fill and GDS, so that sign-off can report all of its faults,
+# and route_open.txt makes make signoff fail.
+proc route_until_clean {max_calls} {
+  set left [detailed_route_num_drvs]
+  for {set call 1} {$call <= $max_calls && ($left > 0 || ![design_is_routed])} {incr call} {
+    detailed_route {*}$::all_args
+    utl::info FLW 992 "detailed routing, further call $call: [detailed_route_num_drvs] violations, $left before"
+    if {[detailed_route_num_drvs] >= $left && [design_is_routed]} {
+      break
+    }
+    set left [detailed_route_num_drvs]
+  }
+}
+
 set open_report $::env(RESULTS_DIR)/route_open.txt
 file delete $open_report
-if {![design_is_routed]} {
-  detailed_route {*}$::all_args
-}
+route_until_clean 3
 if {![design_is_routed]} {
   set report [open $open_report w]
   puts $report "detailed routing left nets open"
@@ -19,8 +30,11 @@ if {![design_is_routed]} {
   exit 0
 }
 
-# Repair on the routed layout, which routes the changed nets again
+# Repair on the routed layout, which routes the changed nets again. Its
+# last call can stop with violations left, which a further call clears
+# (route-27).
 source $::env(HOOK_DIR)/eco.tcl
+route_until_clean 3
 if {![design_is_routed]} {
   set report [open $open_report w]
   puts $report "detailed routing left nets open after the repair on the routed layout"
