@@ -89,3 +89,13 @@ equivalence-rtl-bad: $(SYNTH_DIR)/packet_buffer.v
 	  grep -q 'row_first\[c\] = level_data\[c\]\[1\]' $(RTL_EQCHECK_BAD_DIR)/rtl/pb_aligner.sv)
 	cd $(RTL_EQCHECK_BAD_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -1 eqcheck.log; test $$status -eq 1
+
+# Head loop paths of the placed database, and their slack and stage counts
+.PHONY: loop-report
+LOOP_REPORT = $(BUILD_DIR)/loop_placed.rpt
+
+loop-report: $(FLOW_RESULTS)/placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb \
+	  PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc $(LAYPNR) -exit tools/loop_report.tcl 2>&1 \
+	  | sed -n '/^=== /,$$p' > $(LOOP_REPORT)
+	python3 scripts/loop_levels.py $(LOOP_REPORT)
