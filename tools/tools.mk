@@ -32,6 +32,18 @@ ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 ORFS_ROUTE_TOOLS = $(ORFS_TOOLS) TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
   CLOCK_BALANCE_TCL=$(abspath tools/clock_balance.tcl)
 
+# One clock trunk stage, routed and extracted on a small layout of its own.
+# OpenROAD's detailed router stalled on it in pin access, so the layout tool
+# runs the script.
+CLOCK_STAGE_DIR = $(BUILD_DIR)/clock_stage
+
+.PHONY: clock-stage
+clock-stage: scripts/clock_stage.tcl flow/wire_rc.tcl | $(CLOCK_STAGE_DIR)/
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(abspath $(CLOCK_STAGE_DIR)) \
+	  STAGE_REPORT=$(abspath $(CLOCK_STAGE_DIR))/clock_stage.rpt WIRE_RC=$(abspath flow/wire_rc.tcl) \
+	  $(LAYPNR) -exit scripts/clock_stage.tcl > $(CLOCK_STAGE_DIR)/clock_stage.log 2>&1
+	cat $(CLOCK_STAGE_DIR)/clock_stage.rpt
+
 # Equivalence of the placed, scan-stitched netlist with the RTL. The checker
 # refuses paths through links and inputs in its working folder, so it runs in
 # the real folder with its inputs one level down.
