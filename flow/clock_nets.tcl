@@ -4,8 +4,12 @@ proc is_tree_cell {inst} {
   regexp {^(BUF|INV|CKBUF|CKINV)} [[$inst getMaster] getName]
 }
 
-# Nets of the tree that drive only tree cells, and the nets of the trunk
-# buffers, which also reach the data macros
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# Nets of the tree that drive only tree cells and clock gates, and the nets
+# of the trunk buffers
 proc clock_trunk_nets {} {
   set trunks {}
   foreach net [[ord::get_db_block] getNets] {
@@ -19,7 +23,7 @@ proc clock_trunk_nets {} {
       }
       if {![$iterm isInputSignal]} continue
       incr loads
-      if {![is_tree_cell [$iterm getInst]]} {
+      if {![is_tree_cell [$iterm getInst]] && ![is_clock_gate [$iterm getInst]]} {
         set leaf 1
       }
     }
@@ -96,31 +100,4 @@ proc pad_clock_branch {loads sinks clock corner target cell location name} {
     set_dont_touch $chain
   }
   list $chain $arrival
-}
-
-# Trunk branch that a clock pin hangs from (port, macro or centre), found by
-# walking up the tree to the first trunk buffer, or empty off the trunks
-proc trunk_branch {pin} {
-  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-  while {$iterm ne "NULL"} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[regexp {^trunk_(port|macro|centre)} [$driver getName] -> branch]} {
-      return $branch
-    }
-    set iterm NULL
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set iterm $input
-      }
-    }
-  }
-  return ""
 }

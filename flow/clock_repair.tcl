@@ -2,17 +2,17 @@
 
 source $::env(HOOK_DIR)/layout_report.tcl
 
+# Tap balance
+if {[llength [get_cells -quiet trunk_root*]]} {
+  source $::env(HOOK_DIR)/trunk_balance.tcl
+}
+
 # Trunk rule
 set trunks [clock_trunk_nets]
 foreach net $trunks {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 utl::info FLW 980 "clock trunks: [llength $trunks] nets with double width and spacing"
-
-# Trunk balance
-if {[llength [get_cells -quiet trunk_root*]]} {
-  source $::env(HOOK_DIR)/trunk_balance.tcl
-}
 
 # APB clock delay
 source $::env(HOOK_DIR)/apb_clock.tcl

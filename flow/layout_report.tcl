@@ -114,7 +114,7 @@ proc report_layout {stage} {
     if {[string match *_SL $name]} {
       incr slvt
     }
-    if {[string match clkbuf* [$inst getName]]} {
+    if {[regexp {^(clkbuf|trunk_|clock_)} [$inst getName]]} {
       incr clock_cells
     }
   }

@@ -15,11 +15,22 @@ export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
-# Own trunks for the port band, the data macro row and the centre
-# (flow/clock_trunks.tcl). They gave 573 ps of insertion and 325 ps of skew
-# on the global routes, against 375 and 85 for the builder's own tree on the
-# same placement (runs/clock-02.rst), so the builder's tree stays.
-export CLOCK_TRUNKS = 0
+# Own top level: an H-tree from the clk pin to a grid of taps, with the
+# clock gates copied per tap region and their subtrees built and evened out
+# first (flow/clock_trunks.tcl, doc/plan.rst "Clock tree"). The stage length
+# is the longest trunk wire that one BUFx16f drives (make clock-stage). On
+# the global routes 8 by 4 taps gave 328 ps of insertion and 83 ps of skew,
+# and 16 by 8 taps, with a level more in the trunk, 352 and 57 ps
+# (runs/clock-04.rst, trials e and f).
+export CLOCK_TRUNKS = 1
+export CLOCK_TAP_COLUMNS = 8
+export CLOCK_TAP_ROWS = 4
+export CLOCK_STAGE_LENGTH = 150
+export CLOCK_GATE_GROUP = 120
+export CLOCK_GATE_SPAN = 30
+# Macro clock pins come at most this much before the latest clock pin on
+# the tree's estimate, which leaves 25 ps of the 80 ps skew to routing
+export CLOCK_EARLY_GAP = 55
 # SLVT cells, since LVT ones gave 402 ps of insertion against the 350 ps
 # limit. BUFx8 leaves in clusters of 20 gave 406 ps of insertion and 101 ps of
 # skew on the global routes. Leaves of BUFx12f and up in clusters of 24 within
