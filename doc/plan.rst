@@ -518,17 +518,110 @@ on the west edge.
 Clock tree
 ----------
 
-The clock root is ``clk`` at the north centre. The 2,200 port registers get a
-balanced trunk of their own along the north edge, the 16 data macros a trunk
-along the row of their clock pins at the top of each macro, and the remaining
-flops a tree from the centre. Insertion must stay within 350 ps at SS for
-every flop and macro clock pin, with 80 ps of skew over all of them, and the
-port registers must sit within 47 ps of their mean. Macro inputs need 50 ps of
-hold, so the macro clock pins are placed early within the 80 ps, which keeps
-hold buffers under 10% of the cell area. Paths from macro outputs into early
-port flops at the fast corner carry the remaining hold risk. Clock nets run on
-M5 to M7 with double width and spacing, and insertion within 350 ps needs LVT
-or SLVT clock buffers. SLVT stays under 28% of all cells.
+The clock root is ``clk`` at the north centre, and the tree reaches 18,419
+clock pins: 16,204 registers in the core, 2,193 port registers in the band
+along the north edge and 22 macro clock pins. Insertion must stay within
+350 ps at SS for every flop and macro clock pin, with 80 ps of skew over all
+of them, and the port registers must sit within 47 ps of their mean. Macro
+inputs need 50 ps of hold, so the macro clock pins may come early within the
+80 ps, which keeps hold buffers under 10% of the cell area. Paths from macro
+outputs into early port flops at the fast corner carry the remaining hold
+risk. Insertion within 350 ps needs SLVT clock buffers, and SLVT stays under
+28% of all cells.
+
+The tree has a planned top level and the tree builder's trees below it. The
+top level is an H-tree of our own from ``clk`` to taps over the core, the
+clock gates are copied and placed so that each serves one tap region, and
+the builder grows first the gates' subtrees and then one tree below each
+tap.
+
+Trunk stage
+~~~~~~~~~~~
+
+Every trunk net carries double width and spacing (``clock_trunk``) and runs
+on M5 to M7. ``make clock-stage`` routes and extracts chains of equal stages
+on a small layout of their own and times the middle stage at SS with the
+flow's late derate of 1.05. The stages may use M6 and M7 alone, so a
+horizontal stage runs on M6 and a vertical one on M7, in each layer's own
+direction, and the two differ by 1.5 ps at most.
+
+============ ============ ============ ============ ============ ============
+Stage        60 um        90 um        120 um       150 um       200 um
+============ ============ ============ ============ ============ ============
+BUFx16f      24.2 / 17    28.8 / 25    34.4 / 36    40.7 / 48    52.9 / 75
+BUFx24       28.6 / 18    33.4 / 26    39.1 / 36    45.5 / 48    58.1 / 74
+============ ============ ============ ============ ============ ============
+
+Each entry is the delay from one buffer's input to the next one's and the
+slew at that input, in ps, for a horizontal stage. The BUFx16f stage is the
+faster of the two, since the larger input of the BUFx24 loads the stage
+before it. The stage length is 150 um of BUFx16f, about 40 ps, where the
+slew at the next buffer stays under 50 ps. At that length the trunk costs
+0.27 ps per micron, against 0.40 ps at 60 um. Up to 150 um the flow's
+estimate for these stages (``flow/wire_rc.tcl``) and that of the global
+routes lie within 2 ps of the extracted figures, and at 200 um within
+3.5 ps.
+
+Top level
+~~~~~~~~~
+
+The core is cut into 8 by 4 tap regions of 52.4 by 51.8 um. The H-tree
+halves the core across its long side at its centre, cuts each square half
+into four blocks of 2 by 2 regions, and gives each block a tap for each of
+its regions at the block's centre. Once the head loop's macros share a tap
+(see below), one region is left without clock pins, so the tree has 31
+taps. Every branch has a driver of its own at the point where it leaves, so
+that no stage drives more than one branch of wire. The longest branch
+(105 um) stays under the stage length, and the top level needs no
+repeaters.
+
+=================== ========= ============== ============= =============
+Level               Drivers   Wire           Budget (ps)   Trial i (ps)
+=================== ========= ============== ============= =============
+port and root       1         101 um (M7)    45            46.9
+centre              2         105 um (M6)    40            43.7
+half                8         104 um         40            44.9
+tap                 31        into the tree  25            27.9
+tap tree            builder   two levels     70            79.2
+clock gate          1         local          25            32.5
+gate leaf           builder   local          30            42.1
+total                                        275           317.2
+=================== ========= ============== ============= =============
+
+The budget is the plan at SS with derates. The last column is the latest
+clock pin of trial i of ``runs/clock-04.rst`` (a data register of a store
+entry in column 4), timed on the global routes. A gate pad, where a gate has
+one, adds about 20 ps. The 45 ps from the budget to 320 ps are for the pads
+and for the growth from the global routes to the extracted wires, and the
+30 ps from there to 350 ps for the later macro clocks of the routed repair
+(``flow/macro_clocks.tcl``). On trial i every level runs over its budget,
+by 2 to 12 ps, and the whole by 42 ps.
+
+Clock gates
+~~~~~~~~~~~
+
+Each clock gate is placed at the centre of its registers. A gate whose
+registers lie in more than one tap region gets a copy for each region with
+at least 16 of them, and fewer join the nearest group. A group over 120
+registers or longer than 30 um is cut along its long side. A copy takes the
+same enable, test enable and clock as its gate. On the placement of trial
+i10 the 77 gates of ``clk`` became 260. The builder then grows each gate's
+subtree on its own, and the gates that come more than 12 ps before the
+latest tenth get pad buffers (BUFx12f) between the gate and its subtree.
+The gates of ``pclk`` get their subtrees in the same step. After that the
+gates, the registers on ``clk`` and the macro clock pins hang from the tap
+of their region, and the builder grows one tree below each tap with the
+gates as sinks. The link and state macros of the head loop capture from
+each other, so their clock pins share one tap. Finally each tap whose latest
+clock pin comes more than a pad (25 ps) before the latest of all gets pads
+(BUFx4) ahead of it, and a macro clock pin more than 55 ps before the latest
+gets pads (BUFx12f) up to that gap. Skew grows by about 17 ps from the
+tree's estimate to the global routes, and the 55 ps leave that and some
+margin within the 80 ps.
+
+Every net above the leaves (nets that drive only buffers and clock gates,
+and the nets of the trunk buffers) gets the non-default rule after the tree
+is built, and the global router keeps these nets on M5 to M7.
 
 Power grid
 ----------

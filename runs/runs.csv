@@ -143,3 +143,5 @@ route-26-i10,final,-30.5,-1010.3,4.8,-,0,-
 route-26-i10,signoff-partial,-27.4,-515.6,2.2,-,-,-
 route-26-i11,final,-25.4,-311.2,5.0,-,-,-
 signoff-05,signoff,-27.4,-515.6,2.2,-,0,17973
+clock-04,cts,-87.9,-6479.5,1.0,-,-,17689
+clock-04,grt,-61.7,-3451.1,5.2,-,-,18314
