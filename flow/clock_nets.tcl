@@ -8,9 +8,10 @@ proc is_clock_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }
 
-# Nets of the tree that drive only tree cells and clock gates, and the nets
-# of the trunk buffers
+# Nets of the tree that drive only tree cells, with the own top level also
+# those that drive clock gates, and the nets of the trunk buffers
 proc clock_trunk_nets {} {
+  set gates_inside [expr {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS)}]
   set trunks {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -23,7 +24,7 @@ proc clock_trunk_nets {} {
       }
       if {![$iterm isInputSignal]} continue
       incr loads
-      if {![is_tree_cell [$iterm getInst]] && ![is_clock_gate [$iterm getInst]]} {
+      if {![is_tree_cell [$iterm getInst]] && !($gates_inside && [is_clock_gate [$iterm getInst]])} {
         set leaf 1
       }
     }

@@ -17,12 +17,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # Own top level: an H-tree from the clk pin to a grid of taps, with the
 # clock gates copied per tap region and their subtrees built and evened out
-# first (flow/clock_trunks.tcl, doc/plan.rst "Clock tree"). The stage length
-# is the longest trunk wire that one BUFx16f drives (make clock-stage). On
-# the global routes 8 by 4 taps gave 328 ps of insertion and 83 ps of skew,
-# and 16 by 8 taps, with a level more in the trunk, 352 and 57 ps
-# (runs/clock-04.rst, trials e and f).
-export CLOCK_TRUNKS = 1
+# first (flow/clock_trunks.tcl, doc/plan.rst "Clock tree"). On the placement
+# of i10 it gave 317 ps of insertion and 65 ps of skew on the global routes,
+# but on the placement of the new head loop (trial k1) 353 and 97 ps, and
+# 403 and 116 ps on the routed layout, against 379 and 78 ps for the
+# builder's own tree (runs/clock-04.rst), so the builder's tree stays.
+export CLOCK_TRUNKS = 0
 export CLOCK_TAP_COLUMNS = 8
 export CLOCK_TAP_ROWS = 4
 export CLOCK_STAGE_LENGTH = 150
