@@ -529,11 +529,16 @@ outputs into early port flops at the fast corner carry the remaining hold
 risk. Insertion within 350 ps needs SLVT clock buffers, and SLVT stays under
 28% of all cells.
 
-The tree has a planned top level and the tree builder's trees below it. The
-top level is an H-tree of our own from ``clk`` to taps over the core, the
-clock gates are copied and placed so that each serves one tap region, and
-the builder grows first the gates' subtrees and then one tree below each
-tap.
+The flow builds the tree builder's own tree from ``clk`` with the settings
+of runs/clock-03.rst. We planned a top level of our own for it, described
+below: an H-tree from ``clk`` to taps over the core, clock gates copied and
+placed so that each serves one tap region, and the builder's trees first
+below the gates and then below each tap. With ``CLOCK_TRUNKS = 1`` in
+``flow/route.mk`` the flow builds it. It beat the builder's tree on the
+placement of trial i10, but on the placement of the current head loop it
+gave 402.9 ps of insertion and 115.6 ps of skew on the routed layout,
+against 378.9 and 77.6 ps for the builder's tree (runs/clock-04.rst, trial
+k1), so it is switched off.
 
 Trunk stage
 ~~~~~~~~~~~

@@ -175,6 +175,46 @@ i's global routes all 76 nets driven by trunk buffers and tap pads carry
 the trunk rule, and their guides hold 4,384 um on M5 to M7 and 595 um
 below M5.
 
+On the new head loop (trial k1)
+-------------------------------
+
+Trial k1 ran the flow with the top level (trial i's settings) from the RTL of
+head-loop-01 to the final layout: synthesis, placement with the loop margin,
+the tree, global and detailed routing and the repair on the routed layout.
+The same netlist and placement with the builder's own tree is route-27's
+main run. Flow summaries at SS:
+
+=================================== ============== ============== ==============
+Figure                              k1, tree       k1, global     k1, final
+                                                   routes
+=================================== ============== ============== ==============
+clock insertion, SS (ps)            314.2          353.1          402.9
+clock skew, SS (ps)                 78.2           97.2           115.6
+earliest clock pin, SS (ps)                        255.9          287.2
+port registers from their mean (ps)                33.2           39.9
+setup WNS, func SS (ps)             -68.7          -90.2          -55.3
+hold WNS, FF (ps)                   5.0            5.1            -1.1
+SLVT cells                          22.06%         25.52%
+=================================== ============== ============== ==============
+
+The builder's tree on the same placement ended at 378.9 ps of insertion,
+77.6 ps of skew and -25.6 ps of setup (route-27). On this placement the
+taps' latest clock pins spread from 188.1 to 348.9 ps before the tap pads
+(FLW-0985), against 188.2 to 327.9 ps on i10's, and the tree lost 50 ps
+more from the global routes to the routed layout than the builder's tree
+did (from 353.1 to 402.9 ps). The cause of that growth was not found. The
+flow keeps the builder's tree (``CLOCK_TRUNKS = 0``).
+
+Sign-off's own equivalence checks were run on trial i's global routes
+(``signoff run`` with ``--only equiv,rtl`` on a copy of the project's
+description that names ``grt.def``). Both passed, with the gate copies::
+
+  PASS  equiv        6 of 6 items passed, 69 s
+  PASS  rtl          6 of 6 items passed, 297 s
+
+so the gate copies would not stop sign-off, although the project's own
+equivalence job could not prove them (below).
+
 What failed or went unchecked
 -----------------------------
 
@@ -204,8 +244,8 @@ What failed or went unchecked
   ``cloned_gates: allow`` added. The baseline's netlist of the same step
   passed (``Verdict: EQUIVALENT``). The gate copies are the only logic that
   the trial adds besides buffers, so they are the likely cause, which was
-  not shown. Sign-off's equivalence check would fail on this layout as it
-  stands. The scan chains through the moved registers were not checked.
+  not shown. Sign-off's equivalence checks passed on the same layout (see
+  above). The scan chains through the moved registers were not checked.
 * Detailed routing, extraction, the routed repair with its later macro
   clocks and the project's clock check (``make clock-check``) were not run,
   so insertion and skew on extracted wires are unknown. On main, sign-off
