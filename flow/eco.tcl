@@ -10,6 +10,7 @@
 # wires. Run ahead of the setup repair, it cost 8 ps of setup (trial h8).
 source $::env(HOOK_DIR)/modes.tcl
 source $::env(HOOK_DIR)/macro_clocks.tcl
+source $::env(HOOK_DIR)/register_clocks.tcl
 set block [ord::get_db_block]
 
 proc eco_slack {label} {
@@ -27,9 +28,11 @@ for {set round 1} {$round <= 2} {incr round} {
 
   global_route -start_incremental
   # The second round starts with later clocks at the macros
-  # (flow/macro_clocks.tcl), timed on the first round's extraction
+  # (flow/macro_clocks.tcl) and at the registers that still miss setup
+  # (flow/register_clocks.tcl), timed on the first round's extraction
   if {$round == 2} {
     macro_clock_skew
+    register_clock_skew
   }
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_placing_again -verbose
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_placing_again -verbose

@@ -104,7 +104,7 @@ proc mc_latest_register {} {
   return $latest
 }
 
-proc mc_delay_pin {inst clock delay counter} {
+proc mc_delay_pin {inst clock delay counter {prefix macro_clock_delay}} {
   upvar $counter count
   set pin_name "[$inst getName]/$clock"
   set start [mc_arrival $inst $clock]
@@ -117,7 +117,7 @@ proc mc_delay_pin {inst clock delay counter} {
   for {set added 0} {$added < $buffers} {incr added} {
     incr count
     insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [get_pins $pin_name] \
-      -buffer_name macro_clock_delay_$count -net_name macro_clock_delay_net_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
   }
   return [list $buffers [expr {[mc_arrival $inst $clock] - $start}]]
 }
