@@ -36,11 +36,13 @@ export CLOCK_EARLY_GAP = 55
 # skew on the global routes. Leaves of BUFx12f and up in clusters of 24 within
 # 25 um took that to 350 and 72 ps, with the clock pins under 50 ps at SS
 # (runs/clock-03.rst). The builder took none of the inverters. The skew bound
-# leaves 30 ps of the 80 ps for routing.
+# is 30 ps, since the worst paths of route-27 lost 50 to 66 ps to their
+# clocks at 50 ps, and at 30 ps (route-28) setup went from -24.2 to -9.8 ps
+# and the skew from 77.7 to 63.5 ps on the routed layout.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL \
     CKINVDCx16_ASAP7_75t_SL CKINVDCx20_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 24 -sink_clustering_max_diameter 25 \
-  -max_skew 50 -apply_ndr none -repair_clock_nets
+  -max_skew 30 -apply_ndr none -repair_clock_nets
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
