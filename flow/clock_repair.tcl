@@ -12,7 +12,7 @@ set trunks [clock_trunk_nets]
 foreach net $trunks {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-utl::info FLW 980 "clock trunks: [llength $trunks] nets with double width and spacing"
+utl::info FLW 980 "clock trunks: [llength $trunks] nets with double spacing"
 
 # APB clock delay
 source $::env(HOOK_DIR)/apb_clock.tcl

@@ -18,7 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 982 "clock gates: $swapped made [$gate getName]"
 
 # Trunk rule, given to the trunk nets once the tree stands
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing alone. M6 and M7 take no width between 0.032 and 0.16 um,
+# so the router wrote every doubled trunk wire at the least width and
+# without its spacing (DRT-9973), while the estimates priced it at half
+# the resistance (runs/clock-05.rst).
+create_ndr -name clock_trunk -spacing *2
 
 # Trunks of the port band, the data macro row and the centre
 if {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS)} {

@@ -102,7 +102,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Trunk rule and layers
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -spacing *2
 foreach net [$block getNets] {
   $net setSigType CLOCK
   if {[string match n* [$net getName]]} {
