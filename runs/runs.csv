@@ -145,3 +145,9 @@ route-26-i11,final,-25.4,-311.2,5.0,-,-,-
 signoff-05,signoff,-27.4,-515.6,2.2,-,0,17973
 clock-04,cts,-87.9,-6479.5,1.0,-,-,17689
 clock-04,grt,-61.7,-3451.1,5.2,-,-,18314
+route-27-a,final,-25.6,-1109.6,5.1,-,0,17912
+route-27-b,final,-43.9,-3627.7,5.1,-,0,18014
+route-27-c,final,-40.1,-1311.9,4.4,-,0,17958
+route-27-d,final,-24.2,-1069.8,5.2,-,0,17914
+clock-04-k1,final,-55.3,-6644.4,-1.1,-,0,18256
+clock-04-k2,final,-64.0,-16939.7,5.6,-,0,18299
