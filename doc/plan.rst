@@ -543,12 +543,14 @@ k1), so it is switched off.
 Trunk stage
 ~~~~~~~~~~~
 
-Every trunk net carries double width and spacing (``clock_trunk``) and runs
-on M5 to M7. ``make clock-stage`` routes and extracts chains of equal stages
-on a small layout of their own and times the middle stage at SS with the
-flow's late derate of 1.05. The stages may use M6 and M7 alone, so a
-horizontal stage runs on M6 and a vertical one on M7, in each layer's own
-direction, and the two differ by 1.5 ps at most.
+Every trunk net carries double spacing (``clock_trunk``) and runs on M5 to
+M7. The rule keeps the least width, because M5 to M7 allow no width between
+the least one and five times it, and the router wrote a doubled width at the
+least width without its spacing. ``make clock-stage`` routes and extracts
+chains of equal stages on a small layout of their own and times the middle
+stage at SS with the flow's late derate of 1.05. The stages may use M6 and
+M7 alone, so a horizontal stage runs on M6 and a vertical one on M7, in each
+layer's own direction, and the two differ by 1.5 ps at most.
 
 ============ ============ ============ ============ ============ ============
 Stage        60 um        90 um        120 um       150 um       200 um
@@ -562,10 +564,15 @@ slew at that input, in ps, for a horizontal stage. The BUFx16f stage is the
 faster of the two, since the larger input of the BUFx24 loads the stage
 before it. The stage length is 150 um of BUFx16f, about 40 ps, where the
 slew at the next buffer stays under 50 ps. At that length the trunk costs
-0.27 ps per micron, against 0.40 ps at 60 um. Up to 150 um the flow's
-estimate for these stages (``flow/wire_rc.tcl``) and that of the global
-routes lie within 2 ps of the extracted figures, and at 200 um within
-3.5 ps.
+0.27 ps per micron, against 0.40 ps at 60 um. These are least-width wires
+alone on an empty layout, with one load and no power grid, and the flow's
+estimates (``flow/wire_rc.tcl``) on the placement and the global routes read
+them 6 to 12 ps slower at 150 um. In the tree a stage is slower. A node
+drives four BUFx16f inputs, its wire couples to neighbours, and a horizontal
+M6 wire steps between two tracks at every M9 strap, past the via stacks of
+the core grid. On the final layout of trial a in runs/clock-05.rst a centre
+stage of 105 um on M6 takes 54 to 55 ps, and the root stage of 101 um on M7
+takes 38 ps.
 
 Top level
 ~~~~~~~~~

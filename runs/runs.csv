@@ -151,3 +151,10 @@ route-27-c,final,-40.1,-1311.9,4.4,-,0,17958
 route-27-d,final,-24.2,-1069.8,5.2,-,0,17914
 clock-04-k1,final,-55.3,-6644.4,-1.1,-,0,18256
 clock-04-k2,final,-64.0,-16939.7,5.6,-,0,18299
+clock-05-a,cts,-89.8,-2545.2,3.7,-,-,17698
+clock-05-a,grt,-93.9,-5962.9,2.7,-,-,18344
+clock-05-a,final,-58.1,-3652.8,-1.2,-,0,18477
+clock-05-b,grt,-89.2,-6013.9,1.0,-,-,18261
+clock-05-c,cts,-94.2,-6941.9,1.9,-,-,17621
+clock-05-c,grt,-105.5,-18513.8,3.1,-,-,18189
+clock-05-c,final,-71.5,-9380.3,4.1,-,0,18318

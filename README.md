@@ -132,12 +132,13 @@ to judge. `signoff/pending` lists every miss that stands.
   set the low end of the skew; in signoff-05 they start at 309.6 ps.
   Attempts so far: tree settings (runs/clock-01.rst to clock-03.rst), own
   trunks (clock-02, lost to the builder's tree), x8 clock gates (route-20)
-  and gate copies for groups over 32 registers (route-25). The flow now
-  builds a planned H-tree top level with gate copies per tap region
-  (clock-04): on the global routes of i10's placement 317.3 ps of
-  insertion and 64.9 ps of skew against 379.1 and 94.3 ps, not yet routed,
-  extracted or signed off, and with SLVT cells at 28.7%, over the 28%
-  of the plan.
+  and gate copies for groups over 32 registers (route-25). A planned
+  H-tree top level with gate copies per tap region (clock-04) gave 317.3 ps
+  of insertion and 64.9 ps of skew on the global routes of i10's
+  placement, but 402.9 and 115.6 ps on the final layout of the new head
+  loop (trial k1), so the flow keeps the builder's tree. The router had
+  dropped the trunk rule's doubled width, and with double spacing alone the
+  same placement reaches 363.6 and 91.0 ps (runs/clock-05.rst).
 - The design review's rows G2 and G3 are open (doc/design_review.rst).
 - The cell count is 97,146 (97,168 in synthesis's own count), first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
