@@ -148,8 +148,18 @@ place of the flow's 50 ps, with the gate subtrees left at 50 ps. The builder
 then kept 19 to 29 ps inside a tap (``CTS-0912``). On the final layout it
 read 356.3 ps of insertion and 92.2 ps of skew, against 363.6 and 91.0 ps on
 trial a, while setup fell from -58.1 to -71.5 ps (TNS -3653 to -9380 ps).
-The builder had spent the wider bound on setup, so trial c is not kept
+The tighter bound cost setup and bought no skew, so trial c is not kept
 either.
+
+The builder's own tree (``CLOCK_TRUNKS = 0``) gives the same rule to its
+upper nets, 211 of them on this placement, where the router keeps no
+doubled width either.
+Trial d runs that flow with double spacing alone on k1's placement, on
+which route-27 ran the old rule. Its final layout reads 354.3 ps of
+insertion and 77.5 ps of skew against 378.9 and 77.6 ps, with setup at
+-32.8 ps against -25.6 ps and hold at FF +7.0 ps. Only 61 um of rule wire
+is left as a taper. Its global routes read 403.8 ps, 49.5 ps later than the
+final layout, as on trial a.
 
 Flow summaries at SS, from the same placement:
 
@@ -200,9 +210,10 @@ What failed or went unchecked
 * The top level stays over its limits on trial a (363.6 ps of insertion
   against 350 ps, 91.0 ps of skew against 80 ps), and its setup (-58.1 ps)
   is still worse than that of the builder's tree on the same placement
-  (-25.6 ps on route-27). The flow keeps ``CLOCK_TRUNKS = 0``. The rule's
-  change reaches the builder's tree as well, whose upper nets carry the same
-  rule, and was not run there.
+  (-25.6 ps on route-27). The flow keeps ``CLOCK_TRUNKS = 0``.
+* Trial d is compared with route-27's summary figures as quoted in
+  runs/clock-04.rst. The old rule was not run again on the builder's tree,
+  and trial d's 7.2 ps of lost setup may be the rule's or the run's.
 * Trial a carries 11,634 hold buffers (4.90% of the cell area) against
   9,113 (3.63%) on k1, and hold at FF ends at -1.2 ps as on k1 (-1.1 ps).
   That the late reading of the global routes drives these buffers was not

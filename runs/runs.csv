@@ -158,3 +158,6 @@ clock-05-b,grt,-89.2,-6013.9,1.0,-,-,18261
 clock-05-c,cts,-94.2,-6941.9,1.9,-,-,17621
 clock-05-c,grt,-105.5,-18513.8,3.1,-,-,18189
 clock-05-c,final,-71.5,-9380.3,4.1,-,0,18318
+clock-05-d,cts,-63.2,-1835.8,5.0,-,-,17222
+clock-05-d,grt,-72.8,-3236.6,5.1,-,-,17956
+clock-05-d,final,-32.8,-903.7,7.0,-,0,17996

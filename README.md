@@ -137,8 +137,9 @@ to judge. `signoff/pending` lists every miss that stands.
   of insertion and 64.9 ps of skew on the global routes of i10's
   placement, but 402.9 and 115.6 ps on the final layout of the new head
   loop (trial k1), so the flow keeps the builder's tree. The router had
-  dropped the trunk rule's doubled width, and with double spacing alone the
-  same placement reaches 363.6 and 91.0 ps (runs/clock-05.rst).
+  dropped the trunk rule's doubled width. With double spacing alone the
+  top level reaches 363.6 and 91.0 ps on that placement, and the builder's
+  tree 354.3 and 77.5 ps against 378.9 and 77.6 ps (runs/clock-05.rst).
 - The design review's rows G2 and G3 are open (doc/design_review.rst).
 - The cell count is 97,146 (97,168 in synthesis's own count), first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
