@@ -28,10 +28,12 @@ set ::macro_clock_room 8.0
 set ::macro_clock_margin 5.0
 set ::macro_clock_floor_gap 70.0
 set ::macro_clock_buffer BUFx12f_ASAP7_75t_SL
-# Delay of one such buffer in front of a macro clock pin at SS, as measured
-# on the extracted layout of trial h9 (12.4 to 12.9 ps); the buffer count
-# is chosen from it, and the log gives the delay that each chain adds
-set ::macro_clock_step 12.5
+# Delay of one such buffer in front of a clock pin at SS, as measured on the
+# extracted layout of trial k5 of route-28 (16.4 to 18.3 ps, against 12.4 to
+# 12.9 ps on trial h9, whose figure made column 7's macros overshoot the
+# insertion limit there); the buffer count is chosen from it, and the log
+# gives the delay that each chain adds
+set ::macro_clock_step 17.0
 
 proc mc_worst {paths} {
   if {![llength $paths]} {
