@@ -161,3 +161,9 @@ clock-05-c,final,-71.5,-9380.3,4.1,-,0,18318
 clock-05-d,cts,-63.2,-1835.8,5.0,-,-,17222
 clock-05-d,grt,-72.8,-3236.6,5.1,-,-,17956
 clock-05-d,final,-32.8,-903.7,7.0,-,0,17996
+route-28-k4,final,-9.8,-38.2,5.5,-,0,18066
+route-28-k5,final,-1.8,-5.0,4.2,-,0,18078
+route-28-k5,signoff-partial,-0.9,-0.9,4.0,-,-,-
+route-28-k6,final,-8.3,-26.7,5.6,-,0,18063
+route-28-k6,signoff-partial,-2.8,-3.0,4.0,-,-,-
+signoff-06,signoff,-21.8,-560.7,3.9,-,0,17921
