@@ -9,8 +9,8 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5, G6, H3, H5 and H6 are fixed, H7 needs no change, and G2, G3, H4
-and H8 are still open. Where a later change replaced a fix, the row gives the fix as it
+G4, G5, G6, H3, H5 and H6 are fixed, G3, H7 and H8 need no change, and G2
+and H4 are still open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -252,8 +252,20 @@ their ``+test=`` argument.
        54 ps together and which no clock can mend. Moving the loop's gates
        into the gap between the pin bands (route-26, i3 to i8) met it
        after the clock tree (-18.1 ps) but crowded the gap, and global
-       routing lost 150 to 300 ps.
-     - route-13, route-19 (signoff-02), route-20 to route-23, route-26
+       routing lost 150 to 300 ps. The loop's logic was then rearranged
+       (head-loop-01, proved equal to the frozen RTL): its worst path from
+       link macro 0 back to itself went from 17 logic stages to 13, and
+       the repair after placement now meets the link macros' read inputs
+       with 35 ps in hand. At placement the loop has +61.4 ps, and on the
+       routed layout of route-27 (trial d) -10.0 ps on the flow's
+       extraction, no longer the worst path of the design. In signoff-06
+       (commit 0b45ddb, the layout of route-27 d) the worst path is the
+       aligner's (-21.8 ps). On the later layout of route-28 k5, sign-off's
+       slack check finds one endpoint that misses, a data macro's write
+       data (-0.9 ps), so the loop meets setup there. The row stays open
+       until a whole run passes.
+     - route-13, route-19 (signoff-02), route-20 to route-23, route-26,
+       head-loop-01, route-27
    * - G3
      - The worst cut in "Routing demand" counts 1,024 wires for the stage-2
        data, as for one 8:1 mux per output column. ``pb_rotator`` is three
@@ -268,10 +280,15 @@ their ``+test=`` argument.
        which take at least one M6 track a row over the macro row (310).
        About 5,680 wires against 5,000 tracks is 114%, not 58%.
      - serious
-     - Open. The plan now gives the recount. Flat selects were built,
-       proved equivalent and laid out, and asked for four times the tracks
-       (route-17), so they were taken back.
-     - route-13, route-17
+     - No further change. The plan now gives the recount. Flat selects were
+       built, proved equivalent and laid out, and asked for four times the
+       tracks (route-17), so they were taken back. The rotators as built
+       route: signoff-04 and signoff-05 have no routing violation, and on
+       route-27 global routing ends with no overflow on any layer (M6, the
+       fullest, at 41.3% of its tracks over the die). The cut itself was
+       not measured, so the 114% of the count stays unchecked against the
+       router's demand there.
+     - route-13, route-17, signoff-05, route-27
    * - G4
      - "Routing demand" chose 14 um channels partly because the gaps behind
        the pairs would then be too narrow for cells, and
@@ -348,8 +365,19 @@ their ``+test=`` argument.
        ``g_entry[0].data[87]/SI`` of column 4, -14.4 ps). The gates were
        only measured together with three other changes (g1 of route-20).
      - serious
-     - Open.
-     - ``make clock-check`` in signoff-03
+     - Open. An own top level of the clock tree with the gates copied per
+       tap region and their subtrees built first (clock-04) beat the
+       builder's tree on the placement of i10 (317.3 ps of insertion on the
+       global routes, against 379.1 ps), but on the placement of the new
+       head loop it gave 402.9 ps on the routed layout, against 378.9 ps
+       for the builder's tree, and it is switched off. In signoff-06 the
+       latest pins reach 383.3 ps. With the tree's skew bound at 30 ps and
+       the trunk nets at double spacing alone (route-28, clock-05), the
+       project's clock check on sign-off's parasitics reads 354.8 ps on
+       k5, where only a data macro's later clock passes 350 ps (every
+       register is at 349.7 ps or less), and 343.4 ps on k6, within the limit. H4 stays open until a whole run
+       confirms it.
+     - ``make clock-check`` in signoff-03, clock-04
    * - H5
      - The floorplan check does not hold the pin bands. Its keep-out test
        looks only at the 1 um halo, so a layout with PIN_BAND_REACH at 0,
@@ -401,7 +429,12 @@ their ``+test=`` argument.
        5.3 ps on 2 endpoints, and no TT figure exists for h5, which has not
        been signed off or rebuilt from a clean checkout.
      - minor
-     - Open. Hold at TT passes on h5 and h9 (+14.0 ps in the sign-off
-       command's slack check), between the SS and FF figures, but the flow
-       still does not repair at TT.
-     - signoff-03, route-24 (h5, h9)
+     - No change. Sign-off judges hold at TT on every run, so a miss there
+       cannot pass unseen, and the repair at FF keeps 5 ps in hand. Every
+       cell and the clock tree are slower at TT than at FF, by similar
+       factors, and the macros have one view for all corners, so a path's
+       hold slack at TT has come out well above its FF figure on every
+       signed run since h5: +14.0 ps against +2.2 ps in signoff-04 and
+       signoff-05. A third corner in the flow's repair would add its
+       timing to every step for a check that sign-off already makes.
+     - signoff-03, route-24 (h5, h9), signoff-04, signoff-05

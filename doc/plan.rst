@@ -530,7 +530,13 @@ risk. Insertion within 350 ps needs SLVT clock buffers, and SLVT stays under
 28% of all cells.
 
 The flow builds the tree builder's own tree from ``clk`` with the settings
-of runs/clock-03.rst. We planned a top level of our own for it, described
+of runs/clock-03.rst and a skew bound of 30 ps. At the first bound of 50 ps,
+registers a few microns apart could part at the tree's second level, and
+the worst paths of route-27 lost 50 to 66 ps to their clocks; at 30 ps
+(route-28) setup on the routed layout went from -24.2 to -9.8 ps. Late in
+the repair on the routed layout, the macro clock pins and the registers
+that still miss setup get clock buffers of their own (``flow/macro_clocks.tcl``,
+``flow/register_clocks.tcl``), within the insertion limit. We planned a top level of our own for it, described
 below: an H-tree from ``clk`` to taps over the core, clock gates copied and
 placed so that each serves one tap region, and the builder's trees first
 below the gates and then below each tap. With ``CLOCK_TRUNKS = 1`` in

@@ -12,14 +12,14 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placement of release 1.0 (layout route-21, also the
-placement of signoff-04 and signoff-05, whose changes come after routing) on the
-frozen outline (423.48 by 211.74 um): the data macros in column order along
-the south edge with their bank logic in the 14 um channels, each column's
-read-ahead data in a strip above it, the link and state macros at the
-centre with their pin bands, and the port registers under the 2,201 north
-pins. The project's sign-off is the `signoff` command, and only SIGNOFF
-PASS is signed off.
+The picture shows the placement of the current flow (the head loop of
+runs/head-loop-01.rst, also the placement of route-27, route-28 and
+signoff-06, whose changes come after placement) on the frozen outline
+(423.48 by 211.74 um): the data macros in column order along the south edge
+with their bank logic in the 14 um channels, each column's read-ahead data
+in a strip above it, the link and state macros at the centre with their pin
+bands, and the port registers under the 2,201 north pins. The project's
+sign-off is the `signoff` command, and only SIGNOFF PASS is signed off.
 
 ## Release 1.0
 
@@ -40,107 +40,121 @@ checks and the scan and reset checks all pass. These items are open in it:
   nothing failed any more. Those rows were removed after the run.
 
 The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
-`doc/plan.rst`), and the outline is frozen at 423.48 by 211.74 um
-(89,668 um2), sized for 48% utilization.
+`doc/plan.rst`), with one change since: the head loop's logic was
+rearranged in commit 4207644 and proved equal to it (runs/head-loop-01.rst).
+The outline is frozen at 423.48 by 211.74 um (89,668 um2), sized for 48%
+utilization.
 
 ## Latest whole sign-off run
 
-The whole sign-off run signoff-05 (runs/signoff-05.rst), `make signoff`
-from a clean checkout of commit 7d1854b, ended **SIGNOFF OPEN** with 27
-checks passing: every check but slack passes all of its items, and
-slack's only miss is setup at SS, which stands in `signoff/pending`. It is
-not signed off. Its flow repairs setup, hold and slew on the routed layout
-in two rounds on extracted wires (runs/route-24.rst) and gives the macro
-clock pins later clocks in the second round (`flow/macro_clocks.tcl`,
-runs/route-26.rst). Open in it:
+The whole sign-off run signoff-06 (runs/signoff-06.rst), `make signoff`
+from a clean checkout of commit 0b45ddb, ended **SIGNOFF OPEN** with 26
+checks passing: every check but slack passes all of its items (lock was
+not applicable in that clone and passes in the repository), and slack's
+only miss is setup at SS, which stands in `signoff/pending`. It is not
+signed off. It is the first whole run on the rearranged head loop
+(runs/head-loop-01.rst). Open in it:
 
-- Setup misses by 27.4 ps at SS on 48 endpoints, on the loop between link
-  macros 0 and 2 of the head loop (design review G2). Hold passes at every
-  corner in both modes (+2.2 ps at FF).
-- Clock insertion is 388.4 ps at SS against 350 ps (`make clock-check`,
-  the project's own check). Skew (78.8 ps against 80 ps) and the port
-  registers (19.6 ps from their mean, against 47 ps) pass.
+- Setup misses by 21.8 ps at SS on 76 endpoints, worst the aligner's
+  `take_count` registers, which lose about 60 ps to the clock tree
+  (runs/route-27.rst). The head loop no longer leads. Hold passes at every
+  corner in both modes (+3.9 ps at FF).
+- Clock insertion is 383.3 ps at SS against 350 ps (`make clock-check`,
+  the project's own check). Skew (78.6 ps against 80 ps) and the port
+  registers (21.4 ps from their mean, against 47 ps) pass.
 
-The table gives the figures of signoff-05 where it names no other run.
-Later commits change checks, records and documents only, so `make signoff`
-on a clean checkout of the latest commit builds the same layout. The
-previous whole run, signoff-04 on commit 0a5efca, also ended SIGNOFF OPEN,
-with setup at -42.5 ps and skew at 93.5 ps (runs/signoff-04.rst). Release
-1.0 (commit ddf3a77, signoff-03, SIGNOFF FAIL) stays the declared release;
-its figures are in runs/signoff-03.rst.
+## Latest layout
+
+Later commits change the flow after placement: the clock tree is built to
+a skew bound of 30 ps in place of 50, the trunk nets carry double spacing
+alone (the router had dropped their doubled width, runs/clock-05.rst), and
+the later-clock buffers are counted with their measured step. On the same
+placement (route-28, trial k6, which a clean run of the latest commit
+should rebuild, not yet shown) the flow's own extraction gives setup -8.3 ps (TNS -26.7 ps),
+hold +5.6 ps at FF, clock insertion 341.3 ps and skew 62.0 ps.
+Sign-off's slack and electrical checks on that layout
+find setup short by 2.8 ps on 2 endpoints (the packer's placement
+registers, TNS -3.0 ps), hold at +4.0 ps at FF and no electrical miss,
+and the project's clock check on sign-off's parasitics passes every limit
+(insertion 343.4 ps, skew 60.2 ps, port registers 14.6 ps from their
+mean). Trial k5, with one buffer more at
+two data macros' clocks, came to -0.9 ps on one endpoint in sign-off's
+slack check, with 354.8 ps of insertion in the project's clock check.
+Neither has had a whole run. The previous whole runs, signoff-05 on commit
+7d1854b (setup -27.4 ps, insertion 388.4 ps) and signoff-04 on commit
+0a5efca, also ended SIGNOFF OPEN. Release 1.0 (commit ddf3a77, signoff-03,
+SIGNOFF FAIL) stays the declared release; its figures are in
+runs/signoff-03.rst.
+
+The table gives the figures of signoff-06 where it names no other run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-05, commit 7d1854b; runs/workload-rate.rst |
-| Dequeue latency | at most 8 cycles | 6 cycles | signoff-05, commit 7d1854b |
-| Testbench runs | all pass | 16 of 16 bench items | signoff-05, commit 7d1854b |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-05, commit 7d1854b |
-| Coverage | 90% of lines and of branches | 99.1% of lines, 98.8% of branches | signoff-05, commit 7d1854b |
-| Cells | planned 97,146, at most 195,000 | 97,146 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 97,168 in synthesis's own count), 96,698 logic cells | signoff-05, commit 7d1854b; runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | -27.4 ps on 48 of 39,818 endpoints (head loop, design review G2); -42.5 ps in signoff-04; -51.8 ps in release 1.0 | signoff-05, commit 7d1854b; signoff-04, commit 0a5efca; signoff-03, commit ddf3a77 |
-| Hold, extracted | at least 0 | +2.2 ps at FF, +14.0 ps at TT, +22.5 ps at SS (func and shift); -14.4 ps at FF in release 1.0 | signoff-05, commit 7d1854b; signoff-03, commit ddf3a77 |
-| Utilization | 48% on the final layout | 48.59% | `make layout-check`, signoff-05, commit 7d1854b |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-05, commit 7d1854b |
-| No unknown control output after reset | none | none | `make four-state`, signoff-05, commit 7d1854b |
-| Clock insertion at SS | at most 350 ps | 388.4 ps (extracted) | `make clock-check`, signoff-05, commit 7d1854b |
-| Clock skew | at most 80 ps | 78.8 ps (extracted); 93.5 ps in signoff-04 | `make clock-check`, signoff-05, commit 7d1854b; signoff-04, commit 0a5efca |
-| Port registers off their mean | within 47 ps | 19.6 ps (own check); 22.9 ps in the sign-off clocks check | `make clock-check` and clocks, signoff-05, commit 7d1854b |
-| Hold buffers | under 10% of cell area | 3.44% | `make layout-check`, signoff-05, commit 7d1854b |
-| SLVT share | at most 28% of cells | 26.75% | `make layout-check`, signoff-05, commit 7d1854b |
-| Detailed routing | no violation | 0 | signoff-05, commit 7d1854b |
-| IR drop | 2% per rail | 1.41% (VDD, 9.86 mV), 1.24% (VSS, 8.66 mV) | signoff-05, commit 7d1854b |
-| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-05, commit 7d1854b |
-| DRC | none | no judged marker in the 190 of 946 windows that the deck ran | signoff-05, commit 7d1854b |
-| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-05, commit 7d1854b |
-| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit, every port buffered | signoff-05, commit 7d1854b |
-| Power | reported | 218.2 mW with the workload's activity | signoff-05, commit 7d1854b |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-05, commit 7d1854b, doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack is open on setup alone (pending); signoff-04 also OPEN; release 1.0 ended SIGNOFF FAIL (signoff-03) | runs/signoff-05.rst, runs/signoff.csv, commit 7d1854b |
+| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run; 803.4 Gb/s in `make function` (75 B 803.4, 81/129 B 829.6, 1,518 B 1,037.6, mix 1,009.7, one queue 807.7) | signoff-06, commit 0b45ddb; runs/workload-rate.rst |
+| Dequeue latency | at most 8 cycles | 6 cycles | signoff-06, commit 0b45ddb |
+| Testbench runs | all pass | 16 of 16 bench items | signoff-06, commit 0b45ddb |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-06, commit 0b45ddb |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.8% of branches | signoff-06, commit 0b45ddb |
+| Cells | planned 97,146, at most 195,000 | 99,085 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 99,107 in synthesis's own count), 98,610 logic cells; 1,939 more than the frozen RTL for the head loop's record compares | signoff-06, commit 0b45ddb; runs/sizing.rst, runs/head-loop-01.rst |
+| Setup at SS, extracted | at least 0 | -21.8 ps on 76 of 39,818 endpoints (aligner's `take_count`); -0.9 ps on 1 endpoint in the slack check of a later layout (route-28 k5) and -2.8 ps on 2 on the layout of the latest commit's flow (route-28 k6); -27.4 ps in signoff-05; -51.8 ps in release 1.0 | signoff-06, commit 0b45ddb; route-28; signoff-05, commit 7d1854b; signoff-03, commit ddf3a77 |
+| Hold, extracted | at least 0 | +3.9 ps at FF, +11.4 ps at TT, +19.8 ps at SS (func and shift); -14.4 ps at FF in release 1.0 | signoff-06, commit 0b45ddb; signoff-03, commit ddf3a77 |
+| Utilization | 48% on the final layout | 48.53% | `make layout-check`, signoff-06, commit 0b45ddb |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-06, commit 0b45ddb |
+| No unknown control output after reset | none | none | `make four-state`, signoff-06, commit 0b45ddb |
+| Clock insertion at SS | at most 350 ps | 383.3 ps (extracted); 343.4 ps on the later layout of route-28 k6 (own check on sign-off's parasitics, not a whole run) | `make clock-check`, signoff-06, commit 0b45ddb; route-28 |
+| Clock skew | at most 80 ps | 78.6 ps (extracted) | `make clock-check`, signoff-06, commit 0b45ddb |
+| Port registers off their mean | within 47 ps | 21.4 ps (own check); 22.8 ps in the sign-off clocks check | `make clock-check` and clocks, signoff-06, commit 0b45ddb |
+| Hold buffers | under 10% of cell area | 3.71% | `make layout-check`, signoff-06, commit 0b45ddb |
+| SLVT share | at most 28% of cells | 24.30% | `make layout-check`, signoff-06, commit 0b45ddb |
+| Detailed routing | no violation | 0 | signoff-06, commit 0b45ddb |
+| IR drop | 2% per rail | 1.22% (VDD, 8.56 mV), 1.44% (VSS, 10.1 mV) | signoff-06, commit 0b45ddb |
+| Clock slew at TT | at most 60 ps | 41.2 ps at most | signoff-06, commit 0b45ddb |
+| DRC | none | no judged marker on the windows that the deck ran | signoff-06, commit 0b45ddb |
+| LVS | clean | no short and no open (metal traced to the cells' pins) | signoff-06, commit 0b45ddb |
+| Slew and port buffers | 0.32 ns at most; a buffer at every port | every pin within its limit (0.298 ns at most), every port buffered | signoff-06, commit 0b45ddb |
+| Power | reported | 217.2 mW with the workload's activity | signoff-06, commit 0b45ddb |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built and checked, from a layout that is not signed off | `make views` inside signoff-06, commit 0b45ddb, doc/integration.rst |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (lock not applicable in the run's clone); slack is open on setup alone (pending); signoff-04 and signoff-05 also OPEN; release 1.0 ended SIGNOFF FAIL (signoff-03) | runs/signoff-06.rst, runs/signoff.csv, commit 0b45ddb |
 
 The design is flat, so there is no hierarchy for flat timing across levels
 to judge. `signoff/pending` lists every miss that stands.
 
 ## Open items
 
-- Setup misses on the head loop (design review G2). Repeaters on long wires
-  (route-20) and the pin bands past the macro ends (route-21) took it from
-  -93.5 to -51.8 ps, and the repair on the routed layout to -42.5 ps
-  (route-24; signoff-04), and later clocks at the macros to -27.4 ps
-  (route-26; signoff-05). What is left is the
-  loop between link macros 0 and 2, whose two directions miss by 54 ps
-  together, so no clock can mend it; its wires run 5.7 to 17 times their
-  distance, since the loop's gates gather beside the head loop's records,
-  65 um and more east of the east link pair. Link macros stacked to face
-  the centre (route-22), a placer region for the head loop (route-23) and
-  moving the loop's gates into the gap between the pin bands by script
-  (route-26) each made timing or routing far worse. The layout tool's own
-  repair of the routed layout, run after the project's, gained about 5 ps
-  more on trial i11 (route-26) and is not in the flow yet.
+- Setup at SS. The head loop (design review G2) missed by 27.4 ps in
+  signoff-05. Repeaters, pin bands, the routed repair and later macro
+  clocks had taken it there from -93.5 ps (route-20 to route-26), and
+  layout-only attempts on its wires (stacked link macros, a placer region,
+  gate moves) failed. Its logic was then rearranged (head-loop-01, proved
+  equal to the frozen RTL): 17 logic stages became 13, and with 35 ps in
+  hand in the repair after placement the loop has +61.4 ps at placement.
+  The worst paths of the routed layout then became the packer's placement
+  and the aligner, which lost 50 to 66 ps to their clocks (route-27). A
+  skew bound of 30 ps for the clock tree in place of 50 and later clocks at
+  the registers that still miss took the flow's own figure to -9.8 ps
+  (route-28, trial k4), and the trunk rule of double spacing alone
+  (clock-05) to -1.8 ps on 5 endpoints, at data macros of columns 6 and 7
+  (trial k5), and in sign-off's slack check to -0.9 ps on one endpoint
+  (k5) and -2.8 ps on two (k6, the flow of the latest commit). The loop
+  meets setup on both. A whole run of the latest commit is next.
 - Hold failed at FF in release 1.0. The repair on the routed layout
-  closes it: +2.2 ps at FF in the whole runs signoff-04 and signoff-05
-  (route-24).
-- Clock insertion misses: 388.4 ps in signoff-05; the best layout so far
-  was route-19 at 359.5 ps (runs/clock-insertion-route-19.rst), which
-  missed routing and setup by far more. The tree has eight to ten buffer
-  levels, and on the extracted layout each stage takes 35 to 65 ps, most
-  of it wire. The later macro clocks brought the skew from 93.5 to
-  78.8 ps, which passes. On the extracted
-  layout of signoff-04 the latest clock pins are bank state registers of
-  column 2 (388.4 ps, eight buffer levels) and the deferred-write
-  registers behind their slot clock gates (up to 376.7 ps), and signoff-05
-  has the same. There the macros' clock pins came earliest (294.9 ps) and
-  set the low end of the skew; in signoff-05 they start at 309.6 ps.
-  Attempts so far: tree settings (runs/clock-01.rst to clock-03.rst), own
-  trunks (clock-02, lost to the builder's tree), x8 clock gates (route-20)
-  and gate copies for groups over 32 registers (route-25). A planned
-  H-tree top level with gate copies per tap region (clock-04) gave 317.3 ps
-  of insertion and 64.9 ps of skew on the global routes of i10's
-  placement, but 402.9 and 115.6 ps on the final layout of the new head
-  loop (trial k1), so the flow keeps the builder's tree. The router had
-  dropped the trunk rule's doubled width. With double spacing alone the
-  top level reaches 363.6 and 91.0 ps on that placement, and the builder's
-  tree 354.3 and 77.5 ps against 378.9 and 77.6 ps (runs/clock-05.rst).
-- The design review's rows G2 and G3 are open (doc/design_review.rst).
+  closes it: +2.2 ps at FF in the whole runs signoff-04 and signoff-05,
+  and +3.9 ps in signoff-06 (route-24).
+- Clock insertion: 388.4 ps in signoff-05 against 350 ps (the project's
+  own `make clock-check`). The tree has eight to ten buffer levels of 35 to
+  65 ps on the extracted layout. Attempts: tree settings (clock-01 to
+  clock-03), own trunks (clock-02), x8 clock gates (route-20), gate copies
+  (route-25) and a planned H-tree top level with gate copies per tap region
+  (clock-04), which beat the builder's tree on i10's placement but not on
+  the new head loop's (402.9 ps on the routed layout of trial k1), and is
+  switched off. Its analysis (clock-05) found that the router had never
+  kept the trunk rule's doubled width, which M5 to M7 cannot take, while
+  the estimates priced it. With double spacing alone and the 30 ps skew
+  bound the builder's tree reaches 343.4 ps of insertion and 60.2 ps of
+  skew in the project's clock check on sign-off's parasitics (route-28,
+  trial k6, the flow of the latest commit), within every limit; no whole
+  run has judged it yet.
+- The design review's rows G2 and H4 are open (doc/design_review.rst).
 - The cell count is 97,146 (97,168 in synthesis's own count), first planned at 50,000 and now planned at
   97,146 with a ceiling of 195,000 (runs/sizing.rst). A
   change that saves about 4,760 cells with the same behaviour was reverted
@@ -149,9 +163,9 @@ to judge. `signoff/pending` lists every miss that stands.
 - One drawn mutant survives within the bar: a stuck low bit of the drop
   mode set for a refused start. The sign-off command's own proof of it does
   not finish, and `make placement-proof` proves that it changes nothing.
-- The hand-off views of signoff-05 are built and checked, but the layout
-  is not signed off, so they are not fit for the chip
-  (doc/integration.rst).
+- The hand-off views of signoff-06 are built and checked, but the layout
+  is not signed off, so they are not fit for the chip. doc/integration.rst
+  still gives the figures of release 1.0.
 - `make -n signoff` runs the sign-off command, since its recipe calls make
   recursively.
 
@@ -178,6 +192,8 @@ broken due rule) and the Murphi models.
 | `make early` | `signoff run --early` on the placed DEF |
 | `make floorplan-check` | outline, macros, pin bands, pins, taps, chains and layers |
 | `make picture` | `doc/placement.png` |
+| `make loop-report` | the head loop's worst paths into the link macros' read inputs on the placed database, with slack and stage counts |
+| `make clock-stage` | one clock trunk stage routed and extracted on a layout of its own, timed at SS |
 | `make cts`, `grt`, `route`, `gds` | clock tree and repair at SS and FF, global and detailed routing, fill, GDS |
 | `make signoff` | the layout to GDS, `signoff run` on every check, then `make own-checks` and `make views`; `SIGNOFF_JOBS` and `SIGNOFF_ARGS` (such as `--record`) go to the command |
 | `make own-checks` | layout, clock, scan shift and four-state checks of the final layout and netlist |
