@@ -20,8 +20,8 @@ utl::info FLW 982 "clock gates: $swapped made [$gate getName]"
 # Trunk rule, given to the trunk nets once the tree stands
 # Double spacing alone. M6 and M7 take no width between 0.032 and 0.16 um,
 # so the router wrote every doubled trunk wire at the least width and
-# without its spacing (DRT-9973), while the estimates priced it at half
-# the resistance (runs/clock-05.rst).
+# without its spacing, with a warning, while the estimates priced it at
+# half the resistance (runs/clock-05.rst).
 create_ndr -name clock_trunk -spacing *2
 
 # Trunks of the port band, the data macro row and the centre

@@ -166,8 +166,10 @@ stand beside the 77 gates. The tree step reports::
 and global routing::
 
   [INFO FLW-0981] clock trunks: 794 nets kept on M5 to M7
-  [WARNING GRT-9014] 1 gcell edges have more wires than free tracks. Detailed routing has to find their way.
-  [INFO GRT-9011] Tightest area (263.3, 145.9) (265.6, 148.2) um: 120% of what detailed routing can fill; 13.5% of the die is above 100%.
+
+with one gcell edge over its free tracks, and 13.5% of the die above 100%
+of what detailed routing can fill (120% at most, at x = 263 to 266 um,
+y = 146 to 148 um).
 
 The arrivals in the FLW-0985 line are timed before the repair of setup and
 hold and the pclk delay, and read later than the stage summary. On trial
@@ -238,11 +240,11 @@ What failed or went unchecked
   tap. Setup at SS stays open, as on main.
 * The gate copies change the netlist after placement, and the equivalence
   checker cannot prove the result. With the project's job
-  (``tools/eqcheck.yaml``) on the netlist of trial i's tree step, written
+  (the equivalence job in ``tools/``) on the netlist of trial i's tree step, written
   from ``4_1_cts.odb`` without taps, it ended INCONCLUSIVE (exit 2) with
-  ``5638 registers have no partner``, and the same again with
-  ``cloned_gates: allow`` added. The baseline's netlist of the same step
-  passed (``Verdict: EQUIVALENT``). The gate copies are the only logic that
+  5,638 registers left without a partner, and the same again when the job
+  allowed copied clock gates. The baseline's netlist of the same step
+  passed (EQUIVALENT). The gate copies are the only logic that
   the trial adds besides buffers, so they are the likely cause, which was
   not shown. Sign-off's equivalence checks passed on the same layout (see
   above). The scan chains through the moved registers were not checked.

@@ -61,10 +61,10 @@ M7, each centre net 105 um on M6 and each half net about 52 um on M6 and
 52 um on M7, with a few um on M2 to M5 at the pins. Their routed lengths
 match the guides and the spread of their pins within 2%. Their widths do
 not. Every routed segment of the 809 nets with the trunk rule is written as
-a taper at the least width and spacing, and the router says why::
-
-  [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are written as taper, without the rule's spacing, since the cuts under them have to be as wide as the metal, or the layer's table of widths lacks theirs.
-  [INFO DRT-9922] 21152 um of the wire of nets with a non-default rule are written as TAPER.
+a taper at the least width and spacing. The router warns that wires of
+wide rules on M2 to M7 keep the least width, without the rule's spacing,
+where the layer's table of widths lacks theirs, and it counts 21,152 um of
+such wire on the nets with a non-default rule.
 
 M6 and M7 allow a width of 0.032 um or one of 0.16 um and up, and M5 one
 of 0.024 um or 0.12 um and up, so a doubled width is never legal there. The
@@ -87,7 +87,7 @@ adds about 1 kohm to the 1.35 kohm of a straight least-width M6 wire of the
 same length, and the slew at the half nodes reaches 119 to 124 ps.
 
 The measured stage of ``make clock-stage`` was routed at the least width as
-well (``DRT-9919 7391.6 um of wire of 60 nets ... written as taper``). Its
+well (7,391.6 um of the wire of its 60 nets written as taper). Its
 40.7 ps for 150 um is a least-width wire alone on an empty layout, with one
 load and no grid. It agreed with its estimate only because the halved
 resistance made up for the neighbours' capacitance, which the estimate
@@ -104,8 +104,8 @@ trunk differs by 12.6 ps between the two, and the trees below the taps by
 103 ps. Three things make that spread.
 
 * Each tap tree is built with the flow's ``-max_skew 50``, and the builder
-  keeps up to 48 ps inside one tap (``CTS-0912 The tree of trunk_tap53256 has
-  a skew of 45.6 ps, and routing may add 10.9 ps. That passes -max_skew.``).
+  keeps up to 48 ps inside one tap (45.6 ps in the tree of
+  ``trunk_tap53256``, with 10.9 ps more expected from routing).
   On the final layout the pins of one tap spread by 22.8 ps in the median and
   62.3 ps at most. The 31 trees and the trunk share the 80 ps of the limit.
 * The taps of the north band (57251 and 57253, under the port registers)
@@ -145,7 +145,7 @@ so trial b was stopped there and is not kept.
 
 Trial c kept trial a's rule and gave the tap trees a skew bound of 25 ps in
 place of the flow's 50 ps, with the gate subtrees left at 50 ps. The builder
-then kept 19 to 29 ps inside a tap (``CTS-0912``). On the final layout it
+then kept 19 to 29 ps inside a tap. On the final layout it
 read 356.3 ps of insertion and 92.2 ps of skew, against 363.6 and 91.0 ps on
 trial a, while setup fell from -58.1 to -71.5 ps (TNS -3653 to -9380 ps).
 The tighter bound cost setup and bought no skew, so trial c is not kept

@@ -44,11 +44,8 @@ Proof and function
 ------------------
 
 ``make equivalence-rtl`` against commit aecc4e8 (whose RTL is that of
-7bb0565) ended EQUIVALENT for both versions::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-  mode replace, with registers free (not paired one to one), assuming inputs
-  held at constants: scan_en=0; ...
+7bb0565) ended EQUIVALENT (exit 0) for both versions, with the registers
+left unpaired and ``scan_en`` held at 0, as the job in ``tools/`` sets it.
 
 ``make function`` on the final RTL (signoff's lock, design, bench, coverage
 and mutants): bench 16 of 16 with 805.5 Gb/s sustained and a dequeue latency

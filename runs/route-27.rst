@@ -10,12 +10,12 @@ same netlist.
 Detailed routing
 ----------------
 
-Run a first stopped after the router's first call with nets open:
+Run a first stopped with nets open. The router's first call ended with
+1,043 violations after two rounds and its second with 93 after four, each
+reporting that it had not closed the route, and the hook then gave up:
 
 ::
 
-  [WARNING DRT-9910] 1043 violations are left after 2 rounds; this call does not close the route.
-  [WARNING DRT-9910] 93 violations are left after 4 rounds; this call does not close the route.
   [WARNING FLW-0990] detailed routing left nets open; the layout goes on to GDS for sign-off to judge
 
 The second call that ``flow/detail_route_done.tcl`` made then was its last,
