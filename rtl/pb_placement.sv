@@ -112,6 +112,19 @@ module pb_placement
   assign packet_open = packet_mode == MODE_ACTIVE || packet_mode == MODE_DROP;
   assign packet_cell_now = packet_pending ? stage_new_cell[packet_pending_part] : packet_cell;
 
+  // Length limit of the packet in progress, decided from its stored length alone. Without a
+  // new packet in the beat, every chunk up to i that the scan takes in mode active adds one,
+  // so the length at chunk i is packet_length + i + 1; a packet that starts in the beat has
+  // at most 8 chunks in it and cannot reach the limit. The chunk scan thus needs no length
+  // compare behind its own additions.
+  logic [7:0] limit_at;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      limit_at[i] = packet_length == 10'(MAX_PACKET_CHUNKS - 1 - i);
+    end
+  end
+
   // Chunk classification in beat order
   // The scan takes a new packet as admitted and drops it at the end, to keep admission off
   // the long chain; a new packet cannot reach the length limit within its first beat.
@@ -170,7 +183,7 @@ module pb_placement
             end
             default: begin
               length = length + 10'd1;
-              cut = !head_end[i] && length == 10'(MAX_PACKET_CHUNKS);
+              cut = !head_end[i] && !new_packet && limit_at[i];
               position[part][i] = 1'b1;
               mark[i][0] = first_chunk;
               mark[i][1] = head_end[i] || cut;
