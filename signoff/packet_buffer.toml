@@ -1,6 +1,10 @@
 # Packet buffer slice: sign-off configuration of the implementation
 include = "signoff/packet_buffer.limits.toml"
 design = "design.json"
+# Every tool's time-out times six: at 135,000 cells the audit of the
+# constraints, which the sdc, exceptions, clocks and constrained checks
+# share, had not finished after 60 minutes at the default (signoff-07)
+patience = 6
 
 [files]
 synth = "build/synth/packet_buffer.v"
