@@ -115,7 +115,8 @@ placement-proof: | $(FORMAL_DIR)/
 	sby -f -d $(FORMAL_DIR)/placement_drop tests/formal/placement_drop.sby proof | grep -E 'summary|DONE'
 
 placement-proof-bad: | $(FORMAL_DIR)/
-	sed "s/length == 10'(MAX_PACKET_CHUNKS)/length == 10'd4/" rtl/pb_placement.sv > $(FORMAL_DIR)/pb_placement_bad.sv
+	sed "s/!new_packet \&\& limit_at\[i\]/(new_packet ? length == 10'd4 : limit_at[i])/" rtl/pb_placement.sv \
+	  > $(FORMAL_DIR)/pb_placement_bad.sv
 	! cmp -s rtl/pb_placement.sv $(FORMAL_DIR)/pb_placement_bad.sv
 	! sby -f -d $(FORMAL_DIR)/placement_drop_bad tests/formal/placement_drop.sby bad > $(FORMAL_DIR)/placement_drop_bad.log 2>&1
 	grep -m 1 'Assert failed' $(FORMAL_DIR)/placement_drop_bad.log
