@@ -22,10 +22,20 @@
 # A pin never passes the insertion limit less a margin. The repair of setup
 # and hold that follows in the same round mends the inputs whose hold the
 # later clock takes away.
+#
+# The paths into a macro are made to meet with MACRO_CLOCK_SETUP_FLOOR in
+# hand, not just to meet, and a short ask gets a whole buffer where the
+# paths that the macro launches keep at least the slack of those that it
+# captures. On the layout of commit 0045662 every path met after the first
+# repair round (+0.6 ps), so no macro clock moved; the router's further
+# calls after the second round then cost 2.6 ps, and sign-off found one
+# data macro's write data 1.1 ps short while its read data had some 250 ps
+# in hand (signoff-08).
 
 set ::macro_clock_limit 350.0
 set ::macro_clock_room 8.0
 set ::macro_clock_margin 5.0
+set ::macro_clock_setup_floor 10.0
 set ::macro_clock_floor_gap 70.0
 set ::macro_clock_buffer BUFx12f_ASAP7_75t_SL
 # Delay of one such buffer in front of a clock pin at SS, as measured on the
@@ -106,14 +116,20 @@ proc mc_latest_register {} {
   return $latest
 }
 
-proc mc_delay_pin {inst clock delay counter {prefix macro_clock_delay}} {
+proc mc_delay_pin {inst clock delay counter {prefix macro_clock_delay} {allowed 0.0}} {
   upvar $counter count
   set pin_name "[$inst getName]/$clock"
   set start [mc_arrival $inst $clock]
   # Whole buffers nearest the delay asked, rounded down below 0.65 of a step,
-  # and none that would pass the insertion limit
+  # and none that would pass the insertion limit. Where the caller allows
+  # more than the delay asked, the delay is rounded up instead whenever the
+  # whole buffers stay within what it allows.
   set step $::macro_clock_step
   set wanted [expr {int(floor(($delay + 0.35 * $step) / $step))}]
+  set whole [expr {int(ceil($delay / $step))}]
+  if {$whole > $wanted && $whole * $step <= $allowed} {
+    set wanted $whole
+  }
   set fits [expr {int(floor(($::macro_clock_limit - 2.0 - $start) / $step))}]
   set buffers [expr {max(0, min($wanted, $fits, 6))}]
   for {set added 0} {$added < $buffers} {incr added} {
@@ -140,8 +156,9 @@ proc macro_clock_skew {} {
         set launch [mc_launch_slack $inst $clock]
         set room [expr {$::macro_clock_limit - $::macro_clock_room - $arrival}]
         set want 0.0
-        if {$capture < 0} {
-          set want [expr {min(-$capture + $::macro_clock_margin, ($launch - $capture) / 2.0)}]
+        if {$capture < $::macro_clock_setup_floor} {
+          set want [expr {min(max($::macro_clock_setup_floor, $::macro_clock_margin) - $capture,
+                              ($launch - $capture) / 2.0)}]
         }
         if {$pass == 2} {
           set floor [expr {$latest - $::macro_clock_floor_gap - $arrival}]
@@ -150,7 +167,8 @@ proc macro_clock_skew {} {
           }
         }
         set delay [expr {min($want, $room)}]
-        lassign [mc_delay_pin $inst $clock $delay count] added gained
+        set allowed [expr {min(($launch - $capture) / 2.0, $room)}]
+        lassign [mc_delay_pin $inst $clock $delay count macro_clock_delay $allowed] added gained
         if {!$added} continue
         utl::info FLW 972 [format "macro clocks: %s/%s at %.1f ps, captured %.1f, launched %.1f: %d buffers, %.1f ps later (asked %.1f)" \
           [$inst getName] $clock $arrival $capture $launch $added $gained $delay]
