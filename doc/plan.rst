@@ -1003,3 +1003,15 @@ setup by 27.4 ps on the loop, and route-26 put 359 to 423 ps of its worst
 paths into logic. The change keeps every register and the cycle behaviour,
 and ``make equivalence-rtl`` proved the new RTL equal to that of commit
 7bb0565 (runs/head-loop-01.rst). The outline stays.
+
+The packer's chunk scan in ``pb_placement`` decides the length limit of the
+packet in progress from its stored length (the limit at chunk i is a stored
+length of 575 - i) in place of a compare of the running length behind the
+scan's own additions. signoff-07 missed setup by 2.8 ps from the ingress port
+register holding ``ingress_start[0]`` into the placement registers, and
+route-29 put 636 ps of that path into 27 gates of logic. A packet that
+starts in the beat cannot reach the limit within it, so the two forms agree
+for every input. The change keeps every register, and ``make
+equivalence-rtl`` proved the new RTL equal to that of commit 7bb0565
+(runs/placement-length-01.rst). Synthesis gives 95,216 cells in place of
+99,107. The outline stays.

@@ -167,3 +167,12 @@ route-28-k5,signoff-partial,-0.9,-0.9,4.0,-,-,-
 route-28-k6,final,-8.3,-26.7,5.6,-,0,18063
 route-28-k6,signoff-partial,-2.8,-3.0,4.0,-,-,-
 signoff-06,signoff,-21.8,-560.7,3.9,-,0,17921
+signoff-07,signoff-stopped,-2.8,-3.0,4.0,-,-,-
+route-29-m1,final,-7.9,-38.8,5.6,-,-,18066
+route-29-m2,final,-5.8,-7.7,5.6,-,-,18070
+route-29-m2,signoff-partial,-2.7,-2.7,3.9,-,-,-
+route-29-m3,final,-14.4,-152.2,6.4,-,-,18069
+placement-length-01-p1,place,-32.2,-555.3,2.6,-,-,16975
+placement-length-01-p2,place,-74.8,-773.1,7.6,-,-,17196
+signoff-08,final,-2.1,-3.3,5.6,-,-,18223
+signoff-08,signoff-stopped,-1.1,-1.1,5.6,-,-,-
