@@ -12,14 +12,14 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placement of the current flow (the head loop of
-runs/head-loop-01.rst, also the placement of route-27, route-28 and
-signoff-06, whose changes come after placement) on the frozen outline
-(423.48 by 211.74 um): the data macros in column order along the south edge
-with their bank logic in the 14 um channels, each column's read-ahead data
-in a strip above it, the link and state macros at the centre with their pin
-bands, and the port registers under the 2,201 north pins. The project's
-sign-off is the `signoff` command, and only SIGNOFF PASS is signed off.
+The picture shows the placement of commit 0045662 and later (the packer's
+length limit of runs/placement-length-01.rst, the placement of signoff-08)
+on the frozen outline (423.48 by 211.74 um): the data macros in column order
+along the south edge with their bank logic in the 14 um channels, each
+column's read-ahead data in a strip above it, the link and state macros at
+the centre with their pin bands, and the port registers under the 2,201
+north pins. The project's sign-off is the `signoff` command, and only
+SIGNOFF PASS is signed off.
 
 ## Release 1.0
 
@@ -40,8 +40,11 @@ checks and the scan and reset checks all pass. These items are open in it:
   nothing failed any more. Those rows were removed after the run.
 
 The RTL is frozen (the RTL of commit 7bb0565, see "RTL freeze" in
-`doc/plan.rst`), with one change since: the head loop's logic was
-rearranged in commit 4207644 and proved equal to it (runs/head-loop-01.rst).
+`doc/plan.rst`), with two changes since, each proved equal to it by
+`make equivalence-rtl`: the head loop's logic was rearranged in commit
+4207644 (runs/head-loop-01.rst), and the packer's chunk scan takes its
+length limit from the stored length in commit 0045662
+(runs/placement-length-01.rst).
 The outline is frozen at 423.48 by 211.74 um (89,668 um2), sized for 48%
 utilization.
 
@@ -65,26 +68,33 @@ signed off. It is the first whole run on the rearranged head loop
 
 ## Latest layout
 
-Later commits change the flow after placement: the clock tree is built to
-a skew bound of 30 ps in place of 50, the trunk nets carry double spacing
-alone (the router had dropped their doubled width, runs/clock-05.rst), and
-the later-clock buffers are counted with their measured step. On the same
-placement (route-28, trial k6, which a clean run of the latest commit
-should rebuild, not yet shown) the flow's own extraction gives setup -8.3 ps (TNS -26.7 ps),
-hold +5.6 ps at FF, clock insertion 341.3 ps and skew 62.0 ps.
-Sign-off's slack and electrical checks on that layout
-find setup short by 2.8 ps on 2 endpoints (the packer's placement
-registers, TNS -3.0 ps), hold at +4.0 ps at FF and no electrical miss,
-and the project's clock check on sign-off's parasitics passes every limit
-(insertion 343.4 ps, skew 60.2 ps, port registers 14.6 ps from their
-mean). Trial k5, with one buffer more at
-two data macros' clocks, came to -0.9 ps on one endpoint in sign-off's
-slack check, with 354.8 ps of insertion in the project's clock check.
-Neither has had a whole run. The previous whole runs, signoff-05 on commit
-7d1854b (setup -27.4 ps, insertion 388.4 ps) and signoff-04 on commit
-0a5efca, also ended SIGNOFF OPEN. Release 1.0 (commit ddf3a77, signoff-03,
-SIGNOFF FAIL) stays the declared release; its figures are in
-runs/signoff-03.rst.
+Two later whole runs were stopped before their end, so neither has a
+verdict:
+
+- signoff-07 (runs/signoff-07.rst), commit 60460cc, the flow of route-28:
+  setup -2.8 ps on 2 endpoints, from the packer's ingress port register
+  `port_control[40]` into its placement register `control[111]`, where
+  route-29 put 636 ps of the path into 27 gates of logic. Its constraints
+  audit had not finished after 60 minutes, so the sdc, exceptions, clocks
+  and constrained checks ended in ERROR; commit 822bee3 gives the sign-off
+  tools six times their time-out.
+- signoff-08 (runs/signoff-08.rst), commit 0045662, with the packer's
+  length limit taken from the stored length (runs/placement-length-01.rst,
+  proved equal to the frozen RTL; 95,216 cells in synthesis against
+  99,107). The placement registers meet setup; the one miss is column 6's
+  data macro's write data, -1.1 ps, whose read data has some 250 ps in
+  hand. Hold is +5.6 ps at FF. The flow gives clock insertion 335.7 ps and
+  skew 59.8 ps. It was stopped after the slack check.
+
+Commit 620288f then has the routed repair meet the macros' inputs with
+10 ps in hand by later macro clocks. No whole run of it has finished yet.
+The setup row is off `signoff/pending` since commit 8ac2b93, because a
+row under which nothing fails fails its check; setup stays open until a
+whole run passes it. The previous complete whole runs, signoff-06,
+signoff-05 on commit 7d1854b (setup -27.4 ps, insertion 388.4 ps) and
+signoff-04 on commit 0a5efca, ended SIGNOFF OPEN. Release 1.0 (commit
+ddf3a77, signoff-03, SIGNOFF FAIL) stays the declared release; its figures
+are in runs/signoff-03.rst.
 
 The table gives the figures of signoff-06 where it names no other run.
 
@@ -95,8 +105,8 @@ The table gives the figures of signoff-06 where it names no other run.
 | Testbench runs | all pass | 16 of 16 bench items | signoff-06, commit 0b45ddb |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-06, commit 0b45ddb |
 | Coverage | 90% of lines and of branches | 99.2% of lines, 98.8% of branches | signoff-06, commit 0b45ddb |
-| Cells | planned 97,146, at most 195,000 | 99,085 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 99,107 in synthesis's own count), 98,610 logic cells; 1,939 more than the frozen RTL for the head loop's record compares | signoff-06, commit 0b45ddb; runs/sizing.rst, runs/head-loop-01.rst |
-| Setup at SS, extracted | at least 0 | -21.8 ps on 76 of 39,818 endpoints (aligner's `take_count`); -0.9 ps on 1 endpoint in the slack check of a later layout (route-28 k5) and -2.8 ps on 2 on the layout of the latest commit's flow (route-28 k6); -27.4 ps in signoff-05; -51.8 ps in release 1.0 | signoff-06, commit 0b45ddb; route-28; signoff-05, commit 7d1854b; signoff-03, commit ddf3a77 |
+| Cells | planned 97,146, at most 195,000 | 99,085 in the sign-off count of synthesis (READ_AHEAD_CELLS 3; 99,107 in synthesis's own count), 98,610 logic cells; 1,939 more than the frozen RTL for the head loop's record compares; 95,216 in synthesis's own count at commit 0045662, whose length limit takes 3,891 cells of compares off the chunk scan | signoff-06, commit 0b45ddb; runs/sizing.rst, runs/head-loop-01.rst, runs/placement-length-01.rst |
+| Setup at SS, extracted | at least 0 | -21.8 ps on 76 of 39,818 endpoints (aligner's `take_count`); -2.8 ps on 2 in signoff-07 and -1.1 ps on 1 in signoff-08 (both stopped runs); -27.4 ps in signoff-05; -51.8 ps in release 1.0 | signoff-06, commit 0b45ddb; signoff-07, commit 60460cc; signoff-08, commit 0045662; signoff-05, commit 7d1854b; signoff-03, commit ddf3a77 |
 | Hold, extracted | at least 0 | +3.9 ps at FF, +11.4 ps at TT, +19.8 ps at SS (func and shift); -14.4 ps at FF in release 1.0 | signoff-06, commit 0b45ddb; signoff-03, commit ddf3a77 |
 | Utilization | 48% on the final layout | 48.53% | `make layout-check`, signoff-06, commit 0b45ddb |
 | Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops, one lockup latch, every chain shifts | `make scan-shift`, signoff-06, commit 0b45ddb |
@@ -135,8 +145,12 @@ to judge. `signoff/pending` lists every miss that stands.
   (route-28, trial k4), and the trunk rule of double spacing alone
   (clock-05) to -1.8 ps on 5 endpoints, at data macros of columns 6 and 7
   (trial k5), and in sign-off's slack check to -0.9 ps on one endpoint
-  (k5) and -2.8 ps on two (k6, the flow of the latest commit). The loop
-  meets setup on both. A whole run of the latest commit is next.
+  (k5) and -2.8 ps on two (k6, and the whole run signoff-07 of commit
+  60460cc). The loop meets setup on both. route-29 then put 636 ps of the
+  last miss into 27 gates of the packer's chunk scan, and taking the length
+  limit off it (placement-length-01) left one data macro's write data
+  1.1 ps short in signoff-08 (commit 0045662), which commit 620288f meets
+  with later macro clocks; no whole run of it has finished yet.
 - Hold failed at FF in release 1.0. The repair on the routed layout
   closes it: +2.2 ps at FF in the whole runs signoff-04 and signoff-05,
   and +3.9 ps in signoff-06 (route-24).
