@@ -29,7 +29,7 @@ $(BUILD)/pipelines.m $(BUILD)/pipelines-traffic.m: $(BUILD)/%.m: pipelines.m
 	sed $(EDIT_$*) $< > $@
 	grep -q '^  OTHER_TRAFFIC: ' $@
 
-$(BUILD)/%.c: $(BUILD)/%.m
+$(BUILD)/%.c: $(BUILD)/%.m | rumur
 	$(RUMUR) $(FLAGS_$*) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
@@ -78,7 +78,7 @@ report-depth.error := report FIFO overflow
 
 broken: rumur $(BROKEN:%=$(BUILD)/broken/%.log)
 
-$(BUILD)/broken/%.log: pipelines.m
+$(BUILD)/broken/%.log: pipelines.m | rumur
 	@mkdir -p $(BUILD)/broken
 	sed -e '$($*.edit)' $< > $(BUILD)/broken/$*.edited
 	! cmp -s $< $(BUILD)/broken/$*.edited
