@@ -9,8 +9,8 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G4, G5, G6, H3, H5 and H6 are fixed, G3, H7 and H8 need no change, and G2
-and H4 are still open. Where a later change replaced a fix, the row gives the fix as it
+G2, G4, G5, G6, H3, H5 and H6 are fixed, G3, H7 and H8 need no change, and
+H4 is still open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -235,9 +235,10 @@ their ``+test=`` argument.
        gates of the loop stand at x = 214 to 339 um. With the pairs at 50 um
        (r13c) the loop missed by 51.6 ps.
      - serious
-     - Open. The pairs stay at 60 um, since at 50 um the centre did not
-       route (route-13). Repeaters on wires over 100 um took the 135 ps of
-       unbuffered wire off the loop (route-20), and the loop missed by
+     - Fixed by the loop's logic (see the end of this row). The pairs
+       stay at 60 um, since at 50 um the centre did not route (route-13).
+       Repeaters on wires over 100 um took the 135 ps of unbuffered wire
+       off the loop (route-20), and the loop missed by
        51.8 ps in the release run. Its gates gather 65 um and more east of
        the east pair, beside the head loop's registers. Link macros stacked
        with their pins facing the centre (route-22) and a placer region
@@ -262,10 +263,14 @@ their ``+test=`` argument.
        (commit 0b45ddb, the layout of route-27 d) the worst path is the
        aligner's (-21.8 ps). On the later layout of route-28 k5, sign-off's
        slack check finds one endpoint that misses, a data macro's write
-       data (-0.9 ps), so the loop meets setup there. The row stays open
-       until a whole run passes.
+       data (-0.9 ps), so the loop meets setup there. Fixed: the slack
+       checks of the whole runs signoff-07 (commit 60460cc) and signoff-08
+       (commit 0045662) find the link macros' read inputs and every other
+       endpoint of the loop within the period; their only misses are the
+       packer's placement registers (-2.8 ps) and one data macro's write
+       data (-1.1 ps).
      - route-13, route-19 (signoff-02), route-20 to route-23, route-26,
-       head-loop-01, route-27
+       head-loop-01, route-27, signoff-07, signoff-08
    * - G3
      - The worst cut in "Routing demand" counts 1,024 wires for the stage-2
        data, as for one 8:1 mux per output column. ``pb_rotator`` is three
