@@ -34,8 +34,12 @@ for {set round 1} {$round <= 2} {incr round} {
     macro_clock_skew
     register_clock_skew
   }
-  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_placing_again -verbose
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_placing_again -verbose
+  # The second round keeps ROUTED_LAST_SETUP_MARGIN in hand for the
+  # router's further calls, and its hold repair leaves setup that margin too
+  set setup_margin [expr {$round == 1 ? $::env(ROUTED_SETUP_MARGIN) : $::env(ROUTED_LAST_SETUP_MARGIN)}]
+  repair_timing -setup -setup_margin $setup_margin -skip_placing_again -verbose
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $setup_margin \
+    -skip_placing_again -verbose
   repair_design -slew_margin $::env(SLEW_MARGIN)
   detailed_placement
   check_placement

@@ -56,6 +56,13 @@ export SCAN_ENABLE_SLEW_MARGIN = 20
 # variables, so these have names of their own.
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The second round keeps this much setup in hand, in its setup repair and
+# in its hold repair. The router's further calls after that round cost
+# 2.6 ps in signoff-08 (+0.5 ps after it, -2.1 ps at the end), and
+# signoff-09 missed by 2.1 ps on a data macro's write data behind a hold
+# buffer of 127 ps; with 5 ps the same layout ended at +4.0 ps on the
+# flow's extraction and +4.4 ps in sign-off's slack check (route-30).
+export ROUTED_LAST_SETUP_MARGIN = 5
 
 # Global and detailed routing
 # The last overflow of global routing is left to detailed routing, which
