@@ -176,3 +176,7 @@ placement-length-01-p1,place,-32.2,-555.3,2.6,-,-,16975
 placement-length-01-p2,place,-74.8,-773.1,7.6,-,-,17196
 signoff-08,final,-2.1,-3.3,5.6,-,-,18223
 signoff-08,signoff-stopped,-1.1,-1.1,5.6,-,-,-
+signoff-09,final,-2.1,-3.3,5.6,-,-,18242
+signoff-09,signoff,-2.1,-2.1,5.8,-,-,-
+route-30-s5,final,4.0,0.0,5.9,-,-,18243
+route-30-s5,signoff-partial,4.4,0.0,5.4,-,-,-
