@@ -180,3 +180,5 @@ signoff-09,final,-2.1,-3.3,5.6,-,-,18242
 signoff-09,signoff,-2.1,-2.1,5.8,-,-,-
 route-30-s5,final,4.0,0.0,5.9,-,-,18243
 route-30-s5,signoff-partial,4.4,0.0,5.4,-,-,-
+signoff-10,final,4.0,0.0,5.9,-,-,18243
+signoff-10,signoff,4.4,0.0,5.4,-,-,-

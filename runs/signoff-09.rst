@@ -6,7 +6,7 @@ machine: no result of an earlier run was at hand),
 ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record FLOW_THREADS=4``
 synthesized the RTL and built the layout to GDS with the flow of commit
 620288f (the routed repair's later macro clocks, with 10 ps asked at each
-macro input). The flow took 34 minutes. The sign-off command was stopped
+macro input). Synthesis and the flow took 16 minutes. The sign-off command was stopped
 by hand 62 minutes in, once every check but the constraints audit had
 reported, to give the machine to signoff-10 on commit ee3315c: the two
 runs together had left 5 GB of memory free. The sdc, exceptions, clocks
