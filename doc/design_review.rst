@@ -9,8 +9,8 @@ covered the changes of route-20 to route-24.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G2, G4, G5, G6, H3, H5 and H6 are fixed, G3, H7 and H8 need no change, and
-H4 is still open. Where a later change replaced a fix, the row gives the fix as it
+G2, G4, G5, G6, H3, H4, H5 and H6 are fixed, G3, H7 and H8 need no change, and
+no row is open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -370,7 +370,7 @@ their ``+test=`` argument.
        ``g_entry[0].data[87]/SI`` of column 4, -14.4 ps). The gates were
        only measured together with three other changes (g1 of route-20).
      - serious
-     - Open. An own top level of the clock tree with the gates copied per
+     - Fixed. An own top level of the clock tree with the gates copied per
        tap region and their subtrees built first (clock-04) beat the
        builder's tree on the placement of i10 (317.3 ps of insertion on the
        global routes, against 379.1 ps), but on the placement of the new
@@ -378,11 +378,11 @@ their ``+test=`` argument.
        for the builder's tree, and it is switched off. In signoff-06 the
        latest pins reach 383.3 ps. With the tree's skew bound at 30 ps and
        the trunk nets at double spacing alone (route-28, clock-05), the
-       project's clock check on sign-off's parasitics reads 354.8 ps on
-       k5, where only a data macro's later clock passes 350 ps (every
-       register is at 349.7 ps or less), and 343.4 ps on k6, within the limit. H4 stays open until a whole run
-       confirms it.
-     - ``make clock-check`` in signoff-03, clock-04
+       project's clock check on sign-off's parasitics read 343.4 ps on k6.
+       The whole run signoff-10 (commit ee3315c) confirms it: 339.9 ps of
+       insertion at the latest pin, 57.0 ps of skew and the port registers
+       within 19.0 ps of their mean, and hold at FF passes with +5.4 ps.
+     - ``make clock-check`` in signoff-03, clock-04, signoff-10
    * - H5
      - The floorplan check does not hold the pin bands. Its keep-out test
        looks only at the 1 um halo, so a layout with PIN_BAND_REACH at 0,
