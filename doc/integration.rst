@@ -8,11 +8,10 @@ and scan come in from the west. The ports and their behaviour are specified
 in "Packet buffer interface", and the design itself in "Packet buffer plan".
 
 The outline is frozen at 423.48 by 211.74 um, a 2:1 rectangle with its long
-side north. The figures below that come from a layout are from release 1.0
-(commit ddf3a77, layout route-21) and its sign-off run signoff-03, unless
-they name route-08 (an earlier layout on a 435.29 by 217.64 um outline) and
-signoff-01. Release 1.0 routed clean but is not signed off, so these figures
-will change with the final layout.
+side north. The figures below that come from a layout are from release 1.1
+(commit ee3315c) and its whole sign-off run signoff-10, which ended SIGNOFF
+PASS, unless they name route-08 (an earlier layout on a 435.29 by 217.64 um
+outline).
 
 Pins
 ----
@@ -85,26 +84,28 @@ at SS to every flop and macro clock pin, 80 ps of skew over all of them, and
 Port budgets count from the mean clock arrival at the port registers, so this
 mean is the figure the neighbours' timing needs. The chip tree should deliver
 ``clk`` to the block's pin that much earlier than to the neighbours' registers
-that face it. From the SS insertion report of release 1.0 with the
-parasitics of signoff-03 (runs/clock-insertion-route-21.rst), counted from
-the ``clk`` pin with the 5% derates:
+that face it. From the SS insertion report of release 1.1 (``make
+clock-check`` on the parasitics of signoff-10, runs/signoff-10.rst), counted
+from the ``clk`` pin with the 5% derates:
 
 ================ ====== ========== ========== ==========
 Group            Pins   Early mean Late mean  Late range
 ================ ====== ========== ========== ==========
-port registers   2,193  288.6 ps   335.7 ps   322.5 to 355.5 ps
-macro clock pins 22     274.1 ps   316.6 ps   294.9 to 338.1 ps
-other flops      16,204 294.0 ps   341.1 ps   314.3 to 388.4 ps
-``pclk`` flops   61     255.4 ps   294.7 ps   289.1 to 300.3 ps
+port registers   2,193  255.5 ps   300.5 ps   284.7 to 319.5 ps
+macro clock pins 22     265.9 ps   307.4 ps   294.6 to 326.3 ps
+other flops      16,204 257.9 ps   302.1 ps   282.9 to 339.9 ps
+``pclk`` flops   61     262.3 ps   302.8 ps   302.0 to 303.5 ps
 ================ ====== ========== ========== ==========
 
-Release 1.0 meets the port register spread (19.8 ps) and misses the
-insertion limit (388.4 ps) and the skew limit (93.5 ps). The ``pclk``
-tree starts behind a chain of delay buffers at its pin, which brings its
-registers near the ``clk`` registers for the shift mode, in which one tester
-clock drives both pins. The FF timing model of the same layout gives 174.9
-to 260.8 ps from the ``clk`` pin to the registers, and the SS model 253.3 to
-351.8 ps, for a sharp rising edge at the pin.
+Release 1.1 meets every clock limit: 339.9 ps of insertion at the latest
+pin (limit 350), 57.0 ps of skew (limit 80) and the port registers within
+19.0 ps of their mean (limit 47; the sign-off command's clocks check reads
+29.6 ps against its 47.05 ps). The ``pclk`` tree starts behind a chain of
+delay buffers at its pin, which brings its registers near the ``clk``
+registers for the shift mode, in which one tester clock drives both pins.
+The FF timing model of the same layout gives 163.6 to 219.2 ps from the
+``clk`` pin to the registers, and the SS model 239.3 to 306.1 ps, for a
+sharp rising edge at the pin.
 
 Port budgets
 ------------
@@ -171,8 +172,8 @@ Scan
 ----
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, with ``scan_en`` high in shift. In release 1.0 (as in
-route-08) the chains hold 18,458 scan flops:
+``scan_out[15:0]``, with ``scan_en`` high in shift. In release 1.1 (as in
+release 1.0) the chains hold 18,458 scan flops:
 
 ========== ====== =========================================================
 Chains     Flops  Notes
@@ -186,7 +187,7 @@ Chains     Flops  Notes
 ========== ====== =========================================================
 
 Each scan flop passes the chain on from its inverting output. The chain
-trace of release 1.0 (``scripts/scan_chains.py``) counts an odd number of
+trace of release 1.1 (``scripts/scan_chains.py``) counts an odd number of
 inversions on chains 10 to 15 only, so those hand out the complement of the
 data shifted in, and ``make scan-shift`` shifts every chain on the routed
 netlist. The lockup latch, clocked by ``pclk``, sits where chain 0
@@ -205,8 +206,8 @@ The test procedure is:
 Capturing both domains in one pulse is not allowed. The crossings between
 ``clk`` and ``pclk`` have no capture timing, and one tester clock reaches the
 ``pclk`` flops at nearly the time of the ``clk`` flops only because of the
-delay at the ``pclk`` pin (295 ps against 336 ps of late insertion at the
-port registers in release 1.0), and the bridge's held address and data have no margin for a
+delay at the ``pclk`` pin (302.8 ps against 300.5 ps of late insertion at
+the port registers in release 1.1), and the bridge's held address and data have no margin for a
 capture of both domains in one pulse (R12 in "Design review").
 
 Registers
@@ -235,8 +236,9 @@ The block's static IR-drop limit is 2% of each rail (12.6 mV at 0.63 V),
 counted from its M9 straps down, with the macros loaded at 3 mW per data
 macro and 1.5 mW per register file (estimates). The chip's drop to the M9
 straps comes on top of it, so the chip grid must be budgeted with the block's
-2% counted in. Release 1.0 drew 217.9 mW in the workload run (about 0.35 A
-a rail) and dropped 8.6 mV (1.2%) on each rail (signoff-03).
+2% counted in. Release 1.1 drew 218.9 mW in the workload run at TT (about
+0.35 A a rail) and dropped 8.56 mV (1.22%) on VDD and 8.62 mV (1.23%) on
+VSS (signoff-10).
 
 Hand-off views
 --------------
@@ -245,7 +247,7 @@ Hand-off views
 the flow (``FLOW_WORK``) and the parasitics of the last sign-off run
 (``SIGNOFF_PARASITICS``, by default ``build/signoff/parasitics``), and checks
 them. ``make signoff`` ends with it. The views named below were built by
-``make signoff`` of release 1.0, from its layout and signoff-03.
+``make signoff`` of release 1.1, from its layout and signoff-10.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +259,7 @@ them. ``make signoff`` ends with it. The views named below were built by
      - Content
    * - GDS
      - ``packet_buffer.gds``
-     - the flow's GDS step (release 1.0), copied
+     - the flow's GDS step, copied
      - the merged layout with its filler cells (the flow adds no metal fill
        on ASAP7). The 22 macros are empty cells, since the kit's SRAM macros
        come without a layout.
@@ -276,12 +278,12 @@ them. ``make signoff`` ends with it. The views named below were built by
        without ``set_driving_cell``, so no driver counts into the arcs
    * - netlist
      - ``packet_buffer.v``
-     - the flow (release 1.0), copied
+     - the flow, copied
      - the routed netlist with the scan chains
    * - SPEF
      - ``packet_buffer_SS.spef``, ``packet_buffer_TT.spef``,
        ``packet_buffer_FF.spef``
-     - the sign-off command's extraction (signoff-03), copied from
+     - the sign-off command's extraction (signoff-10), copied from
        ``SIGNOFF_PARASITICS``
      - parasitics at each sign-off corner. ASAP7 has one set of extraction
        rules, so the three files are the same.
@@ -294,15 +296,21 @@ them. ``make signoff`` ends with it. The views named below were built by
 
 The models leave out the bounds between ``clk`` and ``pclk``, because the
 layout tool drops exceptions that end on a clock, but those bounds apply
-between registers inside the block only. The block misses setup by
-51.8 ps at SS in release 1.0 (the timing of the SS model's session), so its
-inside paths do not yet meet the 941 ps period.
+between registers inside the block only. Inside the block, release 1.1
+meets setup with 4.4 ps in hand at SS and hold with 5.4 ps at FF
+(signoff-10's slack check). The SS model's clock to output reaches
+514.8 ps at most and the FF model's 313.7 ps. Flat timing at a top level
+can read hold inside a block a few ps worse than the block alone, and the
+block keeps only 5.4 ps at FF: time the block flat in the chip, with its
+netlist and SPEF, before the chip's hold is signed off.
 
 The SDC files are resolved by OpenROAD, as in the sign-off command. In mode
-func it picks the sign-off command's reference registers (in release 1.0
-``u_packer.stage_data[524]`` for ``clk`` and ``u_apb_bridge.apb_prdata[29]``
-for ``pclk``). In mode shift it picks
-``u_unpacker.u_dequeue_port.packet_count[244]``. On route-08 the
+func it picks, in release 1.1,
+``u_unpacker.g_column[5].u_column.g_level[2].level_register[93]`` for
+``clk`` and ``u_apb_bridge.register_address[8]`` for ``pclk``, and in mode
+shift ``u_unpacker.u_head_loop.closed_next[413]``. These were not compared
+with the registers that the sign-off command picked in signoff-10. On
+route-08 the
 sign-off command picked another register in mode shift, since OpenSTA passes
 no clock edge through a clock gate whose test enable is held at 1 and so
 leaves the gated registers out of the mean. There the two registers' clocks
@@ -316,7 +324,10 @@ repeat the slow clock to output), and loads each SDC with the netlist alone,
 which must give no message. ``make views-check-bad`` breaks each view in one
 of these ways and passes only when the check fails on every one.
 
-None of these views is fit for the chip yet. Release 1.0 misses setup,
-hold at FF and the clock insertion and skew limits, and signoff-03 is not
-SIGNOFF PASS (see runs/signoff-03.rst). The views will be built again by
-``make signoff`` on the final layout.
+The views of release 1.1 come from a layout that is signed off (signoff-10,
+SIGNOFF PASS, with every own check passing), and their check passed, so
+they are the views for the chip. ``make signoff`` on commit ee3315c, or on
+a later commit that changes no design or flow file, builds them again. The
+SRAM macros inside have a typical view only, timed at every corner with
+twice the cells' derate, so the models' figures at SS and FF are estimates
+on the macros' arcs.
