@@ -182,3 +182,5 @@ route-30-s5,final,4.0,0.0,5.9,-,-,18243
 route-30-s5,signoff-partial,4.4,0.0,5.4,-,-,-
 signoff-10,final,4.0,0.0,5.9,-,-,18243
 signoff-10,signoff,4.4,0.0,5.4,-,-,-
+signoff-11,final,4.0,0.0,5.9,-,-,18243
+signoff-11,signoff,4.4,0.0,5.4,-,-,-
