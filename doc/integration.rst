@@ -173,7 +173,8 @@ Scan
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` high in shift. In release 1.1 (as in
-release 1.0) the chains hold 18,458 scan flops:
+release 1.0; chain trace of signoff-11 on the routed netlist) the chains
+hold 18,458 scan flops:
 
 ========== ====== =========================================================
 Chains     Flops  Notes
@@ -307,10 +308,14 @@ netlist and SPEF, before the chip's hold is signed off.
 The SDC files are resolved by OpenROAD, as in the sign-off command. In mode
 func it picks, in release 1.1,
 ``u_unpacker.g_column[5].u_column.g_level[2].level_register[93]`` for
-``clk`` and ``u_apb_bridge.register_address[8]`` for ``pclk``, and in mode
-shift ``u_unpacker.u_head_loop.closed_next[413]``. These were not compared
-with the registers that the sign-off command picked in signoff-10. On
-route-08 the
+``clk`` and ``u_apb_bridge.register_address[8]`` for ``pclk``, the same
+registers that the sign-off command picked in signoff-11 (commit c9e25de,
+the same layout). In mode shift it picks
+``u_unpacker.u_head_loop.closed_next[413]``, where the sign-off command
+picked ``u_store.g_column[6].u_column.g_bank[1].u_bank.g_entry[1].
+data[104]``; on ``clk`` the two clock pins are 3.5 ps apart at SS (298.0
+and 301.5 ps late, ``make clock-check`` of signoff-11), against budgets
+of 4 ns. On route-08 the
 sign-off command picked another register in mode shift, since OpenSTA passes
 no clock edge through a clock gate whose test enable is held at 1 and so
 leaves the gated registers out of the mean. There the two registers' clocks

@@ -31,8 +31,10 @@ faults and record had nothing to judge), every own check passed
 (`make own-checks`: layout, clock, scan shift, four-state), and the
 hand-off views were built from that run and passed their check.
 `signoff/pending` is empty: nothing stands open. The commits after ee3315c
-change run records and documents only, so `make signoff` on main builds
-the same layout.
+change run records and documents only. The whole run signoff-11
+(runs/signoff-11.rst), `make signoff` from a clean clone of commit
+c9e25de on main, built the same layout and ended SIGNOFF PASS with every
+figure, own check and view equal to signoff-10's.
 
 Every figure below comes from signoff-10 on commit ee3315c unless its row
 names another run.
@@ -48,7 +50,7 @@ names another run.
 | Setup at SS, extracted | at least 0 | +4.4 ps (column 6's bank 1 data macro's `wd_in[65]`); +134.7 ps at TT, +190.1 ps at FF | signoff-10, commit ee3315c |
 | Hold, extracted | at least 0 | +5.4 ps at FF, +11.7 ps at TT, +20.2 ps at SS (func and shift) | signoff-10, commit ee3315c |
 | Utilization | 48% on the final layout | 48.91% | `make layout-check`, signoff-10, commit ee3315c |
-| Scan | 16 chains within 10 flops | 16 of 16 chains traced and shifted | `make scan-shift`, signoff-10, commit ee3315c |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops (18,458 in all), one lockup latch; 16 of 16 traced and shifted | `make scan-shift`, signoff-10, commit ee3315c; chain lengths from signoff-11, commit c9e25de |
 | No unknown control output after reset | none | none | `make four-state`, signoff-10, commit ee3315c |
 | Clock insertion at SS | at most 350 ps | 339.9 ps at the latest clock pin (18,419 pins, extracted, with derates) | `make clock-check`, signoff-10, commit ee3315c |
 | Clock skew | at most 80 ps | 57.0 ps (extracted) | `make clock-check`, signoff-10, commit ee3315c |
