@@ -764,6 +764,7 @@ module packet_buffer_tb;
         0: length = 75;
         1: length = (i % 2 == 0) ? 81 : 129;
         2: length = 1518;
+        4: length = 129;
         default: length = $urandom_range(1518, 75);
       endcase
       void'(send((queue_id >= 0) ? queue_id : $urandom_range(QUEUES - 1), length));
@@ -790,9 +791,13 @@ module packet_buffer_tb;
     run_phase("1518B", 400, 2, -1, figure);
     run_phase("mix 75B-1518B", 800, 3, -1, figure);
     run_phase("75B one queue", 3000, 0, 17, figure);
+
+    // Nine chunks a packet, the last holding one byte. It runs last so that the phases
+    // above keep the queues they drew before it was added.
+    run_phase("129B", 3000, 4, -1, figure);
     $display("FIGURE sustained_gbps %.1f", figure);
     end_checks();
-    $display("CHECKED workload: five saturated phases over all queues and one queue, every packet end to end, line rate");
+    $display("CHECKED workload: six saturated phases over all queues and one queue, every packet end to end, line rate");
   endtask
 
   // Test: request to first beat on an idle slice
