@@ -130,6 +130,7 @@ module packet_buffer_tb;
   bit reset_pending = 0;
   longint reset_edge = -1;
   longint release_edge = -1;
+  longint reset_fall_ps = -1;
   longint ingress_back_edge = -1;
   longint dequeue_back_edge = -1;
   longint last_ingress_back_edge = -1;
@@ -351,6 +352,7 @@ module packet_buffer_tb;
     // Core reset, owned here so that it lines up with the traffic
     if (reset_request > 0) begin
       rst_n = 1'b0;
+      reset_fall_ps = longint'($time);
       reset_low_left = reset_request;
       reset_request = 0;
       reset_edge = now + 1;
@@ -1932,6 +1934,8 @@ module packet_buffer_tb;
     pb_packet fresh;
     int expected_limit;
     bit cut_before_reset;
+    longint offsets_ps [$];
+    int hold_edges;
 
     set_limit(5, 77);
     set_limit(20, 0);
@@ -1996,10 +2000,75 @@ module packet_buffer_tb;
       apb_expect(occupy_address(q), 1, $sformatf("OCCUPY[%0d] after the reset", q));
     end
 
+    // Accesses answered across a reset, rst_n falling 7 to 12 ns into the access phase
+    offsets_ps = '{7000, 8000, 9000, 10000, 11000};
+    foreach (offsets_ps[i]) begin
+      hold_edges = 3 + i % 3;
+      reset_answer_case(0, 'h00c, 0, offsets_ps[i], hold_edges, 1, 0, 0);
+      reset_answer_case(1, ADDRESS_FREE, 32'h00550055, offsets_ps[i], hold_edges, 1, 0, 0);
+
+      // LIMIT in the same window, to show which answers were crossing
+      set_limit(7, 77);
+      reset_answer_case(0, limit_address(7), 0, offsets_ps[i], hold_edges, 0, 77, DEFAULT_LIMIT);
+    end
+
     send_random(500, '1, 16, 1518);
     settle("traffic after the reset");
     end_checks();
-    $display("CHECKED core_reset: readies, egress and reports through rst_n, packets lost, reset values, first-cycle transfers, cut APB read");
+    $display("CHECKED core_reset: readies, egress and reports through rst_n, packets lost, reset values, first-cycle transfers, cut APB read, answers across a reset");
+  endtask
+
+  // One access with rst_n falling offset_ps after the first pclk edge of its access phase
+  // and held low for hold_edges clk edges. If apb_pready rises before the readies are back,
+  // the answer was already crossing to pclk and must be the one from before the reset;
+  // otherwise the access was held and the reset registers answer it. An address not listed
+  // and a write to a read-only register fail either way.
+  task automatic reset_answer_case(bit write, int address, int data, longint offset_ps, int hold_edges,
+                                   bit expect_error, int value_before, int value_after);
+    pb_apb_command command;
+    longint access_ps;
+    longint offset_seen_ps;
+    longint answer_ps;
+    bit held;
+    int expected;
+    string what;
+    string outcome;
+
+    command = new(write, address, data);
+    apb_commands.push_back(command);
+    while (!command.in_access) @(negedge clk);
+    @(posedge pclk);
+    access_ps = longint'($time);
+
+    // rst_n falls at the first falling clk edge at or after the offset
+    do @(posedge clk); while (longint'($time) + longint'(period_ns * 500.0) < access_ps + offset_ps);
+    apply_core_reset(hold_edges);
+    offset_seen_ps = reset_fall_ps - access_ps;
+    wait (apb_pready);
+    answer_ps = longint'($time) - reset_fall_ps;
+    held = reset_edge < 0;
+    if (held) outcome = "held over the reset";
+    else outcome = "answered across it";
+    while (!command.done) @(negedge pclk);
+    wait_core_ready();
+
+    what = write ? $sformatf("write of 0x%08x to 0x%03x", data, address) : $sformatf("read of 0x%03x", address);
+    what = $sformatf("%s with rst_n low %.2f ns into its access phase for %0d edges", what,
+                     real'(offset_seen_ps) / 1000.0, hold_edges);
+    $display("CORE_RESET %s: apb_pready %.2f ns after rst_n fell, %s, pslverr %0d, prdata 0x%08x", what,
+             real'(answer_ps) / 1000.0, outcome, command.error, command.read_data);
+    pb_log::check(offset_seen_ps >= 7000 && offset_seen_ps <= 12000, $sformatf("%s: outside its window of 7 to 12 ns", what));
+    pb_log::check(command.error == expect_error, $sformatf("%s completed with pslverr %0d", what, command.error));
+    if (!write) begin
+      expected = held ? value_after : value_before;
+      pb_log::check(command.read_data == expected,
+                    $sformatf("%s returned 0x%08x, expected 0x%08x", what, command.read_data, expected));
+    end
+
+    // Nothing else changed
+    apb_expect(ADDRESS_FREE, FREE_AT_RESET, {"FREE after the ", what});
+    apb_expect(ADDRESS_ID, ID_VALUE, {"ID after the ", what});
+    check_errors({"after the ", what});
   endtask
 
   // Test: APB reset in mid-traffic
