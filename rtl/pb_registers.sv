@@ -79,10 +79,10 @@ module pb_registers (
 
   // Hold-off after reset
   // An acknowledge cut by a core reset may still be in the bridge's
-  // synchronizer, and the bridge then loads our read data up to two pclk
-  // periods later. We wait 32 cycles (about three pclk periods) before the
-  // first access after a reset, so a repeated access cannot change the read
-  // data under that load.
+  // synchronizer, and the bridge then loads our read data and error flag up
+  // to two pclk periods later. We wait 32 cycles (about three pclk periods)
+  // before the first access after a reset, so a repeated access cannot change
+  // the answer under that load.
   always_ff @(posedge clk) begin
     if (reset) begin
       settle_count <= '0;
@@ -214,16 +214,11 @@ module pb_registers (
     .gated_clk(read_data_clk)
   );
 
+  // No reset here: a core reset must leave the answer as it was while the
+  // bridge may still be loading it
   always_ff @(posedge read_data_clk) begin
     register_read_data <= register_write ? '0 : read_value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      register_error <= 1'b0;
-    end else if (access) begin
-      register_error <= access_error;
-    end
+    register_error <= access_error;
   end
 
 endmodule
