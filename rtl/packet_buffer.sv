@@ -69,6 +69,7 @@ module packet_buffer #(
   logic [3:0][63:0] link_write_data;
   logic [3:0][63:0] link_write_mask;
   logic link_stall;
+  logic [3:0] link_busy;
 
   // Allocation and admission
   logic [1:0][1:0] spare_valid;
@@ -165,6 +166,7 @@ module packet_buffer #(
     .link_write_data        (link_write_data),
     .link_write_mask        (link_write_mask),
     .link_stall             (link_stall),
+    .link_busy              (link_busy),
     .spare_valid            (spare_valid),
     .spare_cell             (spare_cell),
     .spare_take             (spare_take),
@@ -199,6 +201,7 @@ module packet_buffer #(
     .link_write_data  (link_write_data),
     .link_write_mask  (link_write_mask),
     .link_stall       (link_stall),
+    .link_busy        (link_busy),
     .spare_take       (spare_take),
     .spare_take_queue (spare_take_queue),
     .spare_valid      (spare_valid),

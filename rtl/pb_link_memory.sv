@@ -1,8 +1,9 @@
 // The four link word macros with one deferred-write register each.
 // A beat brings up to four masked link writes. Per macro the deferred write
 // goes first, then the lowest-numbered new write, and one further new write can
-// wait in the deferred register for the next cycle. During initialization the
-// write port clears the link word of each queue's first cell instead.
+// wait in the deferred register for the next cycle. A macro with a deferred
+// write is reported busy to the packer. During initialization the write port
+// clears the link word of each queue's first cell instead.
 module pb_link_memory
   import pb_pkg::*;
 (
@@ -15,6 +16,7 @@ module pb_link_memory
   input  logic [3:0][63:0] link_write_data,
   input  logic [3:0][63:0] link_write_mask,
   output logic             link_stall,
+  output logic [3:0]       link_busy,
   input  logic [3:0]       link_read_enable,
   input  logic [3:0][6:0]  link_read_row,
   output logic [3:0][63:0] link_read_data,
@@ -70,6 +72,7 @@ module pb_link_memory
     end
 
     assign any_hit = hit != 4'b0000;
+    assign link_busy[macro] = deferred_valid;
     assign two_hits = later_hit != 4'b0000;
     assign three_hits = (hit[0] && hit[1] && (hit[2] || hit[3])) || (hit[2] && hit[3] && (hit[0] || hit[1]));
 

@@ -33,6 +33,7 @@ module pb_packer
   output logic [3:0][63:0]        link_write_data,
   output logic [3:0][63:0]        link_write_mask,
   input  logic                    link_stall,
+  input  logic [3:0]              link_busy,
   input  logic [1:0][1:0]         spare_valid,
   input  logic [1:0][1:0][8:0]    spare_cell,
   output logic [1:0][1:0]         spare_take,
@@ -200,12 +201,21 @@ module pb_packer
   assign need_bank[0] = !part_cell[0][8];
   assign need_bank[1] = !part_cell[1][8];
 
+  // A new cell comes from the lower half unless the lower half's link macro
+  // is still busy with a deferred write and the upper one is not. Without
+  // this, the cells of busy queues all sit in the lower halves, and two link
+  // macros take every link write.
+  logic [1:0] prefer_half;
+
+  assign prefer_half[0] = link_busy[0] && !link_busy[1];
+  assign prefer_half[1] = link_busy[2] && !link_busy[3];
+
   always_comb begin
     if (need == 2'b11 && need_bank[0] == need_bank[1]) begin
       need_half = 2'b10;
     end else begin
-      need_half[0] = !spare_valid[need_bank[0]][0];
-      need_half[1] = !spare_valid[need_bank[1]][0];
+      need_half[0] = prefer_half[need_bank[0]] ^ !spare_valid[need_bank[0]][prefer_half[need_bank[0]]];
+      need_half[1] = prefer_half[need_bank[1]] ^ !spare_valid[need_bank[1]][prefer_half[need_bank[1]]];
     end
     spare_missing = (need[0] && !spare_valid[need_bank[0]][need_half[0]])
                     || (need[1] && !spare_valid[need_bank[1]][need_half[1]]);

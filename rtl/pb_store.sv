@@ -15,6 +15,7 @@ module pb_store (
   input  logic [3:0][63:0]       link_write_data,
   input  logic [3:0][63:0]       link_write_mask,
   output logic                   link_stall,
+  output logic [3:0]             link_busy,
 
   // Allocation and admission
   input  logic [1:0][1:0]        spare_take,
@@ -80,6 +81,7 @@ module pb_store (
     .link_write_data (link_write_data),
     .link_write_mask (link_write_mask),
     .link_stall      (link_stall),
+    .link_busy       (link_busy),
     .link_read_enable(link_read_enable),
     .link_read_row   (link_read_row),
     .link_read_data  (link_read_data),
