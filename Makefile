@@ -225,7 +225,8 @@ clock-check: $(FINAL_DEF)
 	  exit $$status
 
 # Each check must fail on a bad input: a small layout that misses every area,
-# cell mix and pin target, and the final layout with 80 ps more clock latency
+# cell mix and pin target, and the final layout with 80 ps more latency on
+# both clocks
 layout-check-bad:
 	! LAYOUT_DEF=tests/cases/bad_layout.def $(OPENROAD_CHECK) scripts/check_layout.tcl \
 	  > $(BUILD_DIR)/layout-check-bad.log 2>&1
@@ -235,7 +236,8 @@ clock-check-bad: $(FINAL_DEF)
 	! LAYOUT_DEF=$(FINAL_DEF) SPEF=$(CLOCK_SPEF) SDC="$(FUNC_SDC) tests/cases/clock_latency.sdc" \
 	  CLOCK_REPORT=$(BUILD_DIR)/clock_insertion_bad.rpt THREADS=$(CHECK_THREADS) \
 	  $(OPENROAD_CHECK) scripts/clock_insertion.tcl > $(BUILD_DIR)/clock-check-bad.log 2>&1
-	grep 'CLOCK CHECK FAILED' $(BUILD_DIR)/clock-check-bad.log
+	grep 'CLOCK CHECK FAILED: insertion' $(BUILD_DIR)/clock-check-bad.log
+	grep 'CLOCK CHECK FAILED: pclk insertion' $(BUILD_DIR)/clock-check-bad.log
 
 # Hand-off views
 # GDS, netlist, abstract, timing models at SS and FF, parasitics at every

@@ -13,7 +13,7 @@ set location [list [expr {[$port_box xCenter] / double($dbu) + 2.0}] [expr {[$po
 
 estimate_parasitics -placement
 set target [mean_register_arrival clk $corner]
-set apb_sinks [all_registers -rise_clock [get_clocks pclk] -edge_triggered -clock_pins]
+set apb_sinks [clock_sink_pins pclk]
 set root_loads [get_pins -of_objects [get_nets pclk] -filter "direction == input"]
 lassign [pad_clock_branch $root_loads $apb_sinks pclk $corner $target BUFx2_ASAP7_75t_SL $location apb_clock_delay] chain arrival
 utl::info FLW 983 [format "pclk root: %d delay buffers, registers at %.1f ps against %.1f ps for clk (%s)" \

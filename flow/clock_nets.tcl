@@ -35,6 +35,28 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
+# Clock pins of one clock: those of its rising-edge registers and every
+# clock pin of the macros. The register query returns only the clock pin of a
+# macro that launches data, so a register file's write clock would be missing.
+proc clock_sink_pins {clock} {
+  set found {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    dict set found [get_full_name $pin] $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq "" || ![sta::is_clock $pin]} continue
+      if {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+        dict set found [get_full_name $pin] $pin
+      }
+    }
+  }
+  dict values $found
+}
+
 # Clock pins of clk by group: port registers, macros and the other flops
 proc clock_sink_groups {} {
   # The port registers stand fixed in the band of rows along the north edge
@@ -42,7 +64,7 @@ proc clock_sink_groups {} {
   set band_bottom [expr {[[$block getCoreArea] yMax] - 20 * [$block getDefUnits]}]
 
   set groups {port {} macro {} other {}}
-  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  foreach pin [clock_sink_pins clk] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
       dict lappend groups macro $pin
@@ -69,9 +91,9 @@ proc clock_arrivals {pins corner {clock clk}} {
   return $found
 }
 
-# Mean late arrival of a clock's rising-edge registers at one corner
+# Mean late arrival of a clock's pins at one corner
 proc mean_register_arrival {clock corner} {
-  mean_arrival [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] $corner $clock
+  mean_arrival [clock_sink_pins $clock] $corner $clock
 }
 
 proc mean_arrival {pins corner clock} {

@@ -82,7 +82,11 @@ proc report_layout {stage} {
 
   # Slew at clock pins (60 ps at TT, which lies between the corners here) and
   # at scan enable pins (320 ps)
-  set clock_pins [all_registers -clock_pins]
+  set clock_pins {}
+  foreach pin [concat [all_registers -clock_pins] [clock_sink_pins clk] [clock_sink_pins pclk]] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  set clock_pins [dict values $clock_pins]
   set enable_pins [get_pins -hierarchical */SE]
   foreach {name pins limit} [list clock $clock_pins 60.0 scan_enable $enable_pins 320.0] {
     lassign [pin_slews $pins $limit] worst at counts

@@ -90,7 +90,7 @@ foreach tap $taps {
 set macro_floor [expr {$latest - $::env(CLOCK_EARLY_GAP)}]
 set macro_pads 0
 estimate_parasitics -placement
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+foreach pin [clock_sink_pins clk] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![[$inst getMaster] isBlock]} continue
   set arrival [get_property $pin arrival_max_rise]

@@ -1,4 +1,4 @@
-# Clock insertion and skew of clk at SS, with the insertion report for hand-off
+# Clock insertion and skew of clk and pclk at SS, with the insertion report for hand-off
 
 set failures 0
 
@@ -12,6 +12,8 @@ set insertion_most 350.0
 set skew_most 80.0
 set port_spread_most 47.0
 set band_depth 20.0
+
+source [file join [file dirname [info script]] .. flow clock_nets.tcl]
 
 set layout $::env(LAYOUT_DEF)
 set report_path $::env(CLOCK_REPORT)
@@ -101,14 +103,14 @@ if {$spef ne ""} {
 }
 
 # Late and early arrival at each clock pin of clk, by group: the port
-# registers fixed in the band of rows along the north edge, the macros and
-# the other flops
+# registers fixed in the band of rows along the north edge, every clock pin
+# of the macros and the other flops
 set block [ord::get_db_block]
 set band_bottom [expr {[[$block getCoreArea] yMax] - $band_depth * [$block getDefUnits]}]
 set arrivals {port {} macro {} other {}}
 set early_arrivals {port {} macro {} other {}}
 set listing {}
-foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+foreach pin [clock_sink_pins clk] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock]} {
     set group macro
@@ -129,16 +131,19 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
   lappend listing [list $group [get_full_name $pin] $early $arrival]
 }
 
-# pclk flops, reported for the APB budgets and held to no limit
+# pclk flops, held to the same insertion and skew limits within their clock
 set apb_arrivals {}
-foreach pin [all_registers -rise_clock [get_clocks pclk] -edge_triggered -clock_pins] {
+foreach pin [clock_sink_pins pclk] {
   set arrival [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {[string is double -strict $arrival] && [string is double -strict $early]} {
-    dict lappend apb_arrivals late $arrival
-    dict lappend apb_arrivals early $early
-    lappend listing [list apb [get_full_name $pin] $early $arrival]
+  if {![string is double -strict $arrival] || $arrival <= 0.0 || $arrival > 1e6
+      || ![string is double -strict $early] || $early <= 0.0 || $early > 1e6} {
+    fail "clock pin [get_full_name $pin] has no rising pclk arrival ($arrival, $early)"
+    continue
   }
+  dict lappend apb_arrivals late $arrival
+  dict lappend apb_arrivals early $early
+  lappend listing [list apb [get_full_name $pin] $early $arrival]
 }
 
 proc mean {values} {
@@ -155,7 +160,7 @@ proc group_line {group values} {
 
 # Report
 set report [open $report_path w]
-puts $report "# Clock insertion of clk at SS, written by scripts/clock_insertion.tcl"
+puts $report "# Clock insertion of clk and pclk at SS, written by scripts/clock_insertion.tcl"
 puts $report "# layout $layout"
 puts $report "# parasitics $parasitics"
 puts $report "# constraints $constraints"
@@ -218,11 +223,18 @@ if {[llength $every]} {
 }
 
 if {[dict exists $apb_arrivals late]} {
+  set apb_late [dict get $apb_arrivals late]
+  set apb_insertion [tcl::mathfunc::max {*}$apb_late]
+  set apb_skew [expr {$apb_insertion - [tcl::mathfunc::min {*}$apb_late]}]
   puts $report ""
   puts $report "# pclk flops, late and early arrival, ps"
   puts $report [format "%-8s %6s %8s %8s %8s %10s" group count min mean max from_mean]
-  puts $report [group_line apb_late [dict get $apb_arrivals late]]
+  puts $report [group_line apb_late $apb_late]
   puts $report [group_line apb_early [dict get $apb_arrivals early]]
+  puts $report ""
+  puts $report [format "pclk clock pins %d" [llength $apb_late]]
+  puts $report [format "pclk insertion %.1f (limit %.0f)" $apb_insertion $insertion_most]
+  puts $report [format "pclk skew %.1f (limit %.0f)" $apb_skew $skew_most]
 } else {
   fail "no pclk clock pins found"
 }
@@ -252,6 +264,14 @@ if {[llength $every]} {
   }
   if {[dict exists $spreads port] && [dict get $spreads port] > $port_spread_most} {
     fail [format "port registers spread %.1f ps from their mean, over %.0f ps" [dict get $spreads port] $port_spread_most]
+  }
+}
+if {[info exists apb_insertion]} {
+  if {$apb_insertion > $insertion_most} {
+    fail [format "pclk insertion %.1f ps is over %.0f ps" $apb_insertion $insertion_most]
+  }
+  if {$apb_skew > $skew_most} {
+    fail [format "pclk skew %.1f ps is over %.0f ps" $apb_skew $skew_most]
   }
 }
 
