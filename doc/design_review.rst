@@ -3,14 +3,15 @@ Design review
 
 The plan was reviewed twice against the requirements. The first review
 raised R1 to R12 and the second S1 to S4. The model checks raised F1, and the
-bench runs on the RTL raised F2 to F4. A third review (G rows) covered the
+bench runs on the RTL raised F2 to F6. A third review (G rows) covered the
 floorplan change of route-12 and route-13, and a fourth review (H rows)
-covered the changes of route-20 to route-24.
+covered the changes of route-20 to route-24. A comparison of the clock check's
+sinks with the netlist raised J1.
 
 Every R, S and F row has been fixed in the plan and the RTL, except F4, which
 cannot be fixed in the handshake and is stated in the interface instead. G1,
-G2, G4, G5, G6, H3, H4, H5 and H6 are fixed, G3, H7 and H8 need no change, and
-no row is open. Where a later change replaced a fix, the row gives the fix as it
+G2, G4, G5, G6, H3, H4, H5, H6 and J1 are fixed, G3, H7 and H8 need no change,
+and no row is open. Where a later change replaced a fix, the row gives the fix as it
 stands. Bench runs are named by
 their ``+test=`` argument.
 
@@ -207,6 +208,28 @@ their ``+test=`` argument.
      - None. The two-flop handshake cannot recall an acknowledge already in
        its synchronizer. The bridge starts in the access phase, which keeps
        the window to these two cycles, and the interface states the case.
+     - ``+test=core_reset``
+   * - F5
+     - Back-to-back 129-byte packets over all 32 queues, both ways at once,
+       reach 778 to 786 Gb/s. Stage 3 waits on ``link_stall`` in about a
+       third of the cycles, because every new cell came from the lower half
+       of its bank, so two of the four link macros took the four link
+       writes of most beats.
+     - serious
+     - A single new cell comes from the upper half when the lower half's
+       link macro holds a deferred write and the upper half's does not
+       (Allocator and frees). The link-write rule of Store arbitration
+       stays as it was.
+     - ``+test=workload`` (129-byte phase)
+   * - F6
+     - A read of an address that is not listed, or a write to FREE, whose
+       answer is crossing back to ``pclk`` when a core reset arrives,
+       completes with ``apb_pslverr`` 0, because the core's error flag had
+       a reset of its own and the bridge loads it on completion.
+     - serious
+     - The error flag has no reset and loads only on an access, like the
+       read data, so the hold-off after a reset keeps both still while the
+       bridge may take them.
      - ``+test=core_reset``
    * - G1
      - The committed flow has never been laid out as a whole. It keeps the
@@ -443,3 +466,15 @@ their ``+test=`` argument.
        signoff-05. A third corner in the flow's repair would add its
        timing to every step for a check that sign-off already makes.
      - signoff-03, route-24 (h5, h9), signoff-04, signoff-05
+   * - J1
+     - The clock check, the flow's clock summaries and the insertion report
+       took the clock pins of ``clk`` from the register query, which
+       returns only the read clock of a register file. The write clocks of
+       the four link and two state macros (``wclk``) were not measured, so
+       22 of 28 macro clock pins were counted, and the ``pclk`` flops were
+       reported without a limit.
+     - serious
+     - Every clock pin of every macro is taken from the macros' own pins
+       (``flow/clock_nets.tcl``), and the clock check holds the ``pclk``
+       flops to 350 ps of insertion and 80 ps of skew within their clock.
+     - ``make clock-check``, ``make clock-check-bad``

@@ -286,7 +286,12 @@ used up (F3 in "Design review"). Both spares of a bank therefore stay filled
 as long as the bank has two free cells. A cross refill waits in the cycle in
 which the other half's own spare takes that half's last free cell.
 A closing part takes a spare of the opposite bank, and two new cells in one
-bank take both spares of that bank, which may then share a link macro.
+bank take both spares of that bank, which may then share a link macro. A
+single new cell comes from the lower half unless the lower half's link macro
+holds a deferred write and the upper half's does not. Busy queues thus spread
+their cells over all four link macros. If the lower half always came first,
+nearly every cell would sit in a lower half, and with 129-byte packets over
+32 queues two link macros would take the four link writes of most beats.
 
 The unpacker frees the head cell when its head moves on, after every data read
 of that cell that it has issued has been granted. An eight-entry free-pending
@@ -900,7 +905,8 @@ at a time. The pipeline model leaves out the ingress port register and skid
 request while U2 is busy), the aligner's beat building (chunks leave in
 stream order, two a cycle), limits and occupancy, malformed input, byte
 counts and requests for empty queues. It has one link macro per bank, which
-makes link collisions more frequent than in the design, column request FIFOs
+makes link collisions more frequent than in the design and leaves out the
+choice of a new cell's half, column request FIFOs
 of two entries, a data FIFO of one chunk per column and a free-pending FIFO
 of two entries. Its allocator has two spare slots per bank, taken in slot
 order and refilled with the lowest free cell, in place of the spares of the
