@@ -88,13 +88,17 @@ following hold:
 * each of the two memory banks has at least 40 free cells (register
   ``FREE_CELLS``).
 
+Both are judged on counts that include every beat taken before the start
+beat, except possibly the one taken just before it, even with idle cycles
+between the two.
+
 A dropped packet is discarded up to and including its end chunk, and the
 queue's ``DROPS`` counter counts it. The free-cell rule keeps enough cells for
 any packet that has been admitted, so ``ingress_ready`` never falls because
 free cells run out, and an admitted packet is always stored whole. Occupancy
 and free cells are counted in 128-byte cells. A queue always holds at least
 one cell, the one that its next packet is written into, and packets of a
-queue share cells, so a queue of eight 16-byte packets holds one or two cells.
+queue share cells, so a queue of eight 16-byte packets holds two cells.
 
 A packet is stored once all of its chunks are written. The slice then reports
 it on ``scheduler_enqueue_valid``, ``scheduler_enqueue_queue`` and
@@ -179,8 +183,9 @@ Address        Name     Access  Reset       Description
 0x008          FREE     RO      see below   free cells, bank 0 in bits 8:0, bank 1 in 24:16
 0x100 + 4q     LIMIT    RW      512         queue q limit in cells, bits 9:0
 0x200 + 4q     OCCUPY   RO      1           cells held by queue q, bits 9:0
-0x300 + 4q     DROPS    RC      0           packets of queue q dropped at admission,
+0x300 + 4q     DROPS    WC      0           packets of queue q dropped at admission,
                                             bits 15:0, saturating, cleared by a write
+                                            of any value
 ============== ======== ======= =========== =================================================
 
 FREE reads 240 in each bank after reset, since each queue holds one cell.
@@ -196,9 +201,9 @@ Bit   Name      Set when
                 packet count (an internal fault, never set in operation)
 ===== ========= ==============================================================
 
-The limit is compared with the occupancy when a packet starts, so a queue can
-go over its limit by the cells of the last admitted packet. A limit of 0
-drops every packet of the queue.
+The limit is compared with the occupancy counted at a packet's start (see
+Ingress), so a queue can go over its limit by the cells of the last admitted
+packet. A limit of 0 drops every packet of the queue.
 
 Resets
 ------

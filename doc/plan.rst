@@ -304,7 +304,9 @@ Admission happens at a packet's start, on the registered counts in the cycle
 that places the start chunk. A packet is admitted when its queue's occupancy
 is below its limit and each bank has at least 40 free cells, spares included.
 The largest packet, 9,216 bytes, is 576 chunks and closes at most 72 cells,
-which alternate banks, so it needs 36 cells of each bank. The beat in stage 3
+which alternate banks, so it needs 36 cells of each bank. The beat in stage 3,
+which is the beat taken just before the start beat even with idle cycles
+between them, since stage 3 can hold it without ``ingress_ready`` falling,
 and the start beat itself can each take two cells of one bank that the
 registered counts do not yet show, which adds 4. Only one packet is in
 progress at a time, so the reserve of 40 (``BANK_RESERVE``) covers every
