@@ -103,8 +103,9 @@ queue share cells, so a queue of eight 16-byte packets holds two cells.
 A packet is stored once all of its chunks are written. The slice then reports
 it on ``scheduler_enqueue_valid``, ``scheduler_enqueue_queue`` and
 ``scheduler_enqueue_bytes``, one report a cycle, in the order in which the
-packets arrived. A dropped packet gets no report. The report follows a few
-cycles after the end chunk is taken.
+packets arrived. A dropped packet gets no report. The report follows at most
+10 cycles after the end chunk is taken, as long as each bank has at least
+three free cells.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -119,19 +120,27 @@ Input                                            Handling
                                                  ignored (``ERROR.FORMAT``)
 a chunk outside a packet without a start         the chunk is discarded (``ERROR.FORMAT``)
 a second start in one beat                       this chunk and the rest of the beat are
-                                                 discarded (``ERROR.FORMAT``)
+                                                 discarded, also while the packet started in
+                                                 the beat is open (``ERROR.FORMAT``)
 a start inside a packet                          the start is ignored and the chunk continues
                                                  the packet, ``ingress_queue`` is not read
                                                  (``ERROR.FORMAT``)
-a packet longer than 576 chunks                  chunk 576 is stored as its end chunk with 16
-                                                 bytes, so the packet is stored as 9,216 bytes,
-                                                 and the following chunks are discarded up to
-                                                 and including the next end chunk, or up to the
-                                                 next start (``ERROR.LENGTH``)
+no end mark on chunk 576 of an admitted packet   chunk 576 is stored as its end chunk with 16
+                                                 bytes, whatever follows it, so the packet is
+                                                 stored as 9,216 bytes. The following chunks are
+                                                 discarded up to and including the next end
+                                                 chunk, or up to the next start, which begins a
+                                                 new packet without ``ERROR.FORMAT``. After the
+                                                 cut, a chunk with both marks counts as a start
+                                                 (``ERROR.LENGTH``)
 ================================================ ==============================================
 
-``ingress_bytes`` of chunks without an end is ignored. A beat with
-``ingress_valid`` high and no valid chunk is taken and ignored.
+``ingress_bytes`` of chunks without an end is ignored. ``ingress_start``,
+``ingress_end`` and ``ingress_bytes`` of chunks that are not valid are
+ignored. A beat with ``ingress_valid`` high and no valid chunk is taken and
+ignored. The length limit applies to admitted packets only. A dropped packet
+is discarded up to its end chunk whatever its length, without
+``ERROR.LENGTH``, so a start before that end is a start inside a packet.
 
 Dequeue and egress
 ------------------
@@ -149,9 +158,11 @@ the ingress bus. A beat carries at most one start and at most two packets,
 chunks are packed without gaps, and the next packet may start in the beat in
 which the previous one ends, if the previous one did not start in it.
 ``egress_valid`` is high only in beats with at least one valid chunk.
-``egress_data`` of chunks that are not valid is undefined. Egress has no
-ready, so the scheduler sends no more requests than its egress credit
-allows.
+``egress_data`` of chunks that are not valid is undefined. A valid egress
+chunk carries its 16 bytes as taken on ingress, also past the packet's
+length. ``egress_start`` and ``egress_end`` are 0 in chunks that are not
+valid. Egress has no ready, so the scheduler sends no more requests than its
+egress credit allows.
 
 Timing
 ~~~~~~
@@ -160,10 +171,13 @@ Counting clock edges, a request taken at edge 0 launches the first beat of its
 packet at edge 8 at the latest when the slice holds no other work. Under load
 the egress bus can carry one packet start and eight chunks a cycle, and the
 slice keeps the full 800GbE line rate in both directions at once for packets
-of 75 bytes and longer, with all queues or with a single queue. Back-to-back
-requests for one queue are served one a cycle. A queue's packets can be
-appended one a cycle, and the next packet of a queue may start in the beat in
-which the previous one ends.
+of 75 bytes and longer, for any spread of the packets over the queues, with
+each packet requested once it is reported. Back-to-back requests for one queue
+start one of their packets a cycle on egress while the packets are at most
+eight chunks long, except that the first packet of a burst can take one beat
+more when it leaves a mid-cell head and crosses into the next cell. A queue's
+packets can be appended one a cycle, and the next packet of a queue may start
+in the beat in which the previous one ends.
 
 Registers
 ---------
@@ -195,7 +209,7 @@ FREE reads 240 in each bank after reset, since each queue holds one cell.
 Bit   Name      Set when
 ===== ========= ==============================================================
 0     FORMAT    a malformed beat was taken (see Malformed input)
-1     LENGTH    a packet longer than 9,216 bytes was cut
+1     LENGTH    an admitted packet was cut at chunk 576
 2     EMPTY     a dequeue request found no stored packet in its queue
 3     COUNT     a cell was freed with a departure count that differs from its
                 packet count (an internal fault, never set in operation)

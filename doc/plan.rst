@@ -136,6 +136,26 @@ four cycles after stage 3, because the FIFO adds a register, so the report
 reaches ``scheduler_enqueue_*`` no earlier than the commit. The FIFO drives
 the scheduler one report a cycle.
 
+A report is launched at most 10 cycles after its end chunk is taken, while
+each bank has at least three free cells. Counting from the edge that takes
+the end chunk as edge 0, a beat that is not held is placed at edge 1 and
+executed at edge 2, and its first report is launched at edge 6.
+``write_stall`` and ``link_stall`` hold a beat for one cycle at most. In a
+held cycle every full data write buffer that the beat writes has no room for
+a read and lands its oldest entry, and every link macro lands its deferred
+write, so neither stall comes back for that beat. Since ``ingress_ready`` is
+low while the skid is full, the end chunk's beat finds at most two beats
+ahead of it. One is in stage 3, already held, and executes at edge 1. The
+other moves from the port register to the skid, enters stage 3 at edge 1 and
+executes at edge 3 at the latest. The end chunk's beat then executes at edge
+5 at the latest and launches its first report at edge 9. The second report of
+a beat with two ends, or a report behind it, waits one more cycle in the
+report FIFO (see Model checking), which gives edge 10. A missing spare has no
+bound of its own, since a spare that finds no free cell waits for the
+unpacker to free one. A spare can be empty only in a cycle in which its bank
+has at most two free cells, spares included, so with at least three in each
+bank no beat waits for a spare.
+
 Each cell close of the beat (queue, cell, next cell), at most two a beat, is
 reported to the unpacker together with the beat's commits. The head loop uses
 these close records (see below).
