@@ -154,17 +154,18 @@ applied alone in mid-traffic.
 All stored packets are lost, the readies and the egress and enqueue valids
 stay low while the queues get their first cells, and both readies rise within
 40 cycles after ``rst_n`` is sampled high. A register access that overlaps a
-core reset normally completes against the reset registers. An access whose
-answer is already crossing back in the last two ``pclk`` cycles before
-``apb_pready`` completes with its answer from before the reset instead.
-Software that resets the core should therefore read the registers it depends
-on again once the reset is over, rather than trust an access that overlapped
-it.
+core reset is normally held and then carried out on the registers as they are
+after the reset, so a held write takes effect. An access whose answer is
+already crossing back in the last two ``pclk`` cycles before ``apb_pready``
+completes with its answer from before the reset instead. Software that resets
+the core should therefore read the registers it depends on again once the
+reset is over, rather than trust an access that overlapped it.
 
 ``presetn`` resets only the APB side of the register bridge, and traffic goes
-on unchanged. ``apb_pready`` stays low until ``presetn`` rises again. An
-access that an APB reset cuts may or may not have taken effect in the core,
-so software cannot rely on it either way.
+on unchanged. It must be low for at least 3 ``pclk`` edges. ``apb_pready``
+stays low until ``presetn`` rises again. An access that an APB reset cuts may
+or may not have taken effect in the core, so software cannot rely on it
+either way.
 
 Section Resets of "Packet buffer interface" gives the exact cycles.
 
@@ -221,8 +222,8 @@ one LIMIT, OCCUPY and DROPS word per queue at 0x100, 0x200 and 0x300 plus 4
 times the queue number. An access to any other address, or a write to a
 read-only register, completes with ``apb_pslverr`` high and changes nothing.
 Address bits 1 and 0 and write data bits 31 to 10 are not read. Every access
-crosses into the core clock and back, so ``apb_pready`` comes several
-``pclk`` cycles after the access phase begins.
+crosses into the core clock and back, and outside resets ``apb_pready`` rises
+at most 4 ``pclk`` cycles after the access phase begins.
 
 Power
 -----

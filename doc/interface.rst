@@ -184,10 +184,10 @@ Registers
 
 The registers are read and written over APB. An access completes when
 ``apb_pready`` is high in its access phase. Every access crosses into the core
-clock domain and back, which takes several ``pclk`` cycles. Reserved bits read
-as 0 and ignore writes. An access to an address not listed, and a write to a
-read-only register, completes with ``apb_pslverr`` high, changes nothing and
-reads 0.
+clock domain and back. Outside resets, ``apb_pready`` rises at most 4
+``pclk`` cycles after the access phase begins. Reserved bits read as 0 and
+ignore writes. An access to an address not listed, and a write to a read-only
+register, completes with ``apb_pslverr`` high, changes nothing and reads 0.
 
 ============== ======== ======= =========== =================================================
 Address        Name     Access  Reset       Description
@@ -225,25 +225,28 @@ Resets
 ``rst_n`` resets the whole core. Every stored packet is lost, the free-cell
 lists, counts and registers return to their reset values, and the slice then
 spends 32 cycles giving each queue its first cell. ``ingress_ready`` and
-``scheduler_dequeue_ready`` are low from the third edge after ``rst_n`` is
-first sampled low until initialization ends, and ``egress_valid`` and
-``scheduler_enqueue_valid`` are low over the same time. A transfer taken in
-the two cycles before that is lost with the rest of the stored traffic.
-``rst_n`` must be held low for at least 3 edges of ``clk``. Both readies rise
-within 40 cycles after ``rst_n`` is first sampled high, and a transfer in
-their first high cycle is taken normally. An APB access that is in progress
-during a core reset is held with ``apb_pready`` low until the core is out of
-reset, and then completes against the reset registers. The exception is an
-access whose answer is already crossing back to ``pclk`` when the core reset
-arrives, in the last two ``pclk`` cycles before ``apb_pready``. It completes
-with the answer from before the reset.
+``scheduler_dequeue_ready`` are low from the second ``clk`` edge after the
+edge that first samples ``rst_n`` low until initialization ends, and
+``egress_valid`` and ``scheduler_enqueue_valid`` are low over the same time.
+A transfer taken at that edge or the one before it is lost with the rest of
+the stored traffic. ``rst_n`` must be held low for at least 3 edges of
+``clk``. Both readies rise within 40 cycles after ``rst_n`` is first sampled
+high, and a transfer in their first high cycle is taken normally. An APB
+access that is in progress during a core reset is held with ``apb_pready``
+low until the core is out of reset. It is then carried out on the registers
+as they are after the reset, so a held write takes effect. The exception is
+an access whose answer is already crossing back to ``pclk`` when the core
+reset arrives, in the last two ``pclk`` cycles before ``apb_pready``. It
+completes with the answer from before the reset.
 
 ``presetn`` resets only the APB side of the register bridge. Traffic on the
-other ports goes on unchanged. ``apb_pready`` is low from the third ``pclk``
-edge after ``presetn`` is first sampled low until ``presetn`` is high
-again. An access cut by an APB reset may or may not have taken effect in the
-core. The first access after ``presetn`` rises completes normally, though it
-may wait for the core to finish the cut one.
+other ports goes on unchanged. ``presetn`` must be held low for at least 3
+edges of ``pclk``. ``apb_pready`` is low from the second ``pclk`` edge after
+the edge that first samples ``presetn`` low until ``presetn`` is high again.
+An access cut by an APB reset may or may not have taken effect in the core.
+An access whose access phase begins at or after the edge that first samples
+``presetn`` high completes normally, and its ``apb_pready`` rises at most 6
+``pclk`` cycles after its access phase begins.
 
 Hazards and ordering
 --------------------

@@ -340,11 +340,17 @@ in the core domain. The APB side holds only the bridge, which captures each
 access at the first ``pclk`` edge of its access phase (``apb_psel`` and
 ``apb_penable`` high) and hands it to the core over a four-phase request and
 acknowledge handshake with two-flop synchronizers (``pb_sync``). It keeps
-``apb_pready`` low until the acknowledge returns. The address, write flag and
-data are held stable in ``pclk`` flops while the request is up, so the core
-samples them as quasi static after the synchronized request. After an APB
-reset the bridge ignores the acknowledge for one cycle, so that a pulse left
-over from a cut request is not taken as the answer to a new one.
+``apb_pready`` low until the acknowledge returns. The request reaches the core
+within one core period (the bound on the paths between the clocks), where the
+first or second ``clk`` edge samples it. The acknowledge rises two ``clk``
+edges later and crosses back within another core period, less than 6 ns after
+the capture edge in all. Outside resets the bridge therefore samples the
+acknowledge at the next ``pclk`` edge and raises ``apb_pready`` two edges
+after that, 4 ``pclk`` cycles after the access phase begins. The address,
+write flag and data are held stable in ``pclk`` flops while the request is
+up, so the core samples them as quasi static after the synchronized request.
+After an APB reset the bridge ignores the acknowledge for one cycle, so that a
+pulse left over from a cut request is not taken as the answer to a new one.
 
 The bridge used to start in the setup phase. The core answers within a few of
 its own cycles, so that answer was already crossing back when the access phase
