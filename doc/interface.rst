@@ -148,9 +148,11 @@ Dequeue and egress
 Each dequeue request asks for the oldest stored packet of its queue. The
 request is checked one cycle after it is taken. If the queue then has a
 stored packet that no earlier request has taken, the packet is sent.
-Otherwise the request is ignored and ``ERROR.EMPTY`` is set. A packet can be
-requested from the cycle after its report appears on
-``scheduler_enqueue_valid``.
+Otherwise the request is ignored and ``ERROR.EMPTY`` is set. A request taken
+at any edge after the one that launches a packet's report on
+``scheduler_enqueue_valid`` counts for that packet, and one taken before that
+edge does not. One taken at that edge may or may not count, so a scheduler
+must not rely on it.
 
 Packets leave on the egress bus in the order in which their requests were
 taken, whatever their queues. The egress bus uses the same chunk format as
