@@ -86,7 +86,7 @@ following hold:
 
 * the queue holds fewer cells than its limit (register ``LIMIT``);
 * each of the two memory banks has at least 40 free cells (register
-  ``FREE_CELLS``).
+  ``FREE``).
 
 Both are judged on counts that include every beat taken before the start
 beat, except possibly the one taken just before it, even with idle cycles

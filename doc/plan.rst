@@ -302,8 +302,9 @@ same edge with the lowest free row of its own half. When its own half has no
 free cell left, it takes the highest free row of the other half of its bank
 instead. A beat whose two parts both need a cell of one bank takes both
 spares of that bank, and the bank must still supply them once one half is
-used up (F3 in "Design review"). Both spares of a bank therefore stay filled
-as long as the bank has two free cells. A cross refill waits in the cycle in
+used up (F3 in "Design review"). Both spares of a bank are therefore filled
+whenever the bank has had two free cells for a cycle, since a freed cell
+reaches a spare one edge after it reaches the bitmap. A cross refill waits in the cycle in
 which the other half's own spare takes that half's last free cell.
 A closing part takes a spare of the opposite bank, and two new cells in one
 bank take both spares of that bank, which may then share a link macro. A
