@@ -81,7 +81,9 @@ proc report_layout {stage} {
   }
 
   # Slew at clock pins (60 ps at TT, which lies between the corners here) and
-  # at scan enable pins (320 ps)
+  # at scan enable pins (320 ps). The scan enable tree is constant under case
+  # analysis, which carries no slew, so the mission mode's case analysis is
+  # lifted while its slews are read.
   set clock_pins {}
   foreach pin [concat [all_registers -clock_pins] [clock_sink_pins clk] [clock_sink_pins pclk]] {
     dict set clock_pins [get_full_name $pin] $pin
@@ -89,7 +91,13 @@ proc report_layout {stage} {
   set clock_pins [dict values $clock_pins]
   set enable_pins [get_pins -hierarchical */SE]
   foreach {name pins limit} [list clock $clock_pins 60.0 scan_enable $enable_pins 320.0] {
+    if {$name eq "scan_enable"} {
+      unset_case_analysis [get_ports scan_en]
+    }
     lassign [pin_slews $pins $limit] worst at counts
+    if {$name eq "scan_enable"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
     puts $summary [format "%s_slew_ps %.1f at %s" $name $worst $at]
     dict for {corner count} $counts {
       puts $summary [format "%s_slew_over_%.0f_%s %d" $name $limit $corner $count]
