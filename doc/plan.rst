@@ -1050,3 +1050,12 @@ for every input. The change keeps every register, and ``make
 equivalence-rtl`` proved the new RTL equal to that of commit 7bb0565
 (runs/placement-length-01.rst). Synthesis gives 95,216 cells in place of
 99,107. The outline stays.
+
+Two changes of function followed from failing bench cases, F5 and F6 of
+"Design review". The packer takes a single new cell from the upper half of
+its bank when the lower half's link macro holds a deferred write (Allocator
+and frees), which brings the 129-byte phase of ``+test=workload`` from 778
+to 865 Gb/s. The registers' error flag lost its reset, so an access answered
+across a core reset keeps ``apb_pslverr`` (``+test=core_reset``). Neither
+can be proved equal to the frozen RTL, so the bench, coverage and mutants
+of the sign-off run stand for them. The outline stays (runs/route-31.rst).
