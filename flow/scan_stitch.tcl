@@ -2,8 +2,10 @@
 
 set chains 16
 set lockup_master DLLx1_ASAP7_75t_R
-# A chain must not end on the first stage of a synchronizer
-set first_stage_pattern {stage1}
+# The first stage of a synchronizer must feed its second stage alone, so it
+# can neither end a chain, where the scan output buffer would load it, nor
+# end chain 0's APB flops, where the lockup latch would
+set ::first_stage_pattern {stage1}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -73,6 +75,20 @@ if {[llength $apb_flops] > [lindex $lengths 0]} {
   utl::error FLW 951 "[llength $apb_flops] APB flops do not fit into chain 0"
 }
 
+# A list of flops that ends on a first stage ends instead on the last flop
+# before it that is none
+proc end_off_first_stage {members} {
+  if {![llength $members] || ![regexp $::first_stage_pattern [[lindex $members end] getName]]} {
+    return $members
+  }
+  for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+    if {![regexp $::first_stage_pattern [[lindex $members $index] getName]]} {
+      return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+  }
+  return $members
+}
+
 # Core flops in bands of equal count from south to north. In each band the
 # chain runs east along its southern half and back west along its northern
 # half, so both ends lie near the scan pins on the west edge.
@@ -91,13 +107,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set homeward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
   set members [lmap item [concat $outward $homeward] {lindex $item 0}]
   if {$chain == 0} {
-    set apb [lmap item [lsort -integer -index 1 $apb_flops] {lindex $item 0}]
+    set apb [end_off_first_stage [lmap item [lsort -integer -index 1 $apb_flops] {lindex $item 0}]]
     set members [concat $apb $members]
   }
-  if {[llength $members] > 1 && [regexp $first_stage_pattern [[lindex $members end] getName]]} {
-    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
-  }
-  lappend order $members
+  lappend order [end_off_first_stage $members]
 }
 
 # Output net of a flop, made where the flop drives nothing yet
