@@ -552,11 +552,14 @@ on the west edge.
 Clock tree
 ----------
 
-The clock root is ``clk`` at the north centre, and the tree reaches 18,419
+The clock root is ``clk`` at the north centre, and the tree reaches 18,425
 clock pins: 16,204 registers in the core, 2,193 port registers in the band
-along the north edge and 22 macro clock pins. Insertion must stay within
-350 ps at SS for every flop and macro clock pin, with 80 ps of skew over all
-of them, and the port registers must sit within 47 ps of their mean. Macro
+along the north edge and 28 macro clock pins (the 16 data macros' ``clk``,
+and ``rclk`` and ``wclk`` of each of the six register files). The ``pclk``
+tree reaches the 61 flops of the APB bridge and its reset synchronizer. Insertion must stay within
+350 ps at SS for every flop and macro clock pin of either clock, with 80 ps
+of skew over all of them within a clock, and the port registers must sit
+within 47 ps of their mean. Macro
 inputs need 50 ps of hold, so the macro clock pins may come early within the
 80 ps, which keeps hold buffers under 10% of the cell area. Paths from macro
 outputs into early port flops at the fast corner carry the remaining hold
@@ -570,7 +573,9 @@ the worst paths of route-27 lost 50 to 66 ps to their clocks; at 30 ps
 (route-28) setup on the routed layout went from -24.2 to -9.8 ps. Late in
 the repair on the routed layout, the macro clock pins and the registers
 that still miss setup get clock buffers of their own (``flow/macro_clocks.tcl``,
-``flow/register_clocks.tcl``), within the insertion limit. We planned a top level of our own for it, described
+``flow/register_clocks.tcl``), within the insertion limit, and a third
+round does it again when setup still fails. We planned a top level of our
+own for it, described
 below: an H-tree from ``clk`` to taps over the core, clock gates copied and
 placed so that each serves one tap region, and the builder's trees first
 below the gates and then below each tap. With ``CLOCK_TRUNKS = 1`` in
