@@ -184,3 +184,12 @@ signoff-10,final,4.0,0.0,5.9,-,-,18243
 signoff-10,signoff,4.4,0.0,5.4,-,-,-
 signoff-11,final,4.0,0.0,5.9,-,-,18243
 signoff-11,signoff,4.4,0.0,5.4,-,-,-
+route-31-a,final,-18.2,-18.6,4.7,-,-,18121
+route-31-b,final,-0.2,-0.2,5.9,-,-,18152
+route-31-b,signoff-partial,6.9,0.0,6.2,-,-,-
+route-31-c,final,1.4,0.0,6.9,-,-,-
+route-31-d,final,2.7,0.0,7.1,-,-,18123
+signoff-12,final,2.7,0.0,7.1,-,-,18123
+signoff-12,signoff-stopped,-,-,-,-,-,-
+signoff-13,final,-0.0,-0.0,5.1,-,-,18508
+signoff-13,signoff-stopped,-,-,-,-,-,-

@@ -21,6 +21,37 @@ the centre with their pin bands, and the port registers under the 2,201
 north pins. The project's sign-off is the `signoff` command, and only
 SIGNOFF PASS is signed off.
 
+## Main after release 1.1: not yet signed off
+
+Main changes the function after release 1.1 for two failing bench cases,
+and the clock check after a comparison of its sinks with the netlist:
+
+- With back-to-back 129-byte packets over all 32 queues the slice carried
+  778 to 786 Gb/s, because every new cell came from the lower half of its
+  bank and two of the four link macros took most link writes. A single new
+  cell now comes from the upper half when the lower half's link macro holds
+  a deferred write (design review F5). The workload test has a sixth phase
+  of such packets.
+- An access answered across a core reset lost `apb_pslverr`, since the
+  core's error flag had its own reset. It now keeps its value like the read
+  data (F6). `+test=core_reset` has fifteen such accesses.
+- The clock check, the flow's clock summaries and the insertion report now
+  take all 28 macro clock pins (the write clocks of the six register files
+  were missing) and hold the 61 `pclk` flops to the insertion and skew
+  limits (J1).
+- "Packet buffer interface" states the admission counts, the report and
+  APB bounds, the reset edges, the length limit and the egress marks as the
+  design behaves.
+
+The layout of the new RTL (runs/route-31.rst) needed a third repair round
+on the routed layout and a repair of the scan enable tree on extracted
+wires. Its whole run signoff-12 (runs/signoff-12.rst, commit 520119d) passed
+every check but crossings: the scan chain put chain 0's lockup latch behind
+the first stage of the acknowledge synchronizer. Commit dc3654d orders the
+chain so that this cannot happen. Until a whole run of main ends SIGNOFF
+PASS, release 1.1 below is the signed-off release, and its figures are not
+those of main.
+
 ## Release 1.1: signed off
 
 Release 1.1 is commit ee3315c. Its whole run signoff-10
