@@ -44,13 +44,23 @@ and the clock check after a comparison of its sinks with the netlist:
   design behaves.
 
 The layout of the new RTL (runs/route-31.rst) needed a third repair round
-on the routed layout and a repair of the scan enable tree on extracted
-wires. Its whole run signoff-12 (runs/signoff-12.rst, commit 520119d) passed
-every check but crossings: the scan chain put chain 0's lockup latch behind
-the first stage of the acknowledge synchronizer. Commit dc3654d orders the
-chain so that this cannot happen. Until a whole run of main ends SIGNOFF
-PASS, release 1.1 below is the signed-off release, and its figures are not
-those of main.
+on the routed layout when setup still fails after the second, and a repair
+of the scan enable tree on extracted wires in every round. Its whole run
+signoff-12 (runs/signoff-12.rst, commit 520119d) passed 21 checks, slack
+and electrical among them, and failed crossings: the scan chain put chain
+0's lockup latch behind the first stage of the acknowledge synchronizer.
+It was stopped before its constraint audits, own checks and views had run.
+Commit dc3654d orders the chain so that this cannot happen. Its whole run
+signoff-13 passed crossings and 12 other checks before it ran out of memory
+beside signoff-12, and its layout reads 356.3 ps of clock insertion on the
+flow's own figures, over the 350 ps limit.
+
+Open on main: a whole run to its end, alone on the machine; the clock
+insertion of the layout of dc3654d; setup on that layout (-0.0 ps on the
+flow's extraction). Until a whole run of main ends SIGNOFF PASS, release
+1.1 below is the signed-off release, and its figures are not those of
+main. Every figure of main in this section comes from runs/route-31.rst
+and runs/signoff-12.rst.
 
 ## Release 1.1: signed off
 
