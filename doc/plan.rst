@@ -574,7 +574,13 @@ the worst paths of route-27 lost 50 to 66 ps to their clocks; at 30 ps
 the repair on the routed layout, the macro clock pins and the registers
 that still miss setup get clock buffers of their own (``flow/macro_clocks.tcl``,
 ``flow/register_clocks.tcl``), within the insertion limit, and a third
-round does it again when setup still fails. We planned a top level of our
+round does it again when setup still fails. The builder hangs each clock
+gate on a leaf buffer like a register, so the gate and its own subtree come
+on top of a full tree: every routed round first moves a gate whose
+registers come after 345 ps one level up the tree, to the input of the
+buffer that drove it, which takes about 30 to 40 ps off them
+(``flow/late_gates.tcl``), unless a register behind it would then come
+more than 70 ps before that target. We planned a top level of our
 own for it, described
 below: an H-tree from ``clk`` to taps over the core, clock gates copied and
 placed so that each serves one tap region, and the builder's trees first

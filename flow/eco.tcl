@@ -15,6 +15,7 @@
 source $::env(HOOK_DIR)/modes.tcl
 source $::env(HOOK_DIR)/macro_clocks.tcl
 source $::env(HOOK_DIR)/register_clocks.tcl
+source $::env(HOOK_DIR)/late_gates.tcl
 set block [ord::get_db_block]
 
 proc eco_slack {label} {
@@ -38,6 +39,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   global_route -start_incremental
+  # Every round starts by moving up the tree the clock gates whose
+  # registers come after the insertion limit less a margin
+  # (flow/late_gates.tcl)
+  set gate_nets [late_clock_gates]
   # The later rounds start with later clocks at the macros
   # (flow/macro_clocks.tcl) and at the registers that still miss setup
   # (flow/register_clocks.tcl), timed on the round before's extraction
@@ -58,6 +63,9 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Nets of new, moved and resized cells lose their wires
   set touched [dict create]
+  foreach net $gate_nets {
+    dict set touched [$net getName] $net
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
