@@ -19,6 +19,8 @@
 # target, which leaves 10 ps of the 80 ps skew limit to the rest of the
 # tree. The setup and hold repair of the same round times the moved
 # registers, and the two nets of each move are routed again with the rest.
+# A buffer left without loads is removed, since its net would have no wire
+# to extract.
 #
 # Returns the nets whose pins changed.
 
@@ -146,6 +148,39 @@ proc late_clock_gates {} {
     dict set changed [$net getName] $net
     dict set changed [$upper getName] $upper
   }
-  utl::info FLW 977 "late gates: [llength $moves] of $late gates with clock pins after [format %.1f $::late_gate_target] ps moved up the tree"
+  # A buffer whose loads have all moved away goes, and its net with it; its
+  # input net then has one load less, and may be left without any too
+  set removed 0
+  set work [dict keys $changed]
+  while {[llength $work]} {
+    set work [lassign $work name]
+    if {![dict exists $changed $name]} continue
+    set net [dict get $changed $name]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads || $driver eq "" || ![is_tree_cell $driver]} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    dict unset changed $name
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    foreach input $inputs {
+      dict set changed [$input getName] $input
+      lappend work [$input getName]
+    }
+  }
+  utl::info FLW 977 "late gates: [llength $moves] of $late gates with clock pins after [format %.1f $::late_gate_target] ps moved up the tree, $removed buffers left without loads removed"
   return [dict values $changed]
 }
