@@ -193,3 +193,6 @@ signoff-12,final,2.7,0.0,7.1,-,-,18123
 signoff-12,signoff-stopped,-,-,-,-,-,-
 signoff-13,final,-0.0,-0.0,5.1,-,-,18508
 signoff-13,signoff-stopped,-,-,-,-,-,-
+route-32-a,final,-0.1,-0.1,4.7,-,0,18522
+route-32-b,final,3.1,0.0,5.0,-,0,18524
+route-32-c,final,3.0,0.0,5.1,-,0,18540
