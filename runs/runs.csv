@@ -196,3 +196,5 @@ signoff-13,signoff-stopped,-,-,-,-,-,-
 route-32-a,final,-0.1,-0.1,4.7,-,0,18522
 route-32-b,final,3.1,0.0,5.0,-,0,18524
 route-32-c,final,3.0,0.0,5.1,-,0,18540
+signoff-14,final,3.0,0.0,5.1,-,0,18540
+signoff-14,signoff,8.5,0.0,2.8,-,0,18547

@@ -61,3 +61,10 @@ line rate, with ingress unchanged at line rate and dequeue latency still six
 cycles. The store grows by about 7,300 cells (2,256 registers). The margin at
 75 bytes is thin (803.4 against 800). The sign-off bench run of the same RTL,
 with its own random seed, gave ``FIGURE sustained_gbps 805.5``.
+
+The half choice of a single new cell (commit f137d7f, design review F5)
+added a sixth phase, 3,000 back-to-back 129-byte packets over all 32
+queues, on which the RTL of release 1.1 carried 784.6 Gb/s. The sign-off
+bench run of signoff-14 (commit bf24a95) gave, egress in Gb/s: 75 B 805.5,
+81/129 B 834.1, 1,518 B 1,050.1, mix 1,036.5, 75 B on one queue 807.7 and
+129 B 865.3, with ``FIGURE sustained_gbps 805.5``.
