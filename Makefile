@@ -140,7 +140,7 @@ ROUTE_COMMON = flow/route.mk flow/wire_rc.tcl flow/clock_nets.tcl flow/layout_re
 
 # The tree starts from the placement after its timing repair
 $(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(ROUTE_COMMON) flow/clock_tree.tcl flow/clock_repair.tcl flow/apb_clock.tcl \
-  flow/clock_trunks.tcl flow/trunk_balance.tcl
+  flow/scan_order.tcl flow/clock_trunks.tcl flow/trunk_balance.tcl
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(ORFS_ROUTE) do-cts
 	cat $(FLOW_REPORTS)/cts_summary.txt

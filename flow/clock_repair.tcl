@@ -22,6 +22,9 @@ source $::env(HOOK_DIR)/apb_clock.tcl
 source $::env(HOOK_DIR)/modes.tcl
 estimate_parasitics -placement
 
+# Scan chains in order by clock leaf, ahead of the repairs
+source $::env(HOOK_DIR)/scan_order.tcl
+
 # Scan enable tree
 source $::env(HOOK_DIR)/scan_enable.tcl
 detailed_placement
