@@ -132,8 +132,14 @@ clean-flow:
 # make -o $(FLOW_RESULTS)/placed.def keeps the placement.
 .PHONY: cts grt route gds
 
+# Cells that the repairs from the clock tree on must not take: the
+# platform's list, which bars every cell with a fractional drive (xp), less
+# the hold buffers HB1xp67 to HB4xp67, which give 1.1 to 1.7 times the delay
+# of BUFx2 for their area at FF (runs/route-33.rst)
+ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
 ORFS_ROUTE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/route.mk) \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) $(ORFS_ROUTE_TOOLS) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) $(ORFS_ROUTE_TOOLS) DONT_USE_CELLS='$(ROUTE_DONT_USE)' \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 ROUTE_COMMON = flow/route.mk flow/wire_rc.tcl flow/clock_nets.tcl flow/layout_report.tcl \
   flow/modes.tcl flow/scan_enable.tcl $(SHIFT_SDC)
