@@ -156,7 +156,7 @@ $(FLOW_RESULTS)/grt.def: $(FLOW_RESULTS)/cts.def flow/route_layers.tcl flow/glob
 	cat $(FLOW_REPORTS)/grt_summary.txt
 
 $(FLOW_RESULTS)/route.def: $(FLOW_RESULTS)/grt.def flow/detail_route_done.tcl flow/eco.tcl flow/macro_clocks.tcl \
-  flow/register_clocks.tcl flow/late_gates.tcl
+  flow/register_clocks.tcl flow/late_gates.tcl flow/vt_recovery.tcl
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report writes the final database, DEF and netlist before it

@@ -92,3 +92,9 @@ for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   eco_slack "repair round $round"
 }
+
+# SLVT cells with room to spare go back to LVT, with no change of wires
+# (flow/vt_recovery.tcl)
+source $::env(HOOK_DIR)/vt_recovery.tcl
+vt_recovery
+eco_slack "threshold recovery"

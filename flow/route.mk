@@ -63,6 +63,12 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # buffer of 127 ps; with 5 ps the same layout ended at +4.0 ps on the
 # flow's extraction and +4.4 ps in sign-off's slack check (route-30).
 export ROUTED_LAST_SETUP_MARGIN = 5
+# After the last round, SLVT cells go back to LVT while their outputs keep
+# this much setup slack (ps), until SLVT is this share of the cells. The
+# repairs before routing closed timing on route-33 with 31% of the cells in
+# SLVT, against the specification's 28%.
+export VT_RECOVERY_MARGIN = 30
+export SLVT_TARGET_PCT = 26
 
 # Global and detailed routing
 # The last overflow of global routing is left to detailed routing, which
