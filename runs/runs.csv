@@ -198,3 +198,10 @@ route-32-b,final,3.1,0.0,5.0,-,0,18524
 route-32-c,final,3.0,0.0,5.1,-,0,18540
 signoff-14,final,3.0,0.0,5.1,-,0,18540
 signoff-14,signoff,8.5,0.0,2.8,-,0,18547
+route-33-b,grt,1.5,0.0,5.1,-,-,18448
+route-33-c,grt,12.5,0.0,5.5,-,-,18294
+route-33-d,grt,11.2,0.0,5.3,-,-,18247
+route-33-d,final,1.7,0.0,6.1,-,0,18280
+route-33-e,grt,10.5,0.0,6.7,-,-,17933
+route-33-e,final,0.6,0.0,5.5,-,0,18028
+route-33-f,final,0.8,0.0,5.5,-,0,18028
