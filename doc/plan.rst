@@ -377,7 +377,11 @@ Scan and clock gating
 ---------------------
 
 Full scan uses 16 chains balanced within 10 flops, stitched by location after
-the first global placement. A DLLx1 lockup latch clocked by ``pclk`` sits
+the first global placement. Once the clock tree is built, each chain is put
+in order by clock leaf: it keeps its flops and its course over the die, but
+the flops of one leaf net on each half of the chain follow each other, so
+that few shift paths cross between leaf nets and need hold buffers
+(``flow/scan_order.tcl``). A DLLx1 lockup latch clocked by ``pclk`` sits
 where a chain passes from ``pclk`` flops to ``clk`` flops. Every register bank
 of 32 bits or more with an enable gets its clock from ``pb_clock_gate``, the
 kit's ICG cell behind a wrapper, with its test enable on ``scan_en``.
@@ -564,7 +568,11 @@ inputs need 50 ps of hold, so the macro clock pins may come early within the
 80 ps, which keeps hold buffers under 10% of the cell area. Paths from macro
 outputs into early port flops at the fast corner carry the remaining hold
 risk. Insertion within 350 ps needs SLVT clock buffers, and SLVT stays under
-28% of all cells.
+28% of all cells: after the last repair on the routed layout, SLVT cells
+with 30 ps of setup slack to spare turn back into LVT until SLVT is 26% of
+the cells (``flow/vt_recovery.tcl``). Hold repair from the tree on may take
+the hold buffers HB1xp67 to HB4xp67, which the platform's list of cells
+not to use bars with every other fractional-drive cell.
 
 The flow builds the tree builder's own tree from ``clk`` with the settings
 of runs/clock-03.rst and a skew bound of 30 ps. At the first bound of 50 ps,
@@ -1030,43 +1038,27 @@ outline is a goal of its own (89,600 to 89,700 um2 of die).
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 7bb0565. The outline in Floorplan comes from
-a routed layout of this RTL. A later RTL change needs a reason from a report,
-a review or a failing test, and is recorded with it.
+The RTL is frozen as of commit 7bb0565, and the outline in Floorplan comes
+from a routed layout of that RTL. A later change needs a reason from a
+report, a review or a failing test; its reason, its runs and its proof are
+in the run records (runs/rtl-changes.rst). The outline stays as frozen.
 
-The packer's rotators and the aligner's rotation into the beat were rebuilt
-once as flat selects per output column, in place of three levels of 2:1
-muxes and of indexed reads that synthesis built as log shifters, for row G3
-of "Design review". The new RTL was proved equivalent to that of commit
-7bb0565 (runs/rotator-equivalence.rst), but its layouts asked for four times
-the tracks over 115% and missed setup by 262 ps on the global routes
-(runs/route-17.rst), so the change was taken back and the RTL of 7bb0565
-stands.
+The RTL differs from that of commit 7bb0565 in four places:
 
-The head loop was rearranged in ``pb_head_loop`` as described in "Unpacker
-pipeline and head loop", for row G2 of "Design review". signoff-05 missed
-setup by 27.4 ps on the loop, and route-26 put 359 to 423 ps of its worst
-paths into logic. The change keeps every register and the cycle behaviour,
-and ``make equivalence-rtl`` proved the new RTL equal to that of commit
-7bb0565 (runs/head-loop-01.rst). The outline stays.
+* ``pb_head_loop`` builds the link read address as described in "Unpacker
+  pipeline and head loop" (design review G2). Every register and the cycle
+  behaviour are those of the frozen RTL, and ``make equivalence-rtl`` proves
+  the two equal.
+* ``pb_placement`` takes the length limit of the packet in progress from its
+  stored length: the limit at chunk i is a stored length of 575 - i. A
+  packet that starts in the beat cannot reach the limit within it, so this
+  agrees with a compare of the running length for every input, and ``make
+  equivalence-rtl`` proves it.
+* The packer takes a single new cell from the upper half of its bank when
+  the lower half's link macro holds a deferred write (Allocator and frees,
+  design review F5).
+* The registers' error flag has no reset and loads with the read data, so an
+  access answered across a core reset keeps ``apb_pslverr`` (F6).
 
-The packer's chunk scan in ``pb_placement`` decides the length limit of the
-packet in progress from its stored length (the limit at chunk i is a stored
-length of 575 - i) in place of a compare of the running length behind the
-scan's own additions. signoff-07 missed setup by 2.8 ps from the ingress port
-register holding ``ingress_start[0]`` into the placement registers, and
-route-29 put 636 ps of that path into 27 gates of logic. A packet that
-starts in the beat cannot reach the limit within it, so the two forms agree
-for every input. The change keeps every register, and ``make
-equivalence-rtl`` proved the new RTL equal to that of commit 7bb0565
-(runs/placement-length-01.rst). Synthesis gives 95,216 cells in place of
-99,107. The outline stays.
-
-Two changes of function followed from failing bench cases, F5 and F6 of
-"Design review". The packer takes a single new cell from the upper half of
-its bank when the lower half's link macro holds a deferred write (Allocator
-and frees), which brings the 129-byte phase of ``+test=workload`` from 778
-to 865 Gb/s. The registers' error flag lost its reset, so an access answered
-across a core reset keeps ``apb_pslverr`` (``+test=core_reset``). Neither
-can be proved equal to the frozen RTL, so the bench, coverage and mutants
-of the sign-off run stand for them. The outline stays (runs/route-31.rst).
+The last two change function and cannot be proved equal to the frozen RTL;
+the bench, coverage and mutants of the sign-off run check them.
