@@ -8,11 +8,10 @@ and scan come in from the west. The ports and their behaviour are specified
 in "Packet buffer interface", and the design itself in "Packet buffer plan".
 
 The outline is frozen at 423.48 by 211.74 um, a 2:1 rectangle with its long
-side north. The figures below that come from a layout are from release 1.2
-(commit bf24a95) and its whole sign-off run signoff-14, which ended SIGNOFF
-PASS (with the layout's utilization, 49.25% against 48%, open in the
-project's own layout check), unless they name route-08 (an earlier layout
-on a 435.29 by 217.64 um outline).
+side north. The figures below that come from a layout are from release 1.3
+(commit cdbb492) and its whole sign-off run signoff-15, which ended SIGNOFF
+PASS with every own check passing, unless they name route-08 (an earlier
+layout on a 435.29 by 217.64 um outline).
 
 Pins
 ----
@@ -86,28 +85,28 @@ at SS to every flop and macro clock pin, 80 ps of skew over all of them, and
 Port budgets count from the mean clock arrival at the port registers, so this
 mean is the figure the neighbours' timing needs. The chip tree should deliver
 ``clk`` to the block's pin that much earlier than to the neighbours' registers
-that face it. From the SS insertion report of release 1.2 (``make
-clock-check`` on the parasitics of signoff-14, runs/signoff-14.rst), counted
+that face it. From the SS insertion report of release 1.3 (``make
+clock-check`` on the parasitics of signoff-15, runs/signoff-15.rst), counted
 from the ``clk`` pin with the 5% derates:
 
 ================ ====== ========== ========== ==========
 Group            Pins   Early mean Late mean  Late range
 ================ ====== ========== ========== ==========
-port registers   2,193  272.7 ps   320.1 ps   307.7 to 335.5 ps
-macro clock pins 28     274.9 ps   319.3 ps   303.8 to 348.2 ps
-other flops      16,204 274.7 ps   321.6 ps   291.3 to 349.6 ps
-``pclk`` flops   61     279.0 ps   321.7 ps   316.5 to 324.5 ps
+port registers   2,193  273.0 ps   320.3 ps   307.6 to 336.6 ps
+macro clock pins 28     274.8 ps   318.9 ps   300.3 to 343.3 ps
+other flops      16,204 273.4 ps   320.0 ps   288.0 to 348.9 ps
+``pclk`` flops   61     284.7 ps   327.7 ps   326.6 to 328.6 ps
 ================ ====== ========== ========== ==========
 
-Release 1.2 meets every clock limit: 349.6 ps of insertion at the latest
-pin (limit 350, a margin of 0.4 ps), 58.4 ps of skew (limit 80) and the
-port registers within 15.3 ps of their mean (limit 47; the sign-off
-command's clocks check reads 13.6 ps against its 47.05 ps). The ``pclk``
-flops come within 324.5 ps, with 8.1 ps of skew among them. The ``pclk`` tree starts behind a chain of
+Release 1.3 meets every clock limit: 348.9 ps of insertion at the latest
+pin (limit 350, a margin of 1.1 ps), 60.8 ps of skew (limit 80) and the
+port registers within 16.3 ps of their mean (limit 47; the sign-off
+command's clocks check reads 18.7 ps against its 47.05 ps). The ``pclk``
+flops come within 328.6 ps, with 2.1 ps of skew among them. The ``pclk`` tree starts behind a chain of
 delay buffers at its pin, which brings its registers near the ``clk``
 registers for the shift mode, in which one tester clock drives both pins.
-The FF timing model of the same layout gives 179.2 to 229.4 ps from the
-``clk`` pin to the registers, and the SS model 247.8 to 315.0 ps, for a
+The FF timing model of the same layout gives 177.9 to 229.7 ps from the
+``clk`` pin to the registers, and the SS model 246.1 to 315.2 ps, for a
 sharp rising edge at the pin.
 
 Port budgets
@@ -176,8 +175,8 @@ Scan
 ----
 
 The block has full scan in 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, with ``scan_en`` high in shift. In release 1.2 (as in
-releases 1.0 and 1.1; chain trace of signoff-14 on the routed netlist) the
+``scan_out[15:0]``, with ``scan_en`` high in shift. In release 1.3 (as in
+releases 1.0 to 1.2; chain trace of signoff-15 on the routed netlist) the
 chains hold 18,458 scan flops:
 
 ========== ====== =========================================================
@@ -192,7 +191,7 @@ Chains     Flops  Notes
 ========== ====== =========================================================
 
 Each scan flop passes the chain on from its inverting output. The chain
-trace of release 1.2 (``scripts/scan_chains.py``) counts an odd number of
+trace of release 1.3 (``scripts/scan_chains.py``) counts an odd number of
 inversions on chains 10 to 15 only, so those hand out the complement of the
 data shifted in, and ``make scan-shift`` shifts every chain on the routed
 netlist. The lockup latch, clocked by ``pclk``, sits where chain 0
@@ -211,8 +210,8 @@ The test procedure is:
 Capturing both domains in one pulse is not allowed. The crossings between
 ``clk`` and ``pclk`` have no capture timing, and one tester clock reaches the
 ``pclk`` flops at nearly the time of the ``clk`` flops only because of the
-delay at the ``pclk`` pin (321.7 ps against 320.1 ps of late insertion at
-the port registers in release 1.2), and the bridge's held address and data have no margin for a
+delay at the ``pclk`` pin (327.7 ps against 320.3 ps of late insertion at
+the port registers in release 1.3), and the bridge's held address and data have no margin for a
 capture of both domains in one pulse (R12 in "Design review").
 
 Registers
@@ -241,9 +240,9 @@ The block's static IR-drop limit is 2% of each rail (12.6 mV at 0.63 V),
 counted from its M9 straps down, with the macros loaded at 3 mW per data
 macro and 1.5 mW per register file (estimates). The chip's drop to the M9
 straps comes on top of it, so the chip grid must be budgeted with the block's
-2% counted in. Release 1.2 drew 223.3 mW in the workload run at TT (about
-0.35 A a rail) and dropped 8.56 mV (1.22%) on VDD and 9.69 mV (1.38%) on
-VSS (signoff-14).
+2% counted in. Release 1.3 drew 221.1 mW in the workload run at TT (about
+0.35 A a rail) and dropped 8.56 mV (1.22%) on VDD and 8.62 mV (1.23%) on
+VSS (signoff-15).
 
 Hand-off views
 --------------
@@ -252,7 +251,7 @@ Hand-off views
 the flow (``FLOW_WORK``) and the parasitics of the last sign-off run
 (``SIGNOFF_PARASITICS``, by default ``build/signoff/parasitics``), and checks
 them. ``make signoff`` ends with it. The views named below were built by
-``make signoff`` of release 1.2, from its layout and signoff-14.
+``make signoff`` of release 1.3, from its layout and signoff-15.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +287,7 @@ them. ``make signoff`` ends with it. The views named below were built by
    * - SPEF
      - ``packet_buffer_SS.spef``, ``packet_buffer_TT.spef``,
        ``packet_buffer_FF.spef``
-     - the sign-off command's extraction (signoff-14), copied from
+     - the sign-off command's extraction (signoff-15), copied from
        ``SIGNOFF_PARASITICS``
      - parasitics at each sign-off corner. ASAP7 has one set of extraction
        rules, so the three files are the same.
@@ -301,19 +300,19 @@ them. ``make signoff`` ends with it. The views named below were built by
 
 The models leave out the bounds between ``clk`` and ``pclk``, because the
 layout tool drops exceptions that end on a clock, but those bounds apply
-between registers inside the block only. Inside the block, release 1.2
-meets setup with 8.5 ps in hand at SS and hold with 2.8 ps at FF
-(signoff-14's slack check). The SS model's clock to output reaches
-518.1 ps at most and the FF model's 310.3 ps. Flat timing at a top level
+between registers inside the block only. Inside the block, release 1.3
+meets setup with 3.8 ps in hand at SS and hold with 3.7 ps at FF
+(signoff-15's slack check). The SS model's clock to output reaches
+531.2 ps at most and the FF model's 314.2 ps. Flat timing at a top level
 can read hold inside a block a few ps worse than the block alone, and the
-block keeps only 2.8 ps at FF: time the block flat in the chip, with its
+block keeps only 3.7 ps at FF: time the block flat in the chip, with its
 netlist and SPEF, before the chip's hold is signed off.
 
 The SDC files are resolved by OpenROAD, as in the sign-off command. In mode
-func it picks, in release 1.2, ``u_packer.u_port.skid_data[791]`` for
-``clk`` and ``u_apb_bridge.apb_prdata[14]`` for ``pclk``, and in mode shift
-``u_registers.drops[325]``. Which registers the sign-off command picked in
-signoff-14 was not read out. On route-08 the
+func it picks, in release 1.3, ``u_store.g_column[4].u_column.g_bank[0].u_bank.g_entry[0].data[26]`` for
+``clk`` and ``u_apb_bridge.apb_pslverr`` for ``pclk``, and in mode shift
+``u_unpacker.u_dequeue_port.u_fifo.entries[15]``. Which registers the sign-off command picked in
+signoff-15 was not read out. On route-08 the
 sign-off command picked another register in mode shift, since OpenSTA passes
 no clock edge through a clock gate whose test enable is held at 1 and so
 leaves the gated registers out of the mean. There the two registers' clocks
@@ -327,10 +326,10 @@ repeat the slow clock to output), and loads each SDC with the netlist alone,
 which must give no message. ``make views-check-bad`` breaks each view in one
 of these ways and passes only when the check fails on every one.
 
-The views of release 1.2 come from a layout that is signed off (signoff-14,
-SIGNOFF PASS; every own check passed but the layout check's utilization),
-and their check passed, so they are the views for the chip. ``make
-signoff`` on commit bf24a95, or on a later commit that changes no design or
+The views of release 1.3 come from a layout that is signed off (signoff-15,
+SIGNOFF PASS, every own check passed), and their check passed, so they are
+the views for the chip. ``make signoff`` on commit cdbb492, or on a later
+commit that changes no design or
 flow file, builds them again. The
 SRAM macros inside have a typical view only, timed at every corner with
 twice the cells' derate, so the models' figures at SS and FF are estimates

@@ -38,3 +38,21 @@ level up the tree (commits 729e59d and bf24a95, runs/route-32.rst), and
 signoff-14 on commit bf24a95 ended SIGNOFF PASS. The own layout check failed
 on utilization (49.25% against 48% within one point), so release 1.2 was
 signed off by the sign-off command with one target open.
+
+Release 1.2 to release 1.3
+--------------------------
+
+The standard cells of release 1.2 covered 18,547 um2 on the frozen
+outline. route-33 took that area apart: a scan input behind a hold buffer
+was almost always fed from another leaf net of the clock tree, and the
+route stages barred the hold buffers HB1xp67 to HB4xp67 with every other
+fractional-drive cell. The flow now puts each scan chain in order by clock
+leaf once the tree is built (commit be4edaa), lets the stages from the tree
+on take those hold buffers (commit 16b6ccf), and turns SLVT cells with
+setup to spare back into LVT after the last routed round, since the
+repairs before routing had taken SLVT to 30.9% (commit cdbb492). A lower
+price of area in timed placement, power recovery on the global routes and
+a setting that gives slack to area gained nothing that lasts
+(runs/route-33.rst, trials a to c). signoff-15 on commit cdbb492 ended
+SIGNOFF PASS with every own check passing, at 48.67% utilization, and
+``make signoff`` exited 0.

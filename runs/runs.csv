@@ -205,3 +205,5 @@ route-33-d,final,1.7,0.0,6.1,-,0,18280
 route-33-e,grt,10.5,0.0,6.7,-,-,17933
 route-33-e,final,0.6,0.0,5.5,-,0,18028
 route-33-f,final,0.8,0.0,5.5,-,0,18028
+signoff-15,final,0.8,0.0,5.5,-,0,18028
+signoff-15,signoff,3.8,0.0,3.7,-,0,18035

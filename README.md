@@ -12,7 +12,7 @@ review is `doc/design_review.rst` and the integration notes
 
 ![Placed layout](doc/placement.png)
 
-The picture shows the placement of commit bf24a95, release 1.2, on the
+The picture shows the placement of commit cdbb492, release 1.3, on the
 frozen outline (423.48 by 211.74 um): the data macros in column order
 along the south edge with their bank logic in the 14 um channels, each
 column's read-ahead data in a strip above it, the link and state macros at
@@ -20,108 +20,94 @@ the centre with their pin bands, and the port registers under the 2,201
 north pins. The project's sign-off is the `signoff` command, and only
 SIGNOFF PASS is signed off.
 
-## Release 1.2: signed off, one target open
+## Release 1.3: signed off
 
-Release 1.2 is commit bf24a95. Its whole run signoff-14
-(runs/signoff-14.rst, runs/signoff.csv), `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of that commit, ended
-**SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
-faults and record had nothing to judge). Of the own checks (`make
-own-checks`), the clock, scan shift and four-state checks passed, and the
-layout check failed on one item: utilization is 49.25% against the 48%
-that the frozen outline was sized for (the check allows 47 to 49%). That
-miss stands in `signoff/pending`, and `make signoff` therefore exits
-non-zero. The hand-off views were built from that run and passed their
-check. The commits after bf24a95 change run records and documents only.
+Release 1.3 is commit cdbb492. Its whole run signoff-15
+(runs/signoff-15.rst, runs/signoff.csv), `make signoff SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record FLOW_THREADS=4` from a clean clone of that commit,
+ended **SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults and record had nothing to judge). Every own check (`make own-checks`:
+layout, clock, scan shift, four-state) passed, the hand-off views were
+built from that run and passed their check, `make signoff` exited 0, and
+`signoff/pending` is empty. The commits after cdbb492 change run records
+and documents only.
 
-Release 1.2 carries the RTL changes after release 1.1: a single new cell
-comes from the upper half of its bank when the lower half's link macro
-holds a deferred write, which keeps line rate for 129-byte packets over all
-queues (design review F5; the workload's sixth phase), and the core's
-error flag keeps its value across a core reset like the read data, so an
-access answered across a core reset keeps `apb_pslverr` (F6). The clock
-check, the flow's clock summaries and the insertion report take all 28
-macro clock pins and hold the 61 `pclk` flops to the same limits (J1).
+The RTL is that of release 1.2: the RTL frozen at commit 7bb0565 with the
+four changes that the plan's "RTL freeze" lists. The layout keeps the
+frozen outline. Its flow orders each scan chain by clock leaf once the
+tree is built, lets the repairs from the clock tree on take the hold
+buffers HB1xp67 to HB4xp67, and after the last repair on the routed layout
+turns SLVT cells with setup to spare back into LVT (runs/route-33.rst).
 
-Every figure below comes from signoff-14 on commit bf24a95 unless its row
+Every figure below comes from signoff-15 on commit cdbb492 unless its row
 names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run (egress: 75 B 805.5, 81/129 B 834.1, 1,518 B 1,050.1, mix 1,036.5, one queue 807.7, 129 B over 32 queues 865.3, which release 1.1's RTL carried at 784.6) | signoff-14, commit bf24a95; runs/workload-rate.rst |
-| Dequeue latency | at most 8 cycles | 6 cycles | signoff-14, commit bf24a95 |
-| Testbench runs | all pass | 16 of 16 bench items | signoff-14, commit bf24a95 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-14, commit bf24a95 |
-| Coverage | 90% of lines and of branches | 99.162% of lines (1,065 of 1,074), 98.832% of branches (423 of 428) | signoff-14, commit bf24a95 |
-| Cells | planned 97,146, at most 195,000 | 96,609 in the sign-off count of synthesis (96,631 in synthesis's own count; 96,141 in the size check, buffers and ties aside), READ_AHEAD_CELLS 3; 143,136 on the routed layout | signoff-14, commit bf24a95; runs/sizing.rst |
-| Setup at SS, extracted | at least 0 | +8.5 ps (column 2's bank 0 data macro's `wd_in[118]`); +123.6 ps at TT, +176.2 ps at FF | signoff-14, commit bf24a95 |
-| Hold, extracted | at least 0 | +2.8 ps at FF, +11.7 ps at TT, +20.0 ps at SS (func and shift) | signoff-14, commit bf24a95 |
-| Utilization | 48% on the final layout | **49.25%, open** (`signoff/pending`) | `make layout-check`, signoff-14, commit bf24a95 |
-| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops (18,458 in all), one lockup latch; 16 of 16 traced and shifted | `make scan-shift`, signoff-14, commit bf24a95 |
-| No unknown control output after reset | none | none | `make four-state`, signoff-14, commit bf24a95 |
-| Clock insertion at SS | at most 350 ps | 349.6 ps at the latest clock pin (18,425 pins of `clk` with all 28 macro clock pins, extracted, with derates); `pclk` flops 324.5 ps | `make clock-check`, signoff-14, commit bf24a95 |
-| Clock skew | at most 80 ps | 58.4 ps (extracted); `pclk` flops 8.1 ps | `make clock-check`, signoff-14, commit bf24a95 |
-| Port registers off their mean | within 47 ps | 15.3 ps (own check); 13.6 ps in the sign-off clocks check (limit 47.05) | `make clock-check` and clocks, signoff-14, commit bf24a95 |
-| Hold buffers | under 10% of cell area | 6.12% | `make layout-check`, signoff-14, commit bf24a95 |
-| SLVT share | at most 28% of cells | 26.83% | `make layout-check`, signoff-14, commit bf24a95 |
-| Detailed routing | no violation | 0 violations, 0 opens, 0 shorts of 146,948 signal nets | signoff-14, commit bf24a95 |
-| IR drop | 2% per rail | 1.22% (VDD, 8.56 mV), 1.38% (VSS, 9.69 mV) | signoff-14, commit bf24a95 |
-| Clock slew at TT | at most 60 ps | 54.4 ps at most | signoff-14, commit bf24a95 |
-| DRC | none | no judged marker; the deck ran 258 rules on 190 of 946 windows | signoff-14, commit bf24a95 |
-| LVS | clean | no short and no open (metal traced to the cells' pins; the kit has no LVS deck) | signoff-14, commit bf24a95 |
-| Slew and port buffers | 0.32 ns at most; a buffer at every port | 0.263 ns at most, 16.1 fF at most (limit 23.0), every port buffered | signoff-14, commit bf24a95 |
-| Power | reported | 223.3 mW with the workload's activity at TT | signoff-14, commit bf24a95 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built from the signed-off layout and checked | `make views` inside signoff-14, commit bf24a95; doc/integration.rst |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/signoff-14.rst, runs/signoff.csv, commit bf24a95 |
+| Sustained rate, both ways at once | at least 800 Gb/s | 805.5 Gb/s in the sign-off bench run (egress: 75 B 805.5, 81/129 B 834.1, 1,518 B 1,050.1, mix 1,036.5, one queue 807.7, 129 B over 32 queues 865.3) | signoff-15, commit cdbb492; runs/workload-rate.rst |
+| Dequeue latency | at most 8 cycles | 6 cycles | signoff-15, commit cdbb492 |
+| Testbench runs | all pass | 16 of 16 bench items | signoff-15, commit cdbb492 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-15, commit cdbb492 |
+| Coverage | 90% of lines and of branches | 99.162% of lines (1,065 of 1,074), 98.832% of branches (423 of 428) | signoff-15, commit cdbb492 |
+| Cells | planned 97,146, at most 195,000 | 96,609 in the sign-off count of synthesis (96,631 in synthesis's own count; 96,141 in the size check, buffers and ties aside), READ_AHEAD_CELLS 3; 137,297 on the routed layout | signoff-15, commit cdbb492; runs/sizing.rst |
+| Setup at SS, extracted | at least 0 | +3.8 ps (column 6's bank 1 data macro's `wd_in[84]`); +139.7 ps at TT, +203.5 ps at FF | signoff-15, commit cdbb492 |
+| Hold, extracted | at least 0 | +3.7 ps at FF, +12.4 ps at TT, +21.1 ps at SS (func and shift) | signoff-15, commit cdbb492 |
+| Utilization | 48% on the final layout | 48.67% (the layout check allows 47 to 49%) | `make layout-check`, signoff-15, commit cdbb492 |
+| Scan | 16 chains within 10 flops | 16 chains of 1,153 to 1,154 flops (18,458 in all), one lockup latch; 16 of 16 traced and shifted | `make scan-shift`, signoff-15, commit cdbb492 |
+| No unknown control output after reset | none | none | `make four-state`, signoff-15, commit cdbb492 |
+| Clock insertion at SS | at most 350 ps | 348.9 ps at the latest clock pin (18,425 pins of `clk` with all 28 macro clock pins, extracted, with derates); `pclk` flops 328.6 ps | `make clock-check`, signoff-15, commit cdbb492 |
+| Clock skew | at most 80 ps | 60.8 ps (extracted); `pclk` flops 2.1 ps | `make clock-check`, signoff-15, commit cdbb492 |
+| Port registers off their mean | within 47 ps | 16.3 ps (own check); 18.7 ps in the sign-off clocks check (limit 47.05) | `make clock-check` and clocks, signoff-15, commit cdbb492 |
+| Hold buffers | under 10% of cell area | 3.30% | `make layout-check`, signoff-15, commit cdbb492 |
+| SLVT share | at most 28% of cells | 26.00% | `make layout-check`, signoff-15, commit cdbb492 |
+| Detailed routing | no violation | 0 violations, 0 opens, 0 shorts of 141,109 signal nets | signoff-15, commit cdbb492 |
+| IR drop | 2% per rail | 1.22% (VDD, 8.56 mV), 1.23% (VSS, 8.62 mV) | signoff-15, commit cdbb492 |
+| Clock slew at TT | at most 60 ps | 50.8 ps at most | signoff-15, commit cdbb492 |
+| DRC | none | no judged marker; the deck ran 258 rules on 190 of 946 windows | signoff-15, commit cdbb492 |
+| LVS | clean | no short and no open (metal traced to the cells' pins; the kit has no LVS deck) | signoff-15, commit cdbb492 |
+| Slew and port buffers | 0.32 ns at most; a buffer at every port | 0.260 ns at most, 16.3 fF at most (limit 23.0), every port buffered | signoff-15, commit cdbb492 |
+| Power | reported | 221.1 mW with the workload's activity at TT | signoff-15, commit cdbb492 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | all built from the signed-off layout and checked | `make views` inside signoff-15, commit cdbb492; doc/integration.rst |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/signoff-15.rst, runs/signoff.csv, commit cdbb492 |
 
 The design is flat, so there is no hierarchy for flat timing across levels
 to judge.
 
-Open: utilization (49.25% against 48%). No area recovery has been tried:
-the outline is frozen, so the cells must shrink by about 220 um2 (hold
-buffers or sizes) for the layout to come within 49%.
+## Releases
 
-## How the releases were reached
+| Release | Commit | Whole sign-off run | Verdict |
+|---|---|---|---|
+| 1.0 | ddf3a77 | signoff-03 | SIGNOFF FAIL (setup, hold, clock insertion) |
+| 1.1 | ee3315c | signoff-10 | SIGNOFF PASS, every own check passed |
+| 1.2 | bf24a95 | signoff-14 | SIGNOFF PASS; own layout check failed on utilization (49.25%) |
+| 1.3 | cdbb492 | signoff-15 | SIGNOFF PASS, every own check passed |
 
-Release 1.0 (commit ddf3a77, signoff-03) ended SIGNOFF FAIL: setup
--51.8 ps at SS on the head loop, hold -14.4 ps at FF, clock insertion
-388.4 ps. The head loop's logic was then rearranged (runs/head-loop-01.rst,
-17 logic stages to 13), the clock tree got a 30 ps skew bound and double
-spacing on its trunk nets (runs/route-28.rst, runs/clock-05.rst), the
-packer's chunk scan took its length limit from the stored length
-(runs/placement-length-01.rst, 3,891 cells fewer), and the repair on the
-routed layout gave the data macros later clocks (commit 620288f) and kept
-5 ps of setup in hand in its second round (commit ee3315c,
-runs/route-30.rst). Release 1.1 (commit ee3315c, signoff-10) ended SIGNOFF
-PASS with every own check passing, and signoff-11 (commit c9e25de) built
-the same layout again.
+The path from one release to the next, with its runs, is in
+runs/releases.rst; the RTL changes after the freeze, with their reasons,
+are in runs/rtl-changes.rst.
 
-After release 1.1 the RTL changed for F5 and F6, after the RTL freeze of
-commit 7bb0565 (see "RTL freeze" in `doc/plan.rst`); the outline stayed
-frozen at 423.48 by 211.74 um (89,668 um2). The layout of the new RTL
-needed a third repair round on the routed layout when setup still fails
-after the second, and a repair of the scan enable tree on extracted wires
-in every round (runs/route-31.rst). Its whole run signoff-12 (commit
-520119d) failed crossings, since the scan chain put chain 0's lockup latch
-behind the first stage of a synchronizer (mended in commit dc3654d), and
-signoff-13 (commit dc3654d) ran out of memory beside it
-(runs/signoff-12.rst). That layout read 356.3 ps of clock insertion on the
-registers of three store entry gates: the tree builder hangs a gate on a
-leaf buffer like a register. Every routed round now moves such a gate one
-level up the tree (commits 729e59d and bf24a95, runs/route-32.rst), and
-signoff-14 on commit bf24a95 ended SIGNOFF PASS.
+The flow still holds the planned clock top level (an H-tree of BUFx16f to
+8 by 4 taps, `flow/clock_trunks.tcl` and `flow/trunk_balance.tcl`), which
+the layout does not use: it is switched off (`CLOCK_TRUNKS = 0` in
+`flow/route.mk`), so it runs in no build and in no CI; it runs at commit
+6eca006, where it is switched on (runs/clock-04.rst, runs/clock-05.rst).
 
 ## Weaknesses and limits of what was checked
 
-- Hold at FF passes by 2.8 ps, setup at SS by 8.5 ps and clock insertion
-  by 0.4 ps (349.6 ps on sign-off's parasitics against 345.0 ps on the
-  flow's, whose late-gate target is the limit less 5 ps). A top level's
-  flat timing can read hold inside a block some ps worse than the block
-  alone, so chip integration should time the block flat or keep that
-  margin (doc/integration.rst).
-- Utilization is 49.25% against 48% (open, `signoff/pending`).
+- Clock insertion passes by 1.1 ps (348.9 ps on sign-off's parasitics
+  against 344.5 ps on the flow's, whose late-gate target is the limit less
+  5 ps), hold at FF by 3.7 ps and setup at SS by 3.8 ps. A
+  top level's flat timing can read hold inside a block some ps worse than
+  the block alone, so chip integration should time the block flat or keep
+  that margin (doc/integration.rst).
+- Utilization is 48.67%: within the band that the layout check allows (47
+  to 49%), but 0.67 point above the 48% that the frozen outline was sized
+  for.
+- The SLVT recovery keeps 30 ps of setup slack at each swapped cell's
+  output on the flow's own extraction; sign-off's slack check then judges
+  the whole layout, but no check of its own compares the two for the
+  swapped cells.
 - The 75-byte workload phase clears the line rate by only 5.5 Gb/s
-  (805.5 Gb/s in signoff-14's bench run, runs/workload-rate.rst).
+  (805.5 Gb/s in the bench run, runs/workload-rate.rst).
 - A change that saves about 4,760 cells with the same behaviour was
   reverted because the equivalence check could not decide it
   (runs/area-slots.rst).
